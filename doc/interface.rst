@@ -1,0 +1,349 @@
+Interface
+=========
+
+Raritan-DMR receives equalized subcarrier samples of one upstream OFDMA channel
+on four lanes, stores each frame in a ring of ten SRAM banks, and reads it back
+minislot by minislot through max-log demappers into a codeword packer. This
+document gives what is seen at the ports and registers, with enough detail to
+verify the block from it. The bit-exact reference is ``model/dmr_model.py``.
+
+Ports
+-----
+
+=================  ===  =====  ==========  ==============================================
+Port               Dir  Width  Clock       Function
+=================  ===  =====  ==========  ==============================================
+lane_clk0..3       in   1                  recovered lane clocks, 16 MHz nominal
+lane_data0..3      in   4      lane_clkN   lane words, sampled on the rising edge
+rst_lane0_n..3_n   in   1      async       lane resets, active low
+core_clk           in   1                  core clock, 75 MHz
+rst_core_n         in   1      async       core reset, active low
+grant_valid        in   1      core_clk    grant word is valid
+grant_data         in   64     core_clk    grant word
+grant_ready        out  1      core_clk    the grant queue can take a word
+llr_valid          out  1      core_clk    LLR beat is valid
+llr_data           out  192    core_clk    32 LLRs of 6 bits, LLR k in bits 6k+5:6k
+llr_count          out  6      core_clk    number of valid LLRs in the beat, 1 to 32
+llr_modem          out  14     core_clk    owner of the grant that the beat belongs to
+llr_cw_first       out  1      core_clk    first beat of a codeword
+llr_cw_last        out  1      core_clk    last beat of a codeword
+llr_ready          in   1      core_clk    the decoder takes the beat
+reg_clk            in   1                  register port clock, 40 MHz
+rst_reg_n          in   1      async       register port reset, active low
+cfg_req            in   1      reg_clk     access request
+cfg_write          in   1      reg_clk     1 for a write, 0 for a read
+cfg_addr           in   12     reg_clk     word address
+cfg_wdata          in   32     reg_clk     write data
+cfg_ack            out  1      reg_clk     access done, one cycle
+cfg_rdata          out  32     reg_clk     read data, valid with cfg_ack
+cfg_irq            out  1      reg_clk     interrupt, level
+scan_en            in   1                  scan shift enable
+test_mode          in   1                  test mode
+scan_in            in   12     chain       scan chain inputs
+scan_out           out  12     chain       scan chain outputs, tied low in the RTL
+=================  ===  =====  ==========  ==============================================
+
+The grant and LLR ports follow the valid/ready rule: a word moves at a rising
+edge of core_clk where valid and ready are both high. Once llr_valid is
+asserted, the beat and its tags stay unchanged until it moves. Bits of
+llr_data at and above LLR llr_count are zero. In functional use scan_en and
+test_mode are 0.
+
+Lanes
+-----
+
+Each lane carries one nibble of every sample: lane 0 carries I[7:4], lane 1
+I[3:0], lane 2 Q[7:4] and lane 3 Q[3:0], where I and Q are two's complement
+bytes. The PHY word arrives without word alignment. The serial order puts
+bit 3 of a PHY word first. The receiver joins the previous and the current PHY
+word into an 8-bit window {previous, current} and takes the nibble at one of
+four slip positions s = 0 to 3 as window[7-s:4-s].
+
+Per symbol a lane carries a marker, the symbol's samples, and idle nibbles up
+to the next marker. The four lanes carry the same markers and idles.
+
+=========  ===========  ================================================
+Nibble     Value        Meaning
+=========  ===========  ================================================
+SYNC0      0xE          first nibble of a marker
+SYNC1      0x4          second nibble
+TYPE       see below    marker type and subcarrier spacing
+INFO       0 to 15      frame number
+sample     any          N nibbles, one per subcarrier, in subcarrier order
+idle       0x0          fills the gap to the next marker
+=========  ===========  ================================================
+
+TYPE bit 0 marks a symbol start and bit 1 a frame start, exactly one of them
+set. Bit 2 gives the spacing of the symbol (0 for 50 kHz, where N = 256; 1 for
+25 kHz, where N = 512). Bit 3 is 0. The valid TYPE values are therefore 0x1,
+0x2, 0x5 and 0x6. A frame is a frame-start symbol followed by K - 1 symbol-start
+symbols, with K = 36 at 50 kHz and K = 18 at 25 kHz. INFO carries the frame
+number in every marker of the frame.
+
+Example. The start of frame 9 at 50 kHz, with sample 0 equal to I = 0x5A,
+Q = 0xC3, is sent as the nibbles below, followed by 255 more sample nibbles and
+any number of idles.
+
+======  =====  =====  =====  =====  =====
+Lane    SYNC0  SYNC1  TYPE   INFO   s0
+======  =====  =====  =====  =====  =====
+0       E      4      2      9      5
+1       E      4      2      9      A
+2       E      4      2      9      C
+3       E      4      2      9      3
+======  =====  =====  =====  =====  =====
+
+**Lock.** An unlocked lane searches all four slip positions for three
+consecutive nibbles SYNC0, SYNC1 and a valid TYPE. On a match it locks to that
+slip position, takes the next nibble as INFO and then the symbol's N samples.
+A locked lane then expects idles or SYNC0. Any other nibble, or a SYNC1 or
+TYPE nibble that does not match, is a loss of lock: the lane returns to the
+search and sets its LANE_LOSS sticky bit. A false lock inside sample data is
+lost at the next marker check.
+
+**Elastic buffer.** Each lane writes markers (one entry each) and sample
+nibbles into a 16-entry buffer that the core reads. Idles are not written.
+When the buffer is full the word is dropped, the lane's LANE_FULL sticky bit is
+set and the next written entry carries an error flag.
+
+Deskew
+------
+
+Deskew reads the four buffers in lock-step and rebuilds 16-bit samples. After
+reset, and after every error, it waits for a frame start: it discards each
+lane's entries up to a frame-start marker, and when all four lanes present one
+it checks that TYPE and INFO are equal on all lanes (otherwise all four are
+discarded and the wait goes on). In normal operation it takes one entry from
+each lane when all four have one. The step is an error when the four entries
+are not all samples or all markers, when the markers differ in TYPE or INFO,
+or when an entry carries the error flag. An error, the loss of lock on any
+lane, or a lane in reset abandons the frame being written, adds one to
+DESKEW_ERRORS and returns deskew to the wait for a frame start.
+
+Ring write
+----------
+
+The write side starts a frame at a frame-start marker. The frame is refused
+(FRAMES_REFUSED, sticky FRAME_REFUSED) when no table set is valid, when the
+marker's spacing differs from the applied spacing, or when a spacing change is
+pending. A pending spacing change is applied at a frame start when the ring
+is empty (no frame stored or being written), and that frame is then taken
+under the new spacing. A frame start that arrives while a frame is being
+written abandons that frame (FRAMES_ABANDONED, sticky FRAME_ABANDONED).
+Symbols outside a frame are discarded.
+
+The accepted frame is tagged with the table set in force at its frame start
+and uses that set's exclusion map. Subcarrier i of a symbol (i = 0 to N - 1) is
+dropped when its exclusion bit is set. The kept subcarriers are numbered
+c = 0, 1, 2, ... in order (compacted index). Word k of a symbol holds compacted
+subcarriers 2k in bits 15:0 and 2k+1 in bits 31:16, each sample as
+{I[7:0], Q[7:0]}. With an odd count the last word's upper half is zero.
+
+**Slots.** A symbol takes one slot of W words, W = 128 at 50 kHz and 256 at
+25 kHz. The ring has NS = 40 slots at 50 kHz and 20 at 25 kHz. Slot s lies in
+bank s mod 10 at word address (s div 10) * W. Symbols of a frame take
+consecutive slots, modulo NS, in arrival order. When a symbol finds no free
+slot the frame is dropped: its slots are freed, FRAMES_OVERFLOW counts it, the
+sticky RING_OVERFLOW bit is set, and the write side waits for the next frame
+start. A frame is stored when its K-th symbol is complete. Its minislot count
+is M = floor(C / Q), where C is the compacted count and Q = 8 at 50 kHz and 16
+at 25 kHz. At most one stored frame exists at a time, since two frames need
+more slots than the ring has.
+
+**Lost frames.** The read side keeps a lost flag for each of the 16 frame
+numbers. The flag of F is set when frame F is dropped, abandoned or refused,
+and cleared when frame F is accepted. At a frame start with number F after one
+with number P, the numbers P+1 to F-1 (modulo 16) are marked lost, since those
+frames were missed.
+
+Grants
+------
+
+============  =======  ==================================================
+Bits          Field    Meaning
+============  =======  ==================================================
+3:0           frame    frame number
+7             last     last grant of the frame
+13:8          first    first minislot, 0 to 63
+22:16         count    number of minislots, 0 to 127
+45:32         owner    modem, given on llr_modem
+51:48         profile  profile number
+other                  ignored
+============  =======  ==================================================
+
+Grants are queued in arrival order, eight deep. The grant at the head is
+taken as follows.
+
+#. If a frame is stored and the grant names it, the grant is served.
+#. Otherwise, if the grant's frame is flagged lost, or a frame is stored that
+   the grant does not name, the grant is discarded (GRANTS_DISCARDED, sticky
+   GRANT_DISCARDED).
+#. Otherwise the grant waits at the head.
+
+A served grant with first + count greater than M is rejected
+(GRANTS_REJECTED, sticky GRANT_REJECTED) and produces no LLRs. A grant with
+count 0 produces no LLRs. A rejected or empty grant still acts on its last
+flag. When the served grant with the last flag is done, the frame's slots are
+released once all its reads have been issued, and the next frame can be
+stored. GRANTS_DONE counts served grants that were not rejected.
+
+Read order and interleaving
+---------------------------
+
+A minislot holds Q compacted subcarriers, P = Q/2 subcarrier pairs, over the
+K symbols of the frame. For each minislot of a grant in increasing order, for
+each logical pair j = 0 to P-1, for each logical symbol t = 0 to K-1, the
+walker reads the word of physical pair f(j) in physical symbol (t + j) mod K.
+f(j) reverses the bits of j (2 bits at 50 kHz, 3 at 25 kHz). The word address
+in the slot is m * P + f(j) for minislot m, and physical symbol u of the frame
+lies in slot (b + u) mod NS for the frame's first slot b. The lower sample of
+the word (compacted subcarrier 2f(j) of the minislot) comes before the upper
+one.
+
+**Pilots.** A sample is a pilot when bit p of the profile's pilot pattern is
+set, where p is the sample's physical subcarrier within the minislot (2f(j) or
+2f(j)+1) plus 16 when its physical symbol is odd. A pilot gives no LLRs.
+
+Demapping
+---------
+
+A profile gives m = 1 to 6 bits per axis (bits per sample 2m, QPSK to
+4096-QAM) and an 8-bit unsigned scale S. For an axis value y (I or Q, -128 to
+127) the metrics are
+
+.. math::
+
+   L_1 = y, \qquad L_{k+1} = 2^{7-k} - |L_k| \quad (k = 1 \dots 5)
+
+and LLR k is min(31, max(-31, floor(S * L_k / 32))). A sample gives 2m LLRs in
+the order I L1 to Lm, then Q L1 to Lm. A positive LLR favours a 0 bit.
+
+Codewords and the LLR port
+--------------------------
+
+The LLRs of a grant, in read order, are cut into codewords of the profile's
+length L; the grant's last codeword is shortened to the grant's end. Every
+grant starts a new codeword. A beat holds LLRs of one codeword only.
+llr_cw_first marks the beat that holds a codeword's first LLR and
+llr_cw_last the one that holds its last. A beat may hold fewer than 32 LLRs
+inside a codeword. A grant that produces no LLRs sends no beat.
+
+**Latency.** With llr_ready held high, every LLR of a read that a bank samples
+at a rising edge of core_clk is on llr_data, with llr_valid high, by the
+twelfth rising edge after it. When llr_ready is low the pipeline stalls and no
+LLR is lost.
+
+**Throughput.** With four demappers and llr_ready high, the LLRs of a stored
+50 kHz frame at 4096-QAM without exclusions or pilots, served by one grant of
+32 minislots with L = 16200, leave in at most 3,500 cycles from the first beat
+to the last.
+
+Profiles
+--------
+
+============  =====================  =============================================
+Bits          Field                  Meaning
+============  =====================  =============================================
+2:0           BITS_PER_AXIS          m, 1 to 6; a write of 0 stores 1, of 7 stores 6
+5:4           PILOT                  pilot pattern number
+15:8          SCALE                  S
+29:16         CW_LENGTH              L in LLRs; a write below 32 stores 32
+============  =====================  =============================================
+
+Register map
+------------
+
+cfg_addr is a word address. Addresses not listed read as 0 and ignore writes.
+
+=============  ====================  ======  =========================================
+Address        Register              Access  Contents
+=============  ====================  ======  =========================================
+0x000          ID                    RO      0x52440001
+0x001          STATUS                RO      see below
+0x002          STICKY                RW1C    see below
+0x003          IRQ_ENABLE            RW      one enable per STICKY bit
+0x004          COMMIT                WO      write 1 to bit 0 to hand over the tables
+0x005          SPACING               RW      bit 0, 1 for 25 kHz (staged)
+0x010-0x01F    PROFILE0-15           RW      profiles (staged)
+0x020-0x023    PILOT0-3              RW      pilot patterns (staged)
+0x030-0x03F    EXCLUDE0-15           RW      bit i excludes subcarrier 32n + i (staged)
+0x040          FRAMES_STORED         RO      16-bit count
+0x041          FRAMES_OVERFLOW       RO      16-bit count
+0x042          FRAMES_ABANDONED      RO      16-bit count
+0x043          FRAMES_REFUSED        RO      16-bit count
+0x044          DESKEW_ERRORS         RO      16-bit count
+0x045          GRANTS_DISCARDED      RO      16-bit count
+0x046          GRANTS_REJECTED       RO      16-bit count
+0x047          GRANTS_DONE           RO      16-bit count
+=============  ====================  ======  =========================================
+
+STATUS holds COMMIT_BUSY in bit 0, the set in force in bit 1, TABLES_VALID in
+bit 2, the applied spacing in bit 3 and LANE_LOCK[3:0] in bits 7:4.
+
+STICKY holds RING_OVERFLOW (bit 0), FRAME_ABANDONED (1), FRAME_REFUSED (2),
+GRANT_DISCARDED (3), GRANT_REJECTED (4), STAGING_BLOCKED (5), LANE_LOSS[3:0]
+(11:8) and LANE_FULL[3:0] (15:12). A bit is set by its event and cleared by
+writing 1 to it; an event in the same cycle as the clear leaves it set.
+cfg_irq is high while any STICKY bit with its enable set is 1.
+
+Counters wrap at 16 bits. They count in the core and are copied to the
+register port continuously, so a read returns a value at most 40 reg_clk
+cycles old.
+
+**Access.** The host raises cfg_req with cfg_write, cfg_addr and cfg_wdata and
+holds them until cfg_ack is high. cfg_ack is high for one cycle, two cycles
+after the request is first seen, with cfg_rdata valid in that cycle for a
+read. The host must lower cfg_req in the cycle after cfg_ack. cfg_rdata is 0
+in every other cycle.
+
+**Tables.** Profiles, pilot patterns, exclusion map and spacing are written
+into staging registers and handed over by writing COMMIT. COMMIT_BUSY is set
+until the core has taken them; a COMMIT written while busy is ignored, and a
+write to a staging register while busy is acknowledged but not performed, and
+sets STAGING_BLOCKED. The core keeps two table sets, A and B, each with the
+profiles, pilot patterns and exclusion map. It copies a hand-over into the set
+that is not in force, but only when no frame being written or stored is tagged
+with that set. It then makes that set the one in force and valid, takes the
+spacing as pending, and clears COMMIT_BUSY. A frame keeps the set it was tagged
+with until it is released.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flip-flops of
+its own clock. The minimum reset pulse is 1 us. A port accepts no transfer
+while the logic behind it is in reset: grant_ready and llr_valid are low while
+the core is in reset, and cfg_ack while the register port is. The first
+access after a reset is taken two cycles after the pin rises at the earliest;
+one presented earlier waits.
+
+=================  ========================================================
+Reset alone        Effect
+=================  ========================================================
+rst_laneN_n        lane N unlocks and its buffer empties; deskew sees a
+                   lost lane, abandons the frame being written and waits
+                   for a frame start
+rst_core_n         all frames, grants, LLRs in flight, counters and both
+                   table sets are cleared (TABLES_VALID is 0 until the next
+                   COMMIT); all four buffers empty; lane lock is kept;
+                   a hand-over in progress is cancelled (COMMIT_BUSY
+                   clears)
+rst_reg_n          registers, staging, sticky bits and enables return to
+                   reset values; a hand-over in progress is cancelled and
+                   the core goes on with the set in force
+=================  ========================================================
+
+Every crossing between two domains is reset from both domains' resets, so a
+reset of either side clears both ends. A hand-over's set is made valid only
+three core cycles after it has been copied, and a register-port reset in
+that window cancels it. The set in force is therefore never one whose copy a
+reset has cut.
+
+Orders that are free
+--------------------
+
+Ring writes and reads never meet on one address: a frame's slots are read
+only once it is stored and written again only after release. Grant arrival
+and service are independent, with the queue full shown by grant_ready. A
+register access and a hand-over in progress meet only on the staging
+registers, with the outcome given above.

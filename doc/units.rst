@@ -1,0 +1,171 @@
+Units
+=====
+
+The RTL is split into the modules below, one per file in ``rtl/``. All
+signals named here are active high unless they end in ``_n``. Buses that carry
+one item per bank, lane or word position are flattened with item 0 in the low
+bits.
+
+Hierarchy
+---------
+
+================  =======================  ====================================
+Module            Clock                    Contents
+================  =======================  ====================================
+raritan_dmr       all                      top: resets, status synchronizers,
+                                           unit instances, scan_out tie-off
+dmr_reset_sync    any                      two-flop reset synchronizer with a
+                                           test_mode bypass
+dmr_sync          any                      two-flop synchronizer, WIDTH bits
+dmr_clock_gate    any                      sky130_fd_sc_hd__sdlclkp_2 wrapper
+dmr_lane_rx       lane_clkN                bit slip, marker search, lock
+dmr_lane_fifo     lane_clkN, core_clk      16-entry elastic buffer, Gray
+                                           pointers
+dmr_deskew        core_clk                 lane alignment, sample rebuild
+dmr_ring_write    core_clk                 exclusion, packing, slots, frames
+dmr_ring          core_clk                 ten dmr_ring_bank instances
+dmr_ring_bank     core_clk                 SRAM and read capture register
+dmr_read_side     core_clk                 grant queue, walker, bank select,
+                                           demappers, packer, stall
+dmr_grant_queue   core_clk                 eight-entry grant queue
+dmr_walker        core_clk                 minislot walk, addressing, pacing
+dmr_bank_select   core_clk                 ten-to-one select per word position
+dmr_demap         core_clk                 one sample: metrics, scale,
+                                           saturation
+dmr_packer        core_clk                 compaction, accumulator, output
+dmr_tables        core_clk                 two table sets, hand-over, set in
+                                           force
+dmr_status_xfer   core_clk, reg_clk        counters and events to the
+                                           register port
+dmr_regs          reg_clk                  register file, staging, sticky
+                                           bits, interrupt
+================  =======================  ====================================
+
+Resets
+------
+
+The top makes one synchronized reset per domain (``rst_core_sync_n``,
+``rst_lane_sync_n[N]``, ``rst_reg_sync_n``) and one for each end of each
+crossing: ``xrst_lane_n[N]`` and ``xrst_core_lane_n[N]`` from
+``rst_laneN_n & rst_core_n``, and ``xrst_reg_core_n`` and ``xrst_core_reg_n``
+from ``rst_reg_n & rst_core_n``, into the reg_clk and core_clk domains. All
+are made by dmr_reset_sync.
+
+Internal interfaces
+-------------------
+
+Lane receiver to elastic buffer (lane_clkN). Entry format
+{err, marker, d[7:0]}: a sample has marker 0 and the nibble in d[3:0]; a
+marker has marker 1, TYPE in d[7:4] and INFO in d[3:0].
+
+==================  ===  =====  ==========================================
+Signal              Dir  Width  Meaning
+==================  ===  =====  ==========================================
+lane_wr_en          out  1      write an entry
+lane_wr_data        out  10     entry
+lane_full           in   1      buffer full
+lane_locked         out  1      level, from a register
+lane_full_toggle    out  1      toggles on each dropped word
+==================  ===  =====  ==========================================
+
+Elastic buffer to deskew (core_clk): ``rd_en``, ``rd_data[9:0]`` (head entry,
+valid while ``rd_empty`` is low), ``rd_empty``. The write side runs on
+``xrst_lane_n[N]``, the read side on ``xrst_core_lane_n[N]``.
+
+Deskew to ring write (core_clk):
+
+==================  =====  ================================================
+Signal              Width  Meaning
+==================  =====  ================================================
+ds_valid            1      one item this cycle
+ds_marker           1      the item is a marker
+ds_type             4      marker TYPE
+ds_info             4      marker INFO (frame number)
+ds_sample           16     {I, Q}
+ds_abandon          1      pulse: abandon the frame being written
+ds_error            1      pulse: count one deskew error
+==================  =====  ================================================
+
+Deskew also takes ``lane_locked_core[3:0]``, the lock bits synchronized into
+core_clk by the top.
+
+Ring write to ring (core_clk): ``wr_en[9:0]``, ``wr_addr[8:0]``,
+``wr_data[31:0]``. Read side to ring: ``rd_en[9:0]``, ``rd_addr[89:0]`` (nine
+bits per bank). Ring to read side: ``cap_data[319:0]``, each bank's capture
+register, loaded at every rising edge. The ring takes ``test_mode`` and holds
+every write off while it is 1.
+
+Ring write to read side (core_clk):
+
+==================  =====  ================================================
+Signal              Width  Meaning
+==================  =====  ================================================
+frame_valid         1      a frame is stored
+frame_number        4      its number
+frame_base          6      its first slot
+frame_set           1      table set it was tagged with
+frame_minislots     6      M
+frame_release       1      pulse from the read side: release the frame
+lost_flags          16     lost flag per frame number
+spacing             1      applied spacing, 1 for 25 kHz
+==================  =====  ================================================
+
+Tables (core_clk). Ring write reads ``in_force_set``, ``tables_valid``,
+``exclude_a[511:0]``, ``exclude_b[511:0]`` and ``staged_spacing``, and reports
+``writing_valid`` and ``writing_set`` for the frame being written. The read
+side looks up a profile combinationally through ``lookup_set``,
+``lookup_profile[3:0]`` and gets ``lookup_bits_per_axis[2:0]``,
+``lookup_pilot[31:0]``, ``lookup_scale[7:0]`` and ``lookup_cw_length[13:0]``.
+The hand-over from the register port is a toggle ``xfer_req_toggle`` with the
+staged data ``xfer_profiles[431:0]`` (27 bits per profile: m in 2:0, pilot
+number in 4:3, scale in 12:5, codeword length in 26:13), ``xfer_pilots[127:0]``,
+``xfer_exclude[511:0]`` and ``xfer_spacing``, answered by ``xfer_ack_toggle``.
+The data is held by the register port until the answer is seen.
+
+Events to dmr_status_xfer (core_clk), one-cycle pulses: ``ev_frame_stored``,
+``ev_frame_overflow``, ``ev_frame_abandoned``, ``ev_frame_refused``,
+``ev_deskew_error``, ``ev_grant_discarded``, ``ev_grant_rejected``,
+``ev_grant_done``. The status transfer also carries ``in_force_set``,
+``tables_valid`` and ``spacing`` to the register port.
+
+Demapper (core_clk), used by the read side once per sample lane:
+
+==================  ===  =====  ==========================================
+Signal              Dir  Width  Meaning
+==================  ===  =====  ==========================================
+advance             in   1      the pipeline moves this cycle
+in_valid            in   1      a sample that is not a pilot
+in_sample           in   16     {I, Q}
+in_bits_per_axis    in   3      m, 1 to 6
+in_scale            in   8      S
+out_llr             out  72     LLR k in bits 6k+5:6k, zero at and above
+                                out_count
+out_count           out  4      2m for a valid sample, else 0
+==================  ===  =====  ==========================================
+
+The demapper has three register stages (metrics, scale, saturation and
+selection), each moving only when ``advance`` is high, so ``out_*`` belongs to
+the input presented three advancing cycles earlier.
+
+Read pipeline
+-------------
+
+=====  ===================================================================
+Cycle  Stage
+=====  ===================================================================
+0      walker's address and enable registers, sampled by the bank
+1      capture register at the bank
+2      five-to-one select within the north (banks 0 to 4) or south row
+       (banks 5 to 9), per word position
+3      two-to-one row select, pilot mask, demapper input register
+4      metrics L1 to L6 on the sample (dmr_demap)
+5      multiplication by the scale (dmr_demap)
+6      saturation, selection by bits per axis, count (dmr_demap)
+7      compaction of the cycle's LLRs (dmr_packer)
+8      fill-level accumulator (dmr_packer)
+9      output register at the llr_ ports (dmr_packer)
+=====  ===================================================================
+
+The metrics are taken on the 8-bit sample and then scaled, which is exact
+because S is not negative, and keeps the multipliers small (8 by 8 bits for
+L1 down to 3 by 8 bits for L6).
