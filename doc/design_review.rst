@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each row below gives a case that failed on the plan, its severity, the fix that
+the Plan and the Interface document now carry, and the test or run that covers
+it. Rows R1 to R12 come from that review, S1 to S6 from a second pass over the
+plan, and D1 from design work. The results of the runs are recorded with the
+runs, and a run marked as not built or not run has no result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four demappers at 4096-QAM bring 48 LLRs per cycle. With packer credits
+       for at most 127 LLRs and a credit loop of about 11 cycles, only two
+       reads are in flight, so a frame drains in about 11,500 cycles against
+       3,500 and the next frame overflows the ring.
+     - high
+     - The pipeline stalls on a registered stall signal, with two-entry skids
+       after the capture registers and at the output. A credit scheme would
+       need about 350 LLRs of storage.
+     - bench run test=workload (``drain_cycles``), tests/latency
+   * - R2
+     - Frame N has one grant for minislots 0 to 9 and frame N+1 one for 20 to
+       31. Without a frame number the walker gives frame N's minislots 20 to 31
+       to the wrong modem or does not release frame N at all, and a frame
+       without grants is not released.
+     - high
+     - The grant word carries the 4-bit frame number of the frame-start marker
+       and a last-grant flag. A flagged grant with a count of zero closes a
+       frame without grants.
+     - bench run test=grants
+   * - R3
+     - Frame N+1 overflows after four symbols. Its slots are not read or
+       released and its grants block the queue, so every later frame is
+       dropped. A grant at minislot 30 with a count of 4 at 50 kHz reads words
+       128 to 131, which lie in a spare slot being written.
+     - high
+     - A dropped frame frees its slots at once and is flagged lost, and its
+       grants are discarded. A grant that runs past the frame's minislot count
+       is rejected and counted.
+     - bench runs test=overflow and test=grants
+   * - R4
+     - Lane 1's buffer is empty with both pointers at 10 when ``rst_lane1_n``
+       is pulsed. The write pointer clears, the core's read pointer stays at
+       10, and the core pops 22 stale words. A register-port reset alone leaves
+       the core's acknowledge toggle at 1.
+     - high
+     - Each crossing is reset from both of its domains' resets, synchronized
+       into each side, and stays idle until both are out of reset.
+     - bench runs test=reset_lane, test=reset_core_reg and test=reset_all
+   * - R5
+     - Lane 2 loses lock. Deskew waits on its empty buffer while the other
+       three fill within about 1 us and lose words, and when lane 2 relocks its
+       marker is joined with mid-symbol nibbles of the other lanes.
+     - high
+     - The lane receiver reports the loss and flags words dropped on a full
+       buffer. Deskew requires markers of equal type and frame number on all
+       four lanes, and otherwise flushes all buffers, abandons the frame and
+       waits for a frame start.
+     - bench runs test=lane_errors and test=reset_lane
+   * - R6
+     - Frame N drains for about 3,500 cycles and frame N+1 starts about 350
+       cycles after frame N is stored. A profile change applied at the start of
+       N+1 demaps the rest of frame N with the new bits per sample and codeword
+       length.
+     - medium
+     - The read side keeps two table sets, and each frame is tagged at its
+       start with the set in force.
+     - bench run test=profiles
+   * - R7
+     - Under steady traffic the ring is never empty at a frame start, so a
+       change that waits for an empty ring is not applied and holds up the
+       table updates after it.
+     - medium
+     - The exclusion map is applied at the write side's next frame start. A
+       spacing change refuses frames until the ring is empty and is then
+       applied.
+     - bench run test=table_changes
+   * - R8
+     - Port 0's clk0, csb0, web0 and addr0[8:2] lie on one short edge of the
+       macro and csb1 and addr1[6:2] on the other, and met1 to met3 are
+       obstructed inside the macro. With the rows flush to the outline about
+       100 pins touch it and cannot be reached.
+     - high
+     - A routing margin of at least 20 um, free of cells, separates each row
+       from the outline.
+     - floorplan check (scripts/check_floorplan.py), global route
+   * - R9
+     - The band between the rows is about 0.71 mm2, which the cells alone fill
+       to 70%, and to 77% after scan replacement, while the floorplan check
+       expects 45% over the block.
+     - medium
+     - Utilization is taken at the start of placement after scan replacement.
+       The channels and row ends take per-bank and edge logic, and band density
+       must start below 60%.
+     - floorplan check (scripts/check_floorplan.py), global route
+   * - R10
+     - From the south clock pin, a trunk up a channel and along the band,
+       followed by a tap buffer, a clock gate per stage and two buffer levels,
+       reaches about 3.2 ns before OCV and 3.4 ns with it, against 3.0 ns.
+     - medium
+     - Clock gates sit at the leaves, core_clk enters east of the centre, and
+       the budget is 1.6 ns for the trunk and 1.2 ns from tap to flop.
+     - clock report (not built yet)
+   * - R11
+     - At the slow corner and the bare 6.9 fF pin load, buf_16 gives a 46 ps
+       and clkbuf_16 a 51 ps transition, against the 40 ps limit of the
+       macros' typical Liberty on 220 address and mask pins.
+     - medium
+     - wmask0 is tied high, each address pin is driven by a buffer beside it,
+       the SDC sets a transition limit that this buffer meets, and the pins are
+       listed as macro pins with that reason.
+     - sign-off electrical check (not run yet)
+   * - R12
+     - With six demappers a cycle reads three consecutive banks, and two of
+       them can lie in one row (banks 3, 4 and 5), which a single five-to-one
+       select per row cannot serve.
+     - medium
+     - Each word position has a separate ten-to-one select.
+     - tests/read_side (DEMAPPERS 2, 6)
+   * - S1
+     - At 4096-QAM in steady state a read issued behind seven earlier reads in
+       stages 1 to 7 of a stalling pipeline leaves the port after more than 12
+       cycles. At QPSK with pilots a full beat needs four or five reads, so the
+       first read's LLRs wait too long in the packer.
+     - high
+     - The walker paces reads to the port's 32 LLRs per cycle, and the packer
+       sends a partial beat before the 12-cycle limit.
+     - tests/latency (4096-QAM at full rate, QPSK with pilots)
+   * - S2
+     - A lane outage covers frames 5 to 7. Nothing records frames 6 and 7, so
+       their grants wait at the head of the queue, the spare slots overflow,
+       and every later frame is dropped.
+     - high
+     - At each frame start the frame numbers between the previous one and the
+       new one are flagged lost. A head grant for a lost frame, or for a frame
+       other than the stored one, is discarded.
+     - bench run test=lane_errors
+   * - S3
+     - A second table hand-over can overwrite the set that a draining or
+       stored frame still uses.
+     - high
+     - The core copies a hand-over only into the set that is not in force, and
+       only when no frame being written or stored is tagged with it.
+       COMMIT_BUSY stays set until then.
+     - bench run test=table_changes
+   * - S4
+     - A last grant that is rejected leaves its frame's slots allocated for
+       good, and the ring then runs out of slots.
+     - high
+     - A rejected or empty grant still acts on its last flag.
+     - bench run test=grants
+   * - S5
+     - If a capture register is clocked later than its macro's clk1, the SRAM
+       read data can change before it is sampled. Hold analysis does not see
+       this because the macro's Liberty has only a falling-edge arc.
+     - high
+     - Each capture register is clocked no later than its macro's clk1,
+       checked at every corner from the rising edge of clk1.
+     - clock report (not built yet)
+   * - S6
+     - A register-port reset during a table transfer can load tables that it
+       has half cleared into the core.
+     - medium
+     - A copied set becomes valid and in force only three core cycles after
+       the copy, and the crossing reset cancels it within that window.
+     - bench run test=reset_core_reg
+   * - D1
+     - A frame of 11, 21 or 31 symbols puts the wrap of the time interleaver
+       on one bank, so two words of one cycle need the same read port. With
+       six demappers a frame of 12, 22 or 32 symbols does the same.
+     - low
+     - None needed. K is fixed at 36 and 18 by the framing, and neither value
+       conflicts.
+     - tests/read_side (DEMAPPERS 2, 4, 6)
