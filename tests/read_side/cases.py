@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import dmr_model as model
+
+
+class Case:
+    def __init__(self, name, spacing=0, ready="high", seed=1):
+        self.name = name
+        self.spacing = spacing
+        self.ready = ready
+        self.random = random.Random(seed)
+        self.profiles = {}
+        self.frames = []
+        self.grants = []
+        self.expect = []
+        self.events = {"done": 0, "rejected": 0, "discarded": 0}
+        self.lost = 0
+
+    def profile(self, table_set, index, m, pilot, scale, length):
+        self.profiles[(table_set, index)] = (m, pilot, scale, length)
+
+    def frame(self, number, base, table_set=0, exclude=0, gap=40):
+        sizes = model.SPACINGS[self.spacing]
+        words, minislots = model.frame_words(self.random.randrange(1 << 16), self.spacing, exclude)
+        image = {}
+        for symbol in range(sizes["K"]):
+            bank, offset = model.slot_location((base + symbol) % sizes["NS"], self.spacing)
+            for address in range(sizes["W"]):
+                value = words[symbol][address] if address < len(words[symbol]) else 0
+                image[(bank, offset + address)] = value
+        self.frames.append({"number": number, "base": base, "set": table_set, "minislots": minislots,
+                            "words": words, "image": image, "gap": gap, "lost": self.lost})
+        return len(self.frames) - 1
+
+    def mark_lost(self, number):
+        self.lost |= 1 << number
+
+    def grant(self, frame_index, first, count, owner, profile, last, number=None, outcome="serve"):
+        frame = self.frames[frame_index] if frame_index is not None else None
+        if number is None:
+            number = frame["number"]
+        self.grants.append(model.grant_word(number, first, count, owner, profile, last))
+        if outcome == "discard":
+            self.events["discarded"] += 1
+            return
+        if first + count > frame["minislots"]:
+            self.events["rejected"] += 1
+            return
+        self.events["done"] += 1
+        if count == 0:
+            return
+        m, pilot, scale, length = self.profiles[(frame["set"], profile)]
+        llrs = model.grant_llrs(frame["words"], self.spacing, first, count, m, scale, pilot)
+        if not llrs:
+            return
+        sizes = model.SPACINGS[self.spacing]
+        located = []
+        for symbol, address, pair in model.read_sequence(self.spacing, first, count):
+            word = frame["words"][symbol][address]
+            bank, offset = model.slot_location((frame["base"] + symbol) % sizes["NS"], self.spacing)
+            for half in range(2):
+                position = 2 * pair + half + (16 if symbol & 1 else 0)
+                if (pilot >> position) & 1:
+                    continue
+                value = (word >> (16 * half)) & 0xFFFF
+                for llr in model.demap(model.signed8(value >> 8), model.signed8(value), m, scale):
+                    located.append((llr, bank, offset + address))
+        assert [llr for llr, _, _ in located] == llrs
+        codewords = []
+        for beat in model.beats(llrs, length, owner):
+            if beat[3]:
+                codewords.append(0)
+            codewords[-1] += beat[0]
+        self.expect.append({"owner": owner, "codewords": codewords, "llrs": located})
+
+    def write(self, path):
+        with open(path, "w") as out:
+            out.write(f"case {self.name}\n")
+            out.write(f"spacing {self.spacing}\n")
+            out.write(f"ready {self.ready}\n")
+            for (table_set, index), (m, pilot, scale, length) in sorted(self.profiles.items()):
+                out.write(f"profile {table_set} {index} {m} {pilot} {scale} {length}\n")
+            for frame in self.frames:
+                out.write(f"frame {frame['number']} {frame['base']} {frame['set']} {frame['minislots']} "
+                          f"{frame['lost']} {frame['gap']}\n")
+                for (bank, address), value in sorted(frame["image"].items()):
+                    out.write(f"word {bank} {address} {value}\n")
+            for word in self.grants:
+                out.write(f"grant {word}\n")
+            for group in self.expect:
+                out.write(f"expect {group['owner']} {len(group['llrs'])} {len(group['codewords'])}\n")
+                out.write("codewords " + " ".join(str(n) for n in group["codewords"]) + "\n")
+                for llr, bank, address in group["llrs"]:
+                    out.write(f"llr {llr & 0x3F} {bank} {address}\n")
+            out.write(f"events {self.events['done']} {self.events['rejected']} {self.events['discarded']}\n")
+            out.write("end\n")
+
+
+def full_rate():
+    case = Case("full_rate")
+    case.profile(0, 3, 6, 0, 23, 16200)
+    frame = case.frame(5, 0)
+    case.grant(frame, 0, 32, 0x1234, 3, True)
+    return case
+
+
+def qpsk_pilots():
+    case = Case("qpsk_pilots", seed=2)
+    case.profile(0, 0, 1, 0x00A5_0081, 40, 200)
+    case.profile(0, 1, 1, 0x0003_0300, 70, 32)
+    frame = case.frame(2, 7)
+    case.grant(frame, 0, 3, 101, 0, False)
+    case.grant(frame, 3, 1, 102, 1, False)
+    case.grant(frame, 4, 2, 103, 0, False)
+    case.grant(frame, 6, 1, 104, 1, True)
+    return case
+
+
+def mixed(ready="high", seed=3, name="mixed"):
+    case = Case(name, ready=ready, seed=seed)
+    case.profile(0, 0, 6, 0, 23, 16200)
+    case.profile(0, 1, 1, 0x0011_0022, 50, 64)
+    case.profile(0, 2, 4, 0x0080_0001, 17, 33)
+    case.profile(0, 3, 5, 0, 9, 1000)
+    case.profile(0, 4, 3, 0x0000_00C0, 120, 47)
+    case.profile(0, 5, 2, 0x00FF_00FF, 30, 100)
+    case.profile(0, 6, 6, 0x0001_0000, 31, 32)
+    case.profile(0, 7, 2, 0x0080_0000, 60, 40)
+    case.profile(1, 0, 6, 0x0000_0018, 19, 71)
+    case.profile(1, 1, 4, 0, 35, 5000)
+    case.profile(1, 2, 1, 0x00FE_00FF, 200, 32)
+    case.profile(1, 3, 6, 0, 255, 73)
+
+    first = case.frame(3, 4)
+    case.grant(first, 0, 2, 11, 0, False)
+    case.grant(first, 2, 1, 12, 1, False)
+    case.grant(first, 3, 1, 13, 2, False)
+    case.grant(first, 4, 0, 14, 0, False)
+    case.grant(first, 4, 2, 15, 3, False)
+    case.grant(first, 6, 1, 16, 4, False)
+    case.grant(first, 7, 1, 17, 5, False)
+    case.grant(first, 8, 1, 18, 6, False)
+    case.grant(first, 9, 1, 19, 7, False)
+    case.grant(first, 30, 3, 20, 0, False)
+    case.grant(None, 0, 1, 21, 0, False, number=9, outcome="discard")
+    case.grant(first, 31, 1, 22, 0, True)
+
+    case.mark_lost(4)
+    second = case.frame(5, 14, table_set=1, exclude=(1 << 3) | (1 << 100) | (1 << 255), gap=7)
+    case.grant(None, 0, 1, 30, 0, True, number=4, outcome="discard")
+    case.grant(second, 0, 1, 31, 0, False)
+    case.grant(second, 1, 1, 32, 2, False)
+    case.grant(second, 2, 2, 33, 1, False)
+    case.grant(second, 4, 1, 34, 3, False)
+    case.grant(second, 5, 1, 35, 0, False)
+    case.grant(second, 29, 5, 36, 1, True)
+
+    third = case.frame(6, 10, gap=1)
+    case.grant(third, 0, 0, 40, 0, True)
+
+    fourth = case.frame(7, 20)
+    case.grant(fourth, 10, 1, 41, 6, False)
+    case.grant(fourth, 11, 1, 42, 1, False)
+    case.grant(fourth, 12, 1, 43, 0, True)
+    return case
+
+
+def wide():
+    case = Case("wide", spacing=1, seed=4)
+    case.profile(0, 0, 6, 0x0300_0003, 25, 16200)
+    case.profile(0, 1, 2, 0x8001_0180, 45, 96)
+    case.profile(0, 2, 5, 0, 11, 35)
+    first = case.frame(1, 2)
+    case.grant(first, 0, 2, 201, 0, False)
+    case.grant(first, 2, 1, 202, 1, False)
+    case.grant(first, 3, 2, 203, 2, False)
+    case.grant(first, 31, 1, 204, 0, True)
+    second = case.frame(2, 18, gap=3)
+    case.grant(second, 5, 3, 205, 2, True)
+    return case
+
+
+CASES = {
+    "full_rate": full_rate,
+    "qpsk_pilots": qpsk_pilots,
+    "mixed": mixed,
+    "wide": wide,
+    "ready_random": lambda: mixed(ready="random", seed=5, name="ready_random"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output")
+    parser.add_argument("names", nargs="+")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.output, exist_ok=True)
+    for name in arguments.names:
+        CASES[name]().write(os.path.join(arguments.output, name + ".txt"))
+
+
+if __name__ == "__main__":
+    main()
