@@ -1,0 +1,463 @@
+from dmr_model import (
+    Case, SPACINGS, quiet_seed, profile_value, grant_word,
+    RESET_ALL, RESET_CORE, RESET_REG, reset_lane as lane_reset,
+    READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH,
+    DAMAGE_LOCK, DAMAGE_INFO, DAMAGE_TYPE,
+    REG_STATUS, REG_STICKY, REG_IRQ_ENABLE, REG_PROFILE, REG_PILOT, REG_EXCLUDE, REG_SPACING,
+    REG_COMMIT, REG_FRAMES_STORED,
+    STICKY_RING_OVERFLOW, STICKY_FRAME_ABANDONED, STICKY_GRANT_DISCARDED,
+    STICKY_GRANT_REJECTED, STICKY_STAGING_BLOCKED, sticky_lane_full, sticky_lane_loss,
+)
+
+# lane clock and symbol timer of the runs that need no real line rate
+FAST_LANE_PS = 16000
+FAST_SYMBOL_50 = 4500
+FAST_SYMBOL_25 = 9000
+
+LANE_STICKY = 0xFF00
+
+
+def uniform(m, pilot, scale, length):
+    return [profile_value(m, pilot, scale, length)] * 16
+
+
+def mixed_profiles(shift):
+    lengths = [1120, 33, 5940, 5, 1120, 100, 16200, 64, 777, 32, 2000, 40, 5940, 300, 16200, 8000]
+    scales = [32, 17, 64, 255, 0, 8, 45, 128, 23, 99, 1, 200, 40, 70, 13, 160]
+    values = []
+    for n in range(16):
+        k = (n + shift) % 16
+        m = k % 8
+        values.append(profile_value(m, (n + shift) % 4, scales[k], lengths[k]))
+    return values
+
+
+def exclusion(seed, count, spacing):
+    width = 256 if spacing == 0 else 512
+    value = 0
+    state = seed
+    chosen = 0
+    while chosen < count:
+        state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+        bit = (state >> 8) % width
+        if not (value >> bit) & 1:
+            value |= 1 << bit
+            chosen += 1
+    return value
+
+
+def minislots(exclude, spacing=0):
+    sizes = SPACINGS[spacing]
+    kept = sizes["N"] - bin(exclude & ((1 << sizes["N"]) - 1)).count("1")
+    return kept // sizes["Q"]
+
+
+def workload():
+    case = Case("workload", 62490, 20000, 40000, "back-to-back 50 kHz frames at 4096-QAM")
+    case.reset(RESET_ALL, first_access=False)
+    case.tables(uniform(6, 0, 37, 16200))
+    case.check_status(lanes=0)
+    case.ready(READY_HIGH)
+    frames = [case.frame(n) for n in range(2)]
+    for index in frames:
+        case.sync(index, 1)
+        case.grant(index, 0, 32, 0x155 + index, 0)
+    case.end_with_counters()
+    return case
+
+
+def spacing25():
+    case = Case("spacing25", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25, "25 kHz frames")
+    case.reset(RESET_ALL, first_access=False)
+    profiles = [
+        profile_value(6, 0, 40, 16200), profile_value(2, 1, 24, 1120),
+        profile_value(4, 2, 30, 5940), profile_value(3, 3, 50, 700),
+    ] + mixed_profiles(3)[4:]
+    pilots = [0, 0x01000100, 0x80004000 | 0x00030000, 0x0000FFFF]
+    case.tables(profiles, pilots, spacing=1)
+    case.read(REG_SPACING)
+    case.ready(READY_HIGH)
+    case.frame(3, spacing=1)
+    case.frame(4, spacing=1)
+    case.sync(0, 1)
+    case.read(REG_STATUS, 0xF)
+    case.grant(3, 0, 3, 0x2001, 0, last=False)
+    case.grant(3, 3, 2, 0x2002, 1, last=False)
+    case.grant(3, 9, 2, 0x2003, 2, last=False)
+    case.grant(3, 28, 4, 0x2004, 3)
+    case.sync(0, 4)
+    exclude = exclusion(77, 40, 1) | (0xFFFF << 496) | (1 << 255) | (1 << 256)
+    top = minislots(exclude, 1)
+    case.tables(profiles, pilots, exclude, spacing=1)
+    case.sync(1, 1)
+    case.grant(4, 0, 2, 0x2011, 1, last=False)
+    case.grant(4, 2, 3, 0x2012, 0, last=False)
+    case.grant(4, top - 4, 4, 0x2013, 3)
+    case.end_with_counters()
+    return case
+
+
+def pilots():
+    case = Case("pilots", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25, "exclusion maps and every pilot pattern")
+    case.reset(RESET_ALL, first_access=False)
+    profiles = [
+        profile_value(2, 0, 30, 1120), profile_value(4, 1, 40, 5940),
+        profile_value(6, 2, 25, 16200), profile_value(3, 3, 60, 500),
+        profile_value(1, 2, 90, 200),
+    ] + mixed_profiles(5)[5:]
+    patterns = [0x000000C3, 0x00A50000, 0x00FF00FF, 0x00120048]
+    exclude = exclusion(5, 23, 0) | 1 | (1 << 255)
+    top = minislots(exclude)
+    case.tables(profiles, patterns, exclude)
+    for n in range(4):
+        case.read(REG_PILOT + n)
+    for n in range(8):
+        case.read(REG_EXCLUDE + n)
+    for address in (0x006, 0x00F, 0x024, 0x048, 0x7FF, 0xFFF):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    case.ready(READY_HIGH)
+    case.frame(0)
+    case.frame(1)
+    case.sync(0, 1)
+    case.grant(0, 0, 2, 0x301, 0, last=False)
+    case.grant(0, 2, 2, 0x302, 1, last=False)
+    case.grant(0, 4, 3, 0x303, 3, last=False)
+    case.grant(0, 7, 1, 0x304, 2, last=False)
+    case.grant(0, top - 3, 3, 0x305, 4)
+    case.sync(0, 5)
+    exclude = exclusion(9, 70, 0) | (0xFF << 248)
+    top = minislots(exclude)
+    case.tables(profiles, [0x00810081, 0x0F00F000, 0x00660000, 0x00000018], exclude)
+    case.sync(1, 1)
+    case.grant(1, 0, 2, 0x311, 3, last=False)
+    case.grant(1, 5, 2, 0x312, 0, last=False)
+    case.grant(1, 15, 3, 0x313, 1, last=False)
+    case.grant(1, top - 2, 2, 0x314, 2)
+    case.end_with_counters()
+    return case
+
+
+def profiles():
+    case = Case("profiles", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
+                "every modulation and codeword length, a profile change for every frame")
+    case.reset(RESET_ALL, first_access=False)
+    tables = [mixed_profiles(shift) for shift in (0, 6, 11)]
+    case.tables(tables[0])
+    for n in range(16):
+        case.read(REG_PROFILE + n)
+    case.ready(READY_HIGH)
+    for n in range(3):
+        case.frame(8 + n)
+    grants = [
+        [(0, 1, 1), (1, 2, 3), (3, 1, 9), (4, 2, 13), (6, 1, 0), (7, 3, 7), (10, 1, 4)],
+        [(0, 9, 8)],
+        [(31, 1, 6), (2, 2, 0), (4, 1, 5), (5, 4, 1), (9, 1, 10), (10, 2, 12), (12, 1, 15), (20, 1, 2)],
+    ]
+    for index in range(3):
+        case.sync(index, 1)
+        for number, (first, count, profile) in enumerate(grants[index]):
+            last = number == len(grants[index]) - 1
+            case.grant(8 + index, first, count, 0x400 + 16 * index + number, profile, last)
+        if index < 2:
+            case.sync(index, 5)
+            case.tables(tables[index + 1])
+    case.end_with_counters()
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", FAST_LANE_PS, 5600, 11200, "llr_ready random and held low")
+    case.reset(RESET_ALL, first_access=False)
+    case.tables(mixed_profiles(1))
+    for n in range(2):
+        case.frame(13 + n)
+    case.ready(READY_RANDOM)
+    case.sync(0, 1)
+    case.grant(13, 0, 3, 0x3A01, 1, last=False)
+    case.grant(13, 3, 2, 0x3A02, 2)
+    case.sync(1, 1)
+    case.ready(READY_STRETCH)
+    case.grant(14, 4, 3, 0x3A11, 5, last=False)
+    case.grant(14, 10, 2, 0x3A12, 13)
+    case.end_with_counters()
+    return case
+
+
+def reset_lane():
+    # the reset must end in the idle gap after the samples, so the symbol is longer here
+    case = Case("reset_lane", FAST_LANE_PS, 5400, 10800, "each lane reset alone")
+    case.reset(RESET_ALL, first_access=False)
+    case.tables(mixed_profiles(4))
+    case.ready(READY_HIGH)
+    outcomes = ["abandoned", "stored", "abandoned", "stored"]
+    for n, outcome in enumerate(outcomes):
+        case.frame(n, outcome=outcome, symbol=5)
+    for index in range(4):
+        case.sync(index, 1)
+        case.grant(index, 2 * index, 2, 0x500 + index, 2, last=False)
+        case.grant(index, 20, 1, 0x510 + index, 3)
+        if outcomes[index] == "abandoned":
+            first_lane = 0 if index == 0 else 2
+            case.reset_at(lane_reset(first_lane), index, 5, 245)
+            case.reset_at(lane_reset(first_lane + 1), index, 20, 245)
+            case.sync(index, 21)
+            case.check_status(lanes=0xF)
+    case.end_with_counters(sticky_mask=0xFFFF & ~LANE_STICKY)
+    return case
+
+
+def reset_core_reg():
+    case = Case("reset_core_reg", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
+                "core and register-port resets, alone and in each cycle of a hand-over")
+    case.reset(RESET_ALL, first_access=False)
+    old = mixed_profiles(7)
+    new = mixed_profiles(12)
+    case.tables(old, (0x00030003, 0x00C00000, 0, 0x000F0000), exclusion(21, 12, 0))
+    case.ready(READY_HIGH)
+    for n in range(3):
+        case.frame(4 + n)
+
+    # core reset while frame 4 drains and frame 5 is written
+    case.sync(0, 1)
+    case.grant(4, 0, 8, 0x601, 2)
+    case.sync(1, 0, offset_ns=3000)
+    case.reset(RESET_CORE, grant=grant_word(6, 0, 1, 0x6FF, 1, False))
+    case.read(REG_STATUS, 0x5)
+    case.wait_ns(1500)
+    case.read(REG_FRAMES_STORED, 0xFFFF)
+    case.commit()
+    case.read(REG_STATUS, 0x5)
+
+    # core reset in each cycle of a hand-over, while no frame is written or stored
+    for delay in range(24):
+        case.handover_reset(RESET_CORE, delay, grant=grant_word(6, 1, 2, 0x610 + delay, 1, False))
+        case.read(REG_STATUS, 0x5)
+        case.commit()
+
+    # register-port reset in each cycle of a hand-over; the staging then holds no pilots and no
+    # exclusions, so the profiles are all that is written
+    for delay in range(16):
+        for n, value in enumerate(new):
+            case.write(REG_PROFILE + n, value)
+        case.handover_reset(RESET_REG, delay)
+        case.read(REG_STATUS, 0x5)
+    case.sync(2, 1)
+    case.grant(6, 10, 2, 0x630, 3, last=False)
+
+    # register-port reset alone in mid-traffic
+    case.sync(2, 6)
+    case.write(REG_IRQ_ENABLE, 0x3F)
+    case.reset(RESET_REG)
+    case.read(REG_IRQ_ENABLE)
+    case.read(REG_PROFILE + 3)
+    case.read(REG_STATUS, 0x5)
+    case.grant(6, 20, 3, 0x631, 7)
+    case.end_with_counters()
+    return case
+
+
+def reset_all():
+    case = Case("reset_all", FAST_LANE_PS, 5400, 10800, "all resets together")
+    case.random_inputs(4000)
+    case.reset(RESET_ALL, grant=grant_word(1, 0, 2, 0x701, 6, False))
+    case.read(REG_STATUS, 0xF)
+    case.read(REG_STICKY)
+    case.tables(mixed_profiles(9))
+    case.ready(READY_HIGH)
+    for n in range(3):
+        case.frame(1 + n)
+    case.sync(0, 1)
+    case.grant(1, 4, 2, 0x702, 2)
+    case.sync(1, 1)
+    case.grant(2, 0, 2, 0x711, 3)
+    case.sync(1, 12)
+    case.drain()
+    case.reset_at(RESET_ALL, 1, 13, 245, first_access=True, grant=grant_word(3, 8, 3, 0x721, 4, False))
+    case.tables(mixed_profiles(9))
+    case.sync(2, 1)
+    case.grant(3, 0, 4, 0x731, 5)
+    case.end_with_counters()
+    return case
+
+
+def overflow():
+    case = Case("overflow", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25, "ring overflow and recovery")
+    case.reset(RESET_ALL, first_access=False)
+    case.tables(uniform(2, 0, 20, 3000))
+    case.ready(READY_HIGH)
+    case.frame(0)
+    case.frame(1, outcome="overflow", symbol=4)
+    case.frame(2)
+    case.sync(0, 1)
+    case.grant(0, 0, 32, 0x801, 0)
+    case.sync(0, 30)
+    case.ready(READY_LOW)
+    case.sync(1, 1)
+    case.grant(1, 0, 2, 0x811, 0)
+    case.sync(1, 8)
+    case.read(REG_STICKY, STICKY_RING_OVERFLOW)
+    case.ready(READY_HIGH)
+    case.sync(2, 1)
+    case.grant(2, 0, 4, 0x821, 0, last=False)
+    case.ready(READY_RANDOM)
+    case.grant(2, 28, 4, 0x822, 0)
+    case.end_with_counters()
+    return case
+
+
+def lane_errors():
+    case = Case("lane_errors", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
+                "loss of lock, corrupted markers and a lane outage")
+    case.reset(RESET_ALL, first_access=False)
+    case.tables(mixed_profiles(2))
+    case.write(REG_IRQ_ENABLE, 0xFF00)
+    case.ready(READY_HIGH)
+    plan = [
+        ("abandoned", DAMAGE_LOCK, 1, 6),
+        ("abandoned", DAMAGE_INFO, 3, 9),
+        ("stored", 0, 0, 0),
+        ("abandoned", 0, 0, 20),
+        ("missed", 0, 0, 0),
+        ("stored", 0, 0, 0),
+    ]
+    full = sticky_lane_full(0) | sticky_lane_full(1) | sticky_lane_full(3)
+    for n, (outcome, damage, lane, symbol) in enumerate(plan):
+        seed = quiet_seed(0x1234 + n, 0, 20, 0) if n == 1 else None
+        case.frame(n, seed=seed, damage=damage, lane=lane, symbol=symbol, outcome=outcome,
+                   sticky=full if n == 3 else 0)
+
+    # frame 1 also carries a bad TYPE on lane 0 after it is abandoned
+    case.damage(1, 20, DAMAGE_TYPE, 0, sticky=sticky_lane_loss(0))
+
+    # lane 2 sends only idles from symbol 20 of frame 3 to symbol 10 of frame 4
+    case.outage(2, 3, 20, 36 - 20 + 10)
+    for index in range(len(plan)):
+        case.sync(index, 1)
+        case.grant(index, index, 2, 0x900 + index, index % 16, last=False)
+        case.grant(index, 30, 2, 0x910 + index, 6)
+        if index == 1:
+            case.read(REG_STICKY, sticky_lane_loss(1) | STICKY_FRAME_ABANDONED)
+            case.check_irq()
+            case.write(REG_STICKY, 0xFFFF)
+            case.check_irq()
+        if index == 2:
+            case.read(REG_STICKY, 0xFFFF)
+            case.write(REG_STICKY, 0xFFFF)
+            case.read(REG_STICKY, 0xFFFF)
+    case.sync(5, 2)
+    case.read(REG_STICKY, 0xF000)
+    case.end_with_counters(sticky_mask=0x00FF)
+    return case
+
+
+def grants():
+    case = Case("grants", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
+                "empty, late, rejected and absent grants")
+    case.reset(RESET_ALL, first_access=False)
+    case.tables(mixed_profiles(8), exclude=exclusion(3, 9, 0))
+    case.write(REG_IRQ_ENABLE, STICKY_GRANT_REJECTED | STICKY_GRANT_DISCARDED)
+    case.ready(READY_HIGH)
+    for n in (0, 1, 2, 3, 6):
+        case.frame(n)
+    case.sync(0, 1)
+    case.grant(0, 0, 2, 0xA01, 0, last=False)
+    case.grant(0, 4, 0, 0xA02, 0, last=False)
+    case.grant(0, 29, 2, 0xA03, 1, last=False)
+    case.grant(0, 30, 3, 0xA04, 2)
+    case.sync(0, 3)
+    case.check_irq()
+    case.sync(1, 1)
+    case.check_irq()
+    case.read(REG_STICKY, STICKY_GRANT_REJECTED)
+    case.write(REG_STICKY, STICKY_GRANT_REJECTED)
+    case.check_irq()
+    case.grant(1, 0, 0, 0xA11, 3)
+    case.sync(3, 1, offset_ns=2000)
+    case.grant(2, 1, 1, 0xA21, 4, last=False)
+    case.grant(2, 0, 0, 0xA22, 0, last=False)
+    case.grant(2, 20, 2, 0xA23, 5)
+    case.grant(9, 0, 1, 0xA91, 6)
+    for n in range(10):
+        case.grant(3, n, 1, 0xA30 + n, n, last=n == 9)
+    case.grant(4, 0, 1, 0xA41, 1)
+    case.grant(5, 2, 1, 0xA51, 1)
+    case.sync(4, 1)
+    case.grant(6, 3, 2, 0xA61, 2, last=False)
+    case.grant(6, 27, 2, 0xA62, 8, last=False)
+    case.grant(6, 31, 0, 0xA63, 12, last=False)
+    case.grant(6, 40, 1, 0xA64, 8)
+    case.end_with_counters()
+    return case
+
+
+def table_changes():
+    case = Case("table_changes", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
+                "exclusion map and spacing changes under traffic, a hand-over that waits")
+    case.reset(RESET_ALL, first_access=False)
+    first = mixed_profiles(10)
+    second = mixed_profiles(13)
+    third = mixed_profiles(15)
+    case.tables(first, exclude=exclusion(11, 5, 0))
+    case.ready(READY_HIGH)
+    for number in (10, 11, 12, 13):
+        case.frame(number)
+    case.frame(14, spacing=1)
+    case.sync(0, 5)
+    case.tables(second, exclude=exclusion(12, 31, 0))
+    case.read(REG_STATUS, 0x5)
+
+    # frame 10 stays stored without grants while frame 11 is written, so both sets are in use
+    case.sync(1, 1, offset_ns=300)
+    case.tables(third, exclude=exclusion(13, 17, 0), commit=False)
+    case.commit(wait=False)
+    case.read(REG_STATUS, 0x1)
+    case.write(REG_PROFILE + 1, profile_value(1, 0, 1, 32))
+    case.write(REG_COMMIT, 1)
+    case.read(REG_STICKY, STICKY_STAGING_BLOCKED)
+    case.read(REG_PROFILE + 1)
+    case.read(REG_STATUS, 0x1)
+
+    # frame 10 must drain before frame 11 needs a fifth slot
+    case.grant(10, 0, 2, 0xB01, 1, last=False)
+    case.grant(10, 20, 1, 0xB02, 4)
+    case.wait_idle()
+    case.sync(1, 4)
+    case.grant(11, 2, 2, 0xB11, 2)
+    case.sync(2, 1)
+    case.grant(12, 0, 2, 0xB21, 1, last=False)
+    case.grant(12, 9, 2, 0xB22, 2)
+
+    # spacing change while a frame is stored, the next 50 kHz frame is refused
+    case.sync(2, 5)
+    case.tables(third, exclude=exclusion(14, 60, 1), spacing=1)
+    case.read(REG_STATUS, 0xD)
+    case.sync(3, 1)
+    case.grant(13, 0, 1, 0xB31, 5)
+    case.sync(4, 1)
+    case.read(REG_STATUS, 0xD)
+    case.grant(14, 0, 3, 0xB41, 6, last=False)
+    case.grant(14, 26, 3, 0xB42, 7)
+    case.end_with_counters()
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "spacing25": spacing25,
+    "pilots": pilots,
+    "profiles": profiles,
+    "backpressure": backpressure,
+    "reset_lane": reset_lane,
+    "reset_core_reg": reset_core_reg,
+    "reset_all": reset_all,
+    "overflow": overflow,
+    "lane_errors": lane_errors,
+    "grants": grants,
+    "table_changes": table_changes,
+}
+
+
+def build(names):
+    for name in names or CASES:
+        yield CASES[name]()
