@@ -118,7 +118,9 @@ each lane when all four have one. The step is an error when the four entries
 are not all samples or all markers, when the markers differ in TYPE or INFO,
 or when an entry carries the error flag. An error, the loss of lock on any
 lane, or a lane in reset abandons the frame being written, adds one to
-DESKEW_ERRORS and returns deskew to the wait for a frame start.
+DESKEW_ERRORS and returns deskew to the wait for a frame start. While deskew
+waits, nothing is counted, and every buffer is flushed as long as any lane is
+unlocked.
 
 Ring write
 ----------
@@ -129,8 +131,11 @@ marker's spacing differs from the applied spacing, or when a spacing change is
 pending. A pending spacing change is applied at a frame start when the ring
 is empty (no frame stored or being written), and that frame is then taken
 under the new spacing. A frame start that arrives while a frame is being
-written abandons that frame (FRAMES_ABANDONED, sticky FRAME_ABANDONED).
-Symbols outside a frame are discarded.
+written abandons that frame. Every abandon, whether from such a frame start or
+from deskew, counts in FRAMES_ABANDONED and sets FRAME_ABANDONED. Symbols
+outside a frame are discarded. Symbol-start markers are not checked against
+the frame's number or spacing, and each symbol is taken as N samples of the
+applied spacing.
 
 The accepted frame is tagged with the table set in force at its frame start
 and uses that set's exclusion map. Subcarrier i of a symbol (i = 0 to N - 1) is
@@ -142,7 +147,8 @@ subcarriers 2k in bits 15:0 and 2k+1 in bits 31:16, each sample as
 **Slots.** A symbol takes one slot of W words, W = 128 at 50 kHz and 256 at
 25 kHz. The ring has NS = 40 slots at 50 kHz and 20 at 25 kHz. Slot s lies in
 bank s mod 10 at word address (s div 10) * W. Symbols of a frame take
-consecutive slots, modulo NS, in arrival order. When a symbol finds no free
+consecutive slots, modulo NS, in arrival order, starting at the slot after
+the last stored frame (slot 0 after a core reset or a spacing change). When a symbol finds no free
 slot the frame is dropped: its slots are freed, FRAMES_OVERFLOW counts it, the
 sticky RING_OVERFLOW bit is set, and the write side waits for the next frame
 start. A frame is stored when its K-th symbol is complete. Its minislot count
@@ -154,7 +160,7 @@ more slots than the ring has.
 numbers. The flag of F is set when frame F is dropped, abandoned or refused,
 and cleared when frame F is accepted. At a frame start with number F after one
 with number P, the numbers P+1 to F-1 (modulo 16) are marked lost, since those
-frames were missed.
+frames were missed. When F equals P the other fifteen numbers are marked.
 
 Grants
 ------
@@ -185,7 +191,8 @@ A served grant with first + count greater than M is rejected
 count 0 produces no LLRs. A rejected or empty grant still acts on its last
 flag. When the served grant with the last flag is done, the frame's slots are
 released once all its reads have been issued, and the next frame can be
-stored. GRANTS_DONE counts served grants that were not rejected.
+stored. The grant behind a flagged grant already sees the frame released.
+GRANTS_DONE counts served grants that were not rejected.
 
 Read order and interleaving
 ---------------------------
@@ -228,7 +235,8 @@ llr_cw_first marks the beat that holds a codeword's first LLR and
 llr_cw_last the one that holds its last. A beat may hold fewer than 32 LLRs
 inside a codeword. A grant that produces no LLRs sends no beat.
 
-**Latency.** With llr_ready held high, every LLR of a read that a bank samples
+**Latency.** With llr_ready held high from the read until its last LLR has
+left, every LLR of a read that a bank samples
 at a rising edge of core_clk is on llr_data, with llr_valid high, by the
 twelfth rising edge after it. When llr_ready is low the pipeline stalls and no
 LLR is lost.
@@ -249,6 +257,9 @@ Bits          Field                  Meaning
 15:8          SCALE                  S
 29:16         CW_LENGTH              L in LLRs; a write below 32 stores 32
 ============  =====================  =============================================
+
+A profile reads 0x00200001 after reset, which is what a write of 0 stores.
+The other staging registers reset to 0.
 
 Register map
 ------------
@@ -282,7 +293,8 @@ bit 2, the applied spacing in bit 3 and LANE_LOCK[3:0] in bits 7:4.
 
 STICKY holds RING_OVERFLOW (bit 0), FRAME_ABANDONED (1), FRAME_REFUSED (2),
 GRANT_DISCARDED (3), GRANT_REJECTED (4), STAGING_BLOCKED (5), LANE_LOSS[3:0]
-(11:8) and LANE_FULL[3:0] (15:12). A bit is set by its event and cleared by
+(11:8) and LANE_FULL[3:0] (15:12). LANE_LOSS is set whenever a lane's lock
+falls, a lane reset included. A bit is set by its event and cleared by
 writing 1 to it; an event in the same cycle as the clear leaves it set.
 cfg_irq is high while any STICKY bit with its enable set is 1.
 
@@ -293,18 +305,23 @@ cycles old.
 **Access.** The host raises cfg_req with cfg_write, cfg_addr and cfg_wdata and
 holds them until cfg_ack is high. cfg_ack is high for one cycle, two cycles
 after the request is first seen, with cfg_rdata valid in that cycle for a
-read. The host must lower cfg_req in the cycle after cfg_ack. cfg_rdata is 0
-in every other cycle.
+read. More exactly, if the rising edge E is the first to sample cfg_req high,
+cfg_ack is driven high by edge E+2 and low again by edge E+3. The host must
+lower cfg_req in the cycle after cfg_ack. cfg_rdata is 0 in every other
+cycle.
 
 **Tables.** Profiles, pilot patterns, exclusion map and spacing are written
 into staging registers and handed over by writing COMMIT. COMMIT_BUSY is set
 until the core has taken them; a COMMIT written while busy is ignored, and a
 write to a staging register while busy is acknowledged but not performed, and
 sets STAGING_BLOCKED. The core keeps two table sets, A and B, each with the
-profiles, pilot patterns and exclusion map. It copies a hand-over into the set
+profiles, pilot patterns and exclusion map. After a core reset set A is in
+force and neither set is valid, so the first hand-over goes to set B. It
+copies a hand-over into the set
 that is not in force, but only when no frame being written or stored is tagged
 with that set. It then makes that set the one in force and valid, takes the
-spacing as pending, and clears COMMIT_BUSY. A frame keeps the set it was tagged
+spacing as pending when it differs from the applied one, and clears
+COMMIT_BUSY. A COMMIT written while the core is in reset is ignored. A frame keeps the set it was tagged
 with until it is released.
 
 Resets
@@ -320,17 +337,20 @@ one presented earlier waits.
 =================  ========================================================
 Reset alone        Effect
 =================  ========================================================
-rst_laneN_n        lane N unlocks and its buffer empties; deskew sees a
-                   lost lane, abandons the frame being written and waits
-                   for a frame start
+rst_laneN_n        lane N unlocks (LANE_LOSS is set) and its buffer
+                   empties; deskew sees a lost lane, abandons the frame
+                   being written and waits for a frame start
 rst_core_n         all frames, grants, LLRs in flight, counters and both
                    table sets are cleared (TABLES_VALID is 0 until the next
-                   COMMIT); all four buffers empty; lane lock is kept;
+                   COMMIT); all four buffers empty and drop lane words
+                   without LANE_FULL until the reset ends; lane lock is
+                   kept;
                    a hand-over in progress is cancelled (COMMIT_BUSY
                    clears)
 rst_reg_n          registers, staging, sticky bits and enables return to
                    reset values; a hand-over in progress is cancelled and
-                   the core goes on with the set in force
+                   the core goes on with the set in force; the counters,
+                   which live in the core, are kept
 =================  ========================================================
 
 Every crossing between two domains is reset from both domains' resets, so a

@@ -48,8 +48,9 @@ The top makes one synchronized reset per domain (``rst_core_sync_n``,
 ``rst_lane_sync_n[N]``, ``rst_reg_sync_n``) and one for each end of each
 crossing: ``xrst_lane_n[N]`` and ``xrst_core_lane_n[N]`` from
 ``rst_laneN_n & rst_core_n``, and ``xrst_reg_core_n`` and ``xrst_core_reg_n``
-from ``rst_reg_n & rst_core_n``, into the reg_clk and core_clk domains. All
-are made by dmr_reset_sync.
+from ``rst_reg_n & rst_core_n``, into the reg_clk and core_clk domains, and
+``xrst_reg_lane_n[N]`` from ``rst_laneN_n & rst_reg_n`` into reg_clk for the
+lane-full toggles. All are made by dmr_reset_sync.
 
 Internal interfaces
 -------------------
@@ -105,14 +106,18 @@ frame_number        4      its number
 frame_base          6      its first slot
 frame_set           1      table set it was tagged with
 frame_minislots     6      M
-frame_release       1      pulse from the read side: release the frame
+frame_release       1      pulse from the read side: release the frame;
+                           the record is updated at the next edge, and the
+                           walker ignores it while the pulse is high
 lost_flags          16     lost flag per frame number
 spacing             1      applied spacing, 1 for 25 kHz
 ==================  =====  ================================================
 
 Tables (core_clk). Ring write reads ``in_force_set``, ``tables_valid``,
 ``exclude_a[511:0]``, ``exclude_b[511:0]`` and ``staged_spacing``, and reports
-``writing_valid`` and ``writing_set`` for the frame being written. The read
+``writing_valid`` and ``writing_set`` for the frame being written. The tables
+also take ``frame_valid`` and ``frame_set``, since the stored frame holds its
+set too. The read
 side looks up a profile combinationally through ``lookup_set``,
 ``lookup_profile[3:0]`` and gets ``lookup_bits_per_axis[2:0]``,
 ``lookup_pilot[31:0]``, ``lookup_scale[7:0]`` and ``lookup_cw_length[13:0]``.
@@ -120,7 +125,9 @@ The hand-over from the register port is a toggle ``xfer_req_toggle`` with the
 staged data ``xfer_profiles[431:0]`` (27 bits per profile: m in 2:0, pilot
 number in 4:3, scale in 12:5, codeword length in 26:13), ``xfer_pilots[127:0]``,
 ``xfer_exclude[511:0]`` and ``xfer_spacing``, answered by ``xfer_ack_toggle``.
-The data is held by the register port until the answer is seen.
+The data is held by the register port until the answer is seen. The answer
+reaches the register port inside the status snapshot, so COMMIT_BUSY clears
+together with the new set in force and TABLES_VALID.
 
 Events to dmr_status_xfer (core_clk), one-cycle pulses: ``ev_frame_stored``,
 ``ev_frame_overflow``, ``ev_frame_abandoned``, ``ev_frame_refused``,
@@ -161,11 +168,19 @@ Cycle  Stage
 4      metrics L1 to L6 on the sample (dmr_demap)
 5      multiplication by the scale (dmr_demap)
 6      saturation, selection by bits per axis, count (dmr_demap)
-7      compaction of the cycle's LLRs (dmr_packer)
-8      fill-level accumulator (dmr_packer)
-9      output register at the llr_ ports (dmr_packer)
+7      compaction of the cycle's LLRs, split at a codeword end (dmr_packer)
+8      beat ring of six beats, the fill-level accumulator (dmr_packer)
+9      output register at the LLR port, with a one-entry skid (dmr_packer)
 =====  ===================================================================
 
 The metrics are taken on the 8-bit sample and then scaled, which is exact
 because S is not negative, and keeps the multipliers small (8 by 8 bits for
 L1 down to 3 by 8 bits for L6).
+
+Reads are paced to the LLR port. The walker earns 32 credits per cycle while
+the output can send and spends a read's LLR count (plus 32 for each codeword
+end inside it) when it issues the read. The packer refunds a beat closed at a
+codeword end and charges the slots lost to a partial beat. A partial beat is
+sent when its oldest LLR has waited three cycles, which keeps every read
+within twelve cycles of the port while llr_ready is high. Up to four grants
+can be in flight, each with its owner in a small queue in the packer.
