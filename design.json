@@ -118,7 +118,7 @@
       "tests/cases/table_changes_stimulus.hex",
       "tests/cases/table_changes_beats.hex"
     ],
-    "seconds": 32,
+    "seconds": 34,
     "plusargs": [
       "+test=workload",
       "+test=spacing25",

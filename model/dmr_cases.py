@@ -16,6 +16,9 @@ FAST_SYMBOL_25 = 9000
 
 LANE_STICKY = 0xFF00
 
+# llr_ready high in three cycles of four, at random
+READY_BUSY = 4
+
 
 def uniform(m, pilot, scale, length):
     return [profile_value(m, pilot, scale, length)] * 16
@@ -79,6 +82,8 @@ def spacing25():
     case.ready(READY_HIGH)
     case.frame(3, spacing=1)
     case.frame(4, spacing=1)
+    case.gap(2)
+    case.frame(5, spacing=1)
     case.sync(0, 1)
     case.read(REG_STATUS, 0xF)
     case.grant(3, 0, 3, 0x2001, 0, last=False)
@@ -93,6 +98,10 @@ def spacing25():
     case.grant(4, 0, 2, 0x2011, 1, last=False)
     case.grant(4, 2, 3, 0x2012, 0, last=False)
     case.grant(4, top - 4, 4, 0x2013, 3)
+
+    # the third frame starts at slot 16, in the second row of banks
+    case.grant(5, 1, 2, 0x2021, 2, last=False)
+    case.grant(5, top - 3, 3, 0x2022, 0)
     case.end_with_counters()
     return case
 
@@ -167,16 +176,29 @@ def profiles():
 
 
 def backpressure():
-    case = Case("backpressure", FAST_LANE_PS, 5600, 11200, "llr_ready random and held low")
+    case = Case("backpressure", FAST_LANE_PS, 5600, 11200, "llr_ready random, mostly high and held low")
     case.reset(RESET_ALL, first_access=False)
-    case.tables(mixed_profiles(1))
+    profiles = mixed_profiles(1)
+    profiles[7] = profile_value(6, 0, 50, 112)
+    profiles[9] = profile_value(2, 0, 45, 33)
+    case.tables(profiles)
     for n in range(2):
         case.frame(13 + n)
+    case.gap(1)
     case.ready(READY_RANDOM)
     case.sync(0, 1)
     case.grant(13, 0, 3, 0x3A01, 1, last=False)
     case.grant(13, 3, 2, 0x3A02, 2)
+
+    # short codewords with llr_ready mostly high stall the read pipeline with reads in flight
     case.sync(1, 1)
+    case.ready(READY_BUSY)
+    case.grant(14, 0, 28, 0x3A21, 9, last=False)
+    case.grant(14, 28, 2, 0x3A22, 7, last=False)
+    case.grant(14, 30, 2, 0x3A23, 12, last=False)
+    case.sync_tick(72)
+    case.drain()
+
     case.ready(READY_STRETCH)
     case.grant(14, 4, 3, 0x3A11, 5, last=False)
     case.grant(14, 10, 2, 0x3A12, 13)

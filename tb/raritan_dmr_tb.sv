@@ -36,6 +36,10 @@ module raritan_dmr_tb;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STRETCH = 3;
+  localparam int READY_BUSY = 4;
+
+  // throughput bound of the measured workload, in core cycles from first beat to last
+  localparam longint DRAIN_LIMIT = 3500;
 
   // pins
   logic       core_clk = 1'b0;
@@ -322,6 +326,7 @@ module raritan_dmr_tb;
   int           group_started = -1;
   longint       group_first_cycle = 0;
   longint       drain_cycles = -1;
+  bit           ready_dropped = 1'b0;
 
   function automatic int row_group(input int index);
     return int'(expected[index + 1][253:224]);
@@ -365,6 +370,7 @@ module raritan_dmr_tb;
     if (offset == 0 && row_group(row) != group_started) begin
       group_started = row_group(row);
       group_first_cycle = core_cycle;
+      ready_dropped = 1'b0;
     end
     if (llr_modem != entry[213:200]) begin
       fail($sformatf("llr_modem %0h, expected %0h (row %0d, grant %0d)", llr_modem, entry[213:200], row,
@@ -408,6 +414,10 @@ module raritan_dmr_tb;
       if (row + 1 >= rows || row_group(row + 1) != row_group(row)) begin
         if (row_measured(row) && row_group(row) == group_started) begin
           $display("grant %0d drained in %0d cycles", row_group(row), core_cycle - group_first_cycle);
+          if (!ready_dropped && core_cycle - group_first_cycle > DRAIN_LIMIT) begin
+            fail($sformatf("grant %0d drained in %0d cycles with llr_ready high, above %0d", row_group(row),
+                           core_cycle - group_first_cycle, DRAIN_LIMIT));
+          end
           if (core_cycle - group_first_cycle > drain_cycles) begin
             drain_cycles = core_cycle - group_first_cycle;
           end
@@ -441,6 +451,9 @@ module raritan_dmr_tb;
           fail("the beat changed while llr_ready was low");
         end
       end
+      if (!llr_ready) begin
+        ready_dropped = 1'b1;
+      end
       if (llr_valid && llr_ready) begin
         check_beat();
       end
@@ -454,6 +467,7 @@ module raritan_dmr_tb;
         READY_LOW: llr_ready <= 1'b0;
         READY_HIGH: llr_ready <= 1'b1;
         READY_RANDOM: llr_ready <= 1'($urandom);
+        READY_BUSY: llr_ready <= $urandom_range(3) != 0;
         default: begin
           if (stretch > 0) begin
             stretch <= stretch - 1;
