@@ -4,6 +4,7 @@
     "rtl/dmr_sync.sv",
     "rtl/dmr_reset_sync.sv",
     "rtl/dmr_clock_gate.sv",
+    "rtl/dmr_gated_register.sv",
     "rtl/dmr_ring_bank.sv",
     "rtl/dmr_lane_rx.sv",
     "rtl/dmr_lane_fifo.sv",

@@ -126,99 +126,57 @@ module dmr_tables (
   logic [31:0] pilot_b [4];
 
   for (genvar index = 0; index < 16; index++) begin : g_profile
-    logic        clk_a;
-    logic        clk_b;
-    logic [26:0] entry_a;
-    logic [26:0] entry_b;
-
-    dmr_clock_gate u_gate_a (
-      .clk       (clk),
-      .enable    (copy_a),
-      .scan_en   (scan_en),
-      .gated_clk (clk_a)
+    dmr_gated_register #(.WIDTH(27)) u_entry_a (
+      .clk     (clk),
+      .enable  (copy_a),
+      .scan_en (scan_en),
+      .d       (xfer_profiles[27*index +: 27]),
+      .q       (profile_a[index])
     );
 
-    dmr_clock_gate u_gate_b (
-      .clk       (clk),
-      .enable    (copy_b),
-      .scan_en   (scan_en),
-      .gated_clk (clk_b)
+    dmr_gated_register #(.WIDTH(27)) u_entry_b (
+      .clk     (clk),
+      .enable  (copy_b),
+      .scan_en (scan_en),
+      .d       (xfer_profiles[27*index +: 27]),
+      .q       (profile_b[index])
     );
-
-    always_ff @(posedge clk_a) begin
-      entry_a <= xfer_profiles[27*index +: 27];
-    end
-
-    always_ff @(posedge clk_b) begin
-      entry_b <= xfer_profiles[27*index +: 27];
-    end
-
-    assign profile_a[index] = entry_a;
-    assign profile_b[index] = entry_b;
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_pilot
-    logic        clk_a;
-    logic        clk_b;
-    logic [31:0] entry_a;
-    logic [31:0] entry_b;
-
-    dmr_clock_gate u_gate_a (
-      .clk       (clk),
-      .enable    (copy_a),
-      .scan_en   (scan_en),
-      .gated_clk (clk_a)
+    dmr_gated_register #(.WIDTH(32)) u_entry_a (
+      .clk     (clk),
+      .enable  (copy_a),
+      .scan_en (scan_en),
+      .d       (xfer_pilots[32*index +: 32]),
+      .q       (pilot_a[index])
     );
 
-    dmr_clock_gate u_gate_b (
-      .clk       (clk),
-      .enable    (copy_b),
-      .scan_en   (scan_en),
-      .gated_clk (clk_b)
+    dmr_gated_register #(.WIDTH(32)) u_entry_b (
+      .clk     (clk),
+      .enable  (copy_b),
+      .scan_en (scan_en),
+      .d       (xfer_pilots[32*index +: 32]),
+      .q       (pilot_b[index])
     );
-
-    always_ff @(posedge clk_a) begin
-      entry_a <= xfer_pilots[32*index +: 32];
-    end
-
-    always_ff @(posedge clk_b) begin
-      entry_b <= xfer_pilots[32*index +: 32];
-    end
-
-    assign pilot_a[index] = entry_a;
-    assign pilot_b[index] = entry_b;
   end
 
   for (genvar index = 0; index < 16; index++) begin : g_exclude
-    logic        clk_a;
-    logic        clk_b;
-    logic [31:0] entry_a;
-    logic [31:0] entry_b;
-
-    dmr_clock_gate u_gate_a (
-      .clk       (clk),
-      .enable    (copy_a),
-      .scan_en   (scan_en),
-      .gated_clk (clk_a)
+    dmr_gated_register #(.WIDTH(32)) u_entry_a (
+      .clk     (clk),
+      .enable  (copy_a),
+      .scan_en (scan_en),
+      .d       (xfer_exclude[32*index +: 32]),
+      .q       (exclude_a[32*index +: 32])
     );
 
-    dmr_clock_gate u_gate_b (
-      .clk       (clk),
-      .enable    (copy_b),
-      .scan_en   (scan_en),
-      .gated_clk (clk_b)
+    dmr_gated_register #(.WIDTH(32)) u_entry_b (
+      .clk     (clk),
+      .enable  (copy_b),
+      .scan_en (scan_en),
+      .d       (xfer_exclude[32*index +: 32]),
+      .q       (exclude_b[32*index +: 32])
     );
-
-    always_ff @(posedge clk_a) begin
-      entry_a <= xfer_exclude[32*index +: 32];
-    end
-
-    always_ff @(posedge clk_b) begin
-      entry_b <= xfer_exclude[32*index +: 32];
-    end
-
-    assign exclude_a[32*index +: 32] = entry_a;
-    assign exclude_b[32*index +: 32] = entry_b;
   end
 
   // profile lookup

@@ -14,6 +14,7 @@ iverilog -g2012 -o "$out/sim" -s tb_config \
   "$root/rtl/dmr_sync.sv" \
   "$root/rtl/dmr_reset_sync.sv" \
   "$root/rtl/dmr_clock_gate.sv" \
+  "$root/rtl/dmr_gated_register.sv" \
   "$root/tests/models/sky130_fd_sc_hd__sdlclkp_2.v"
 cd "$out"
 vvp -n sim | tee sim.log
