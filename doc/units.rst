@@ -173,6 +173,17 @@ Cycle  Stage
 9      output register at the LLR port, with a one-entry skid (dmr_packer)
 =====  ===================================================================
 
+The walker has two stages ahead of cycle 0. The position stage steps through
+the walk and writes every read that holds a sample into a two-entry queue,
+together with its banks, addresses, mask and LLR count. It moves on while the
+queue has room, so it never waits for the issue decision. The issue stage
+takes the read at the head of the queue, finds the codeword ends in it,
+checks and charges the credit, and loads the cycle-0 registers. A grant's
+first read is therefore issued one cycle after its walk starts. The grant's
+last read is the last read of its last minislot that holds a sample. It is
+found from the pilot pattern when the grant is set up (the last pair with a
+sample and, for a one-word step, the symbol parity of the pair's last read).
+
 The metrics are taken on the 8-bit sample and then scaled, which is exact
 because S is not negative, and keeps the multipliers small (8 by 8 bits for
 L1 down to 3 by 8 bits for L6).

@@ -59,7 +59,8 @@ module dmr_demap (
   logic signed [4:0] metric_q5;
   logic signed [3:0] metric_q6;
   logic [2:0]        metric_bits;
-  logic [7:0]        metric_scale;
+  logic [7:0]        metric_scale_i;
+  logic [7:0]        metric_scale_q;
 
   assign metric_load = advance & in_valid;
 
@@ -97,17 +98,21 @@ module dmr_demap (
     metric_i5 <= next_i5;
     metric_i6 <= next_i6;
     metric_bits <= in_bits_per_axis;
+    metric_scale_i <= in_scale;
   end
 
   always_ff @(posedge metric_clk[3]) begin
     metric_q4 <= next_q4;
     metric_q5 <= next_q5;
     metric_q6 <= next_q6;
-    metric_scale <= in_scale;
+    metric_scale_q <= in_scale;
   end
 
   // stage 5 scale
-  logic signed [8:0]  scale;
+  // each axis has its own copy of the scale, which halves the fanout ahead of
+  // the multipliers
+  logic signed [8:0]  scale_i;
+  logic signed [8:0]  scale_q;
   // the low five bits of each product fall away in the floor division
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [15:0] product_i1;
@@ -124,21 +129,22 @@ module dmr_demap (
   logic signed [10:0] product_q6;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scale = $signed({1'b0, metric_scale});
+  assign scale_i = $signed({1'b0, metric_scale_i});
+  assign scale_q = $signed({1'b0, metric_scale_q});
 
   // every product fits its width, since |L_k| <= 2^(8-k) and S <= 255
-  assign product_i1 = 16'(metric_i1 * scale);
-  assign product_i2 = 15'(metric_i2 * scale);
-  assign product_i3 = 14'(metric_i3 * scale);
-  assign product_i4 = 13'(metric_i4 * scale);
-  assign product_i5 = 12'(metric_i5 * scale);
-  assign product_i6 = 11'(metric_i6 * scale);
-  assign product_q1 = 16'(metric_q1 * scale);
-  assign product_q2 = 15'(metric_q2 * scale);
-  assign product_q3 = 14'(metric_q3 * scale);
-  assign product_q4 = 13'(metric_q4 * scale);
-  assign product_q5 = 12'(metric_q5 * scale);
-  assign product_q6 = 11'(metric_q6 * scale);
+  assign product_i1 = 16'(metric_i1 * scale_i);
+  assign product_i2 = 15'(metric_i2 * scale_i);
+  assign product_i3 = 14'(metric_i3 * scale_i);
+  assign product_i4 = 13'(metric_i4 * scale_i);
+  assign product_i5 = 12'(metric_i5 * scale_i);
+  assign product_i6 = 11'(metric_i6 * scale_i);
+  assign product_q1 = 16'(metric_q1 * scale_q);
+  assign product_q2 = 15'(metric_q2 * scale_q);
+  assign product_q3 = 14'(metric_q3 * scale_q);
+  assign product_q4 = 13'(metric_q4 * scale_q);
+  assign product_q5 = 12'(metric_q5 * scale_q);
+  assign product_q6 = 11'(metric_q6 * scale_q);
 
   logic              scaled_valid;
   logic              scaled_load;

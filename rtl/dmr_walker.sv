@@ -83,14 +83,15 @@ module dmr_walker #(
   logic [1:0]  base_row;
   logic [3:0]  base_bank;
   logic        narrow;
-  logic [8:0]  valid_per_minislot;
+  logic [5:0]  final_step;
+  logic [5:0]  last_step;
+  logic [2:0]  last_pair;
 
   // walk position
+  logic        position_live;
   logic [5:0]  symbol_step;
   logic [2:0]  pair;
   logic [5:0]  minislot;
-  logic [8:0]  minislot_remaining;
-  logic [13:0] cw_remaining;
   logic [5:0]  position_symbol [WORDS];
   logic [1:0]  position_row [WORDS];
   logic [3:0]  position_bank [WORDS];
@@ -108,6 +109,7 @@ module dmr_walker #(
   logic [4:0]  next_llrs_odd;
 
   logic signed [9:0] credit;
+  logic [13:0]       cw_remaining;
 
   // frame geometry
   logic [5:0] symbols;
@@ -138,28 +140,6 @@ module dmr_walker #(
   assign lookup_set = frame_set;
   assign lookup_profile = head_profile;
 
-  // setup values
-  logic [4:0] pilot_total;
-  logic [8:0] setup_valid;
-  logic [6:0] llrs_full_read;
-  logic       setup_narrow;
-
-  always_comb begin
-    pilot_total = '0;
-    for (int index = 0; index < 16; index++) begin
-      if (wide || index < 8) begin
-        pilot_total = pilot_total + {4'd0, pilot[index]} + {4'd0, pilot[16 + index]};
-      end
-    end
-  end
-
-  // a minislot always has 288 samples, 8 x 36 or 16 x 18
-  assign setup_valid = wide ? 9'd288 - 9'(pilot_total * 9) : 9'd288 - 9'(pilot_total * 18);
-
-  // two codeword ends in one read need more LLRs than the codeword length plus one
-  assign llrs_full_read = 7'(bits_per_axis * LLRS_PER_CYCLE);
-  assign setup_narrow = {7'd0, llrs_full_read} >= cw_length + 14'd2;
-
   // pair values
   function automatic logic [2:0] order_of(input logic [2:0] index, input logic wide_spacing);
     if (wide_spacing) begin
@@ -177,6 +157,39 @@ module dmr_walker #(
     endcase
   endfunction
 
+  // setup values
+  logic [6:0] llrs_full_read;
+  logic       setup_narrow;
+  logic [5:0] setup_step;
+  logic [7:0] pair_valid;
+  logic       any_valid;
+  logic [2:0] setup_last_pair;
+  logic [1:0] closing_pilots;
+
+  // two codeword ends in one read need more LLRs than the codeword length plus one
+  assign llrs_full_read = 7'(bits_per_axis * LLRS_PER_CYCLE);
+  assign setup_narrow = {7'd0, llrs_full_read} >= cw_length + 14'd2;
+  assign setup_step = (WORDS == 1 || setup_narrow) ? 6'd1 : 6'(WORDS);
+
+  // the last read of a minislot with a sample in it closes the grant. a pair
+  // reads both symbol parities, so only a one-word step can end on a read
+  // that holds pilots alone, and then the read before it is the last one.
+  always_comb begin
+    setup_last_pair = '0;
+    for (int index = 0; index < 8; index++) begin
+      logic [2:0] order;
+      order = order_of(3'(index), wide);
+      pair_valid[index] = 3'(index) <= pairs_last && !(&{pilot[{1'b1, order, 1'b0} +: 2], pilot[{1'b0, order, 1'b0} +: 2]});
+      if (pair_valid[index]) begin
+        setup_last_pair = 3'(index);
+      end
+    end
+  end
+
+  assign any_valid = |pair_valid;
+  assign closing_pilots = setup_last_pair[0] ? pilot[{1'b0, order_of(setup_last_pair, wide), 1'b0} +: 2]
+                                             : pilot[{1'b1, order_of(setup_last_pair, wide), 1'b0} +: 2];
+
   logic [2:0] following_pair;
   logic [2:0] following_order;
 
@@ -191,19 +204,20 @@ module dmr_walker #(
     next_llrs_odd <= llrs_of(pilot[{1'b1, following_order, 1'b0} +: 2], bits_per_axis);
   end
 
-  // candidate read
+  // candidate read at the walk position
   logic                 walking;
+  logic [5:0]           step;
   logic [WORDS-1:0]     position_on;
   logic [DEMAPPERS-1:0] mask;
-  logic [2:0]           sample_count;
   logic [6:0]           llr_count;
-  logic [5:0]           step;
+  logic [WORDS*4-1:0]   banks;
+  logic [WORDS*9-1:0]   addresses;
+  logic                 read_last;
 
   assign walking = state == WALK;
   assign step = (WORDS == 1 || narrow) ? 6'd1 : 6'(WORDS);
 
   always_comb begin
-    sample_count = '0;
     llr_count = '0;
     for (int word = 0; word < WORDS; word++) begin
       logic [1:0] pilots;
@@ -212,23 +226,60 @@ module dmr_walker #(
       mask[2 * word] = !position_on[word] || pilots[0];
       mask[2 * word + 1] = !position_on[word] || pilots[1];
       if (position_on[word]) begin
-        sample_count = sample_count + {2'd0, !pilots[0]} + {2'd0, !pilots[1]};
         llr_count = llr_count + {2'd0, position_symbol[word][0] ? llrs_odd : llrs_even};
+      end
+      banks[4 * word +: 4] = position_bank[word];
+      addresses[9 * word +: 9] = wide ? {position_row[word][0], minislot[4:0], pair_order}
+                                      : {position_row[word], minislot[4:0], pair_order[1:0]};
+    end
+  end
+
+  assign read_last = minislot == grant_end && pair == last_pair && symbol_step == last_step;
+
+  // candidate queue
+  // two entries let the walk move on a registered fill level, so the late issue
+  // decision reaches only the read registers, the credit and the queue pointers
+  logic [1:0]           entry_valid;
+  logic                 write_slot;
+  logic                 read_slot;
+  logic                 entry_last [2];
+  logic [6:0]           entry_count [2];
+  logic [DEMAPPERS-1:0] entry_mask [2];
+  logic [WORDS*4-1:0]   entry_bank [2];
+  logic [WORDS*9-1:0]   entry_address [2];
+
+  logic advance;
+  logic store;
+
+  assign advance = walking && position_live && !entry_valid[write_slot];
+  assign store = advance && !(&mask);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (advance && write_slot == 1'(slot)) begin
+        entry_last[slot] <= read_last;
+        entry_count[slot] <= llr_count;
+        entry_mask[slot] <= mask;
+        entry_bank[slot] <= banks;
+        entry_address[slot] <= addresses;
       end
     end
   end
 
-  logic [7:0] charge;
-  logic read_last;
-  logic credit_ok;
-  logic issue;
-  logic advance;
+  // queued read
+  logic                 queued;
+  logic                 queued_last;
+  logic [6:0]           queued_count;
+  logic [DEMAPPERS-1:0] queued_mask;
+  logic [WORDS*4-1:0]   queued_bank;
+  logic [WORDS*9-1:0]   queued_address;
 
-  assign read_last = minislot == grant_end && {6'd0, sample_count} == minislot_remaining;
-  // a read waits for its whole charge, or for a full bucket when the charge is larger
-  assign credit_ok = credit >= $signed({2'd0, charge}) || credit == 10'(CREDIT_CAP);
-  assign issue = walking && sample_count != 3'd0 && credit_ok && !stall_next;
-  assign advance = walking && (sample_count == 3'd0 || issue);
+  assign queued = entry_valid[read_slot];
+  assign queued_last = entry_last[read_slot];
+  assign queued_count = entry_count[read_slot];
+  assign queued_mask = entry_mask[read_slot];
+  assign queued_bank = entry_bank[read_slot];
+  assign queued_address = entry_address[read_slot];
 
   // codeword ends inside the read
   logic [6:0]  split;
@@ -238,29 +289,60 @@ module dmr_walker #(
   logic [6:0]  tail;
 
   always_comb begin
-    tail = llr_count - 7'(cw_remaining);
-    split = llr_count;
+    tail = queued_count - 7'(cw_remaining);
+    split = queued_count;
     close_a = 1'b0;
     close_b = 1'b0;
-    cw_after = cw_remaining - {7'd0, llr_count};
-    if (cw_remaining < {7'd0, llr_count}) begin
+    cw_after = cw_remaining - {7'd0, queued_count};
+    if (cw_remaining < {7'd0, queued_count}) begin
       split = 7'(cw_remaining);
       close_a = 1'b1;
-      close_b = read_last || {7'd0, tail} == cw_length;
+      close_b = queued_last || {7'd0, tail} == cw_length;
       cw_after = close_b ? cw_length : cw_length - {7'd0, tail};
-    end else if (cw_remaining == {7'd0, llr_count}) begin
+    end else if (cw_remaining == {7'd0, queued_count}) begin
       close_a = 1'b1;
       cw_after = cw_length;
-    end else if (read_last) begin
+    end else if (queued_last) begin
       close_a = 1'b1;
     end
   end
 
+  // pacing to the port's 32 LLRs per cycle. a codeword end is charged a whole
+  // beat at issue and the packer refunds the LLRs that filled it, so the count
+  // never runs ahead of the slots the port will spend.
+  // the charge is 0, 1 or 2 beats above the LLR count, and every outcome is
+  // formed from registers ahead of the codeword compare that picks one
+  logic signed [11:0] credit_base;
+  logic [2:0]         affordable;
+  logic signed [9:0]  credit_spent [3];
+  logic signed [9:0]  credit_kept;
+  logic               credit_ok;
+  logic               issue;
 
-  assign charge = {1'b0, llr_count} + (close_a ? 8'd32 : 8'd0) + (close_b ? 8'd32 : 8'd0);
+  function automatic logic signed [9:0] credit_limit(input logic signed [11:0] sum);
+    return sum > 12'(CREDIT_CAP) ? 10'(CREDIT_CAP) : 10'(sum);
+  endfunction
+
+  assign credit_base = 12'(credit) + (ready_registered ? 12'sd32 : 12'sd0) + $signed({5'd0, refund}) - $signed({7'd0, lost});
+  assign credit_kept = credit_limit(credit_base);
+
+  always_comb begin
+    for (int ends = 0; ends < 3; ends++) begin
+      logic [7:0] charge;
+      charge = {1'b0, queued_count} + 8'(32 * ends);
+      // a read waits for its whole charge, or for a full bucket when the charge is larger
+      affordable[ends] = credit >= $signed({2'd0, charge}) || credit == 10'(CREDIT_CAP);
+      credit_spent[ends] = credit_limit(credit_base - $signed({4'd0, charge}));
+    end
+  end
+
+  assign credit_ok = close_b ? affordable[2] : (close_a ? affordable[1] : affordable[0]);
+  assign issue = queued && credit_ok && !stall_next;
 
   // next position
   logic        pair_done;
+  logic [4:0]  bank_step;
+  logic [4:0]  bank_step_wrapped;
   logic [5:0]  stepped_symbol [WORDS];
   logic [1:0]  stepped_row [WORDS];
   logic [3:0]  stepped_bank [WORDS];
@@ -269,20 +351,20 @@ module dmr_walker #(
   logic [3:0]  start_bank [WORDS];
   logic [2:0]  start_pair;
 
-  assign pair_done = symbol_step + step == symbols;
+  assign pair_done = symbol_step == final_step;
   assign start_pair = walking ? following_pair : 3'd0;
+  assign bank_step = 5'(step);
+  assign bank_step_wrapped = 5'(step) + {2'd0, slot_gap};
 
   always_comb begin
     for (int word = 0; word < WORDS; word++) begin
-      logic [5:0] symbol_sum;
       logic       wrapped;
       logic [4:0] bank_sum;
       logic [3:0] offset;
 
-      symbol_sum = position_symbol[word] + step;
-      wrapped = symbol_sum >= symbols;
-      stepped_symbol[word] = wrapped ? symbol_sum - symbols : symbol_sum;
-      bank_sum = {1'b0, position_bank[word]} + 5'(step) + (wrapped ? {2'd0, slot_gap} : 5'd0);
+      wrapped = position_symbol[word] >= final_step;
+      stepped_symbol[word] = wrapped ? position_symbol[word] - final_step : position_symbol[word] + step;
+      bank_sum = {1'b0, position_bank[word]} + (wrapped ? bank_step_wrapped : bank_step);
       stepped_bank[word] = bank_sum >= 5'd10 ? 4'(bank_sum - 5'd10) : bank_sum[3:0];
       stepped_row[word] = bank_sum < 5'd10 ? position_row[word] : (position_row[word] == rows_last ? 2'd0 : position_row[word] + 2'd1);
 
@@ -315,10 +397,6 @@ module dmr_walker #(
   end
 
   // control
-  logic finish_grant;
-
-  assign finish_grant = issue && read_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -328,6 +406,10 @@ module dmr_walker #(
       ev_grant_rejected <= 1'b0;
       ev_grant_done <= 1'b0;
       credit <= 10'(CREDIT_CAP);
+      position_live <= 1'b0;
+      entry_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
       frame_release <= 1'b0;
       owner_push <= 1'b0;
@@ -348,7 +430,7 @@ module dmr_walker #(
           if (grant_reject) begin
             ev_grant_rejected <= 1'b1;
             state <= FINISH;
-          end else if (grant_empty || setup_valid == 9'd0) begin
+          end else if (grant_empty || !any_valid) begin
             ev_grant_done <= 1'b1;
             state <= FINISH;
           end else if (!owner_full) begin
@@ -357,7 +439,7 @@ module dmr_walker #(
           end
         end
         WALK: begin
-          if (finish_grant) begin
+          if (issue && queued_last) begin
             ev_grant_done <= 1'b1;
             state <= FINISH;
           end
@@ -371,14 +453,26 @@ module dmr_walker #(
         end
       endcase
 
-      // pacing to the port's 32 LLRs per cycle. a codeword end is charged a whole
-      // beat at issue and the packer refunds the LLRs that filled it, so the count
-      // never runs ahead of the slots the port will spend.
-      begin
-        logic signed [11:0] credit_sum;
-        credit_sum = 12'(credit) + (ready_registered ? 12'sd32 : 12'sd0) - (issue ? $signed({4'd0, charge}) : 12'sd0)
-                     + $signed({5'd0, refund}) - $signed({7'd0, lost});
-        credit <= credit_sum > 12'(CREDIT_CAP) ? 10'(CREDIT_CAP) : 10'(credit_sum);
+      credit <= issue ? (close_b ? credit_spent[2] : (close_a ? credit_spent[1] : credit_spent[0])) : credit_kept;
+
+      // queue pointers
+      if (state == SETUP) begin
+        position_live <= 1'b1;
+        entry_valid <= '0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+      end else begin
+        if (store) begin
+          entry_valid[write_slot] <= 1'b1;
+          write_slot <= !write_slot;
+          if (read_last) begin
+            position_live <= 1'b0;
+          end
+        end
+        if (issue) begin
+          entry_valid[read_slot] <= 1'b0;
+          read_slot <= !read_slot;
+        end
       end
     end
   end
@@ -403,8 +497,9 @@ module dmr_walker #(
 
     if (state == SETUP) begin
       narrow <= setup_narrow;
-      valid_per_minislot <= setup_valid;
-      minislot_remaining <= setup_valid;
+      final_step <= symbols - setup_step;
+      last_step <= symbols - setup_step - {5'd0, setup_step == 6'd1 && closing_pilots == 2'b11};
+      last_pair <= setup_last_pair;
       cw_remaining <= cw_length;
       symbol_step <= '0;
       pair <= '0;
@@ -440,13 +535,9 @@ module dmr_walker #(
         end
         if (pair == pairs_last) begin
           minislot <= minislot + 6'd1;
-          minislot_remaining <= valid_per_minislot;
-        end else begin
-          minislot_remaining <= minislot_remaining - {6'd0, sample_count};
         end
       end else begin
         symbol_step <= symbol_step + step;
-        minislot_remaining <= minislot_remaining - {6'd0, sample_count};
         for (int word = 0; word < WORDS; word++) begin
           position_symbol[word] <= stepped_symbol[word];
           position_row[word] <= stepped_row[word];
@@ -459,44 +550,49 @@ module dmr_walker #(
   assign owner_data = grant_owner;
 
   // read port, cycle 0
+  logic [9:0] bank_hit;
+
+  always_comb begin
+    for (int bank = 0; bank < 10; bank++) begin
+      bank_hit[bank] = 1'b0;
+      for (int word = 0; word < WORDS; word++) begin
+        if (position_on[word] && queued_bank[4 * word +: 4] == 4'(bank)) begin
+          bank_hit[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= '0;
       issue_valid <= 1'b0;
     end else begin
       issue_valid <= issue;
-      for (int bank = 0; bank < 10; bank++) begin
-        rd_en[bank] <= 1'b0;
-        for (int word = 0; word < WORDS; word++) begin
-          if (issue && position_on[word] && position_bank[word] == 4'(bank)) begin
-            rd_en[bank] <= 1'b1;
-          end
-        end
-      end
+      rd_en <= issue ? bank_hit : 10'd0;
     end
   end
 
+  // the sideband and the addresses follow the queued read whether or not it
+  // issues, since the bank and the read pipeline look at them only with an enable
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (queued) begin
       for (int bank = 0; bank < 10; bank++) begin
         for (int word = 0; word < WORDS; word++) begin
-          if (position_on[word] && position_bank[word] == 4'(bank)) begin
-            rd_addr[9 * bank +: 9] <= wide ? {position_row[word][0], minislot[4:0], pair_order}
-                                           : {position_row[word], minislot[4:0], pair_order[1:0]};
+          if (position_on[word] && queued_bank[4 * word +: 4] == 4'(bank)) begin
+            rd_addr[9 * bank +: 9] <= queued_address[9 * word +: 9];
           end
         end
       end
-      for (int word = 0; word < WORDS; word++) begin
-        issue_bank[4 * word +: 4] <= position_bank[word];
-      end
-      issue_mask <= mask;
+      issue_bank <= queued_bank;
+      issue_mask <= queued_mask;
       issue_bits <= bits_per_axis;
       issue_scale <= scale;
-      issue_last <= read_last;
+      issue_last <= queued_last;
       issue_close_a <= close_a;
       issue_close_b <= close_b;
       issue_split <= split;
-      issue_count <= llr_count;
+      issue_count <= queued_count;
     end
   end
 
