@@ -119,7 +119,7 @@
       "tests/cases/table_changes_stimulus.hex",
       "tests/cases/table_changes_beats.hex"
     ],
-    "seconds": 34,
+    "seconds": 36,
     "plusargs": [
       "+test=workload",
       "+test=spacing25",

@@ -265,44 +265,48 @@ any buffering) over the core area that the macros leave free.
 
 #. The macro measures 683.1 x 416.54 um (SIZE in the kit's LEF). One macro
    covers 0.28454 mm2 and ten cover 2.8454 mm2.
-#. The cell area is estimated at 0.55 mm2 after scan replacement (38,400
-   planned cells at about 14.3 um2 each). At 45% it needs
-   0.55 / 0.45 = 1.2222 mm2.
-#. The core is 2.8454 + 1.2222 = 4.0676 mm2. At 1.4:1 its height is
-   sqrt(4.0676 / 1.4) = 1,704.5 um and its width 1.4 x 1,704.5 = 2,386.3 um.
+#. The cell area at the start of placement, after scan replacement, is
+   0.5514 mm2 (the floorplan check on the first placed run; the plan's estimate
+   was 0.55 mm2). At 45% it needs 0.5514 / 0.45 = 1.2253 mm2 of core free of
+   macros.
+#. The core is 2.8454 + 1.2223 = 4.0677 mm2, which the floorplan script lays
+   out as 2,396.60 x 1,697.28 um on the site and row grid.
+#. The routing margins lie outside the core, between its edge and the
+   outline: 20.24 um west and east (44 sites) and 21.76 um south and north
+   (eight rows). The outline is therefore 2,437.08 x 1,740.80 um, which is
+   1.400:1.
 
 The macros are rotated by 90 degrees to 417 x 683 um and stand in two rows of
-five, one along the north edge and one along the south edge. Their short edges
+five, flush with the north and south edges of the core. Their short edges
 both carry pins (port 0's clk0, csb0, web0 and addr0[8:2] on one, port 1's
 csb1 and addr1[6:2] on the other), and met1 to met3 are obstructed inside the
-macro, so a routing margin of 20 um, free of cells, separates each row from
-the outline. Each macro's port-1 edge faces the band.
+macro, so the routing margin, which has no rows and so no cells, separates
+each row from the outline. Each macro's port-1 edge faces the band. Because
+the rows run flush with the core's edge, no short row is left beside a macro
+without taps.
 
-#. The band between the rows is 1,704.5 - 2 x 20 - 2 x 683.1 = 298.3 um high.
+#. The band between the rows is 1,697.28 - 2 x 683.1 = 331.1 um high
+   (y = 704.86 to 1,035.94 um).
 #. Five macros take 5 x 416.54 = 2,082.7 um of the width. The four channels
    between them are 46 um wide, which leaves 42 um of rows inside the macros'
-   2 um halos, above the 40 um that the rows need for tap cells. Each end
-   (west and east of each row) is then (2,386.3 - 2,082.7 - 4 x 46) / 2 =
-   59.8 um wide.
+   2 um halos, above the 40 um that the rows need for tap cells. Each row end
+   (west and east of each row) is then (2,396.6 - 2,082.7 - 4 x 46) / 2 =
+   64.9 um wide.
 
 ==========================  ===========================  ==========
 Region                      Arithmetic                   Area (mm2)
 ==========================  ===========================  ==========
-band                        298.3 x 2,386.3              0.7119
+band                        331.1 x 2,396.6              0.7935
 channels (8)                8 x 46 x 683.1               0.2514
-row ends (4)                4 x 59.8 x 683.1             0.1634
-routing margins (2)         2 x 20 x 2,386.3             0.0955
-free area                                                1.2222
+row ends (4)                4 x 64.9 x 683.1             0.1774
+free area                                                1.2223
 ==========================  ===========================  ==========
 
-The margins hold no cells, and the density over the area where cells can go is
-0.55 / (1.2222 - 0.0955) = 48.8%.
-
-The band alone would hold the cells at 0.55 / 0.7119 = 77% (70% for the 0.50
-mm2 before scan replacement). Band density must start below 60%. The band
-therefore holds at most 0.6 x 0.7119 = 0.427 mm2, and at least 0.123 mm2 (22%
-of the cells) goes into the channels and row ends, which then run at 0.123 /
-0.415 = 30% or more. The pieces that move out of the band are whole: each
+The band alone would hold the cells at 0.5514 / 0.7935 = 69%. Band density
+must start below 60%, so the band holds at most 0.6 x 0.7935 = 0.476 mm2, and
+at least 0.075 mm2 (14% of the cells) goes into the channels and row ends.
+The first placed run measured 56.4% in the band (0.448 mm2 of cells).
+The pieces that move out of the band are whole: each
 bank's capture, write and address registers and its share of the row select in
 its channels, the lane receivers and elastic buffers at the west end, and the
 output stage at the east end. The band carries the data flow from west to east:
@@ -326,7 +330,7 @@ south         118     clocks (6), resets (6), register port (80), test (26)
 ============  ======  ===========================================================
 
 On every met3 track (0.68 um) the 282 east pins would take 192 um of the band's
-298 um, and on every second track 384 um. They are therefore spread beyond the
+331 um, and on every second track 384 um. They are therefore spread beyond the
 band beside the east macros, at a pitch of four met3 tracks (2.72 um) or more,
 which takes at least 767 um. The south pins sit in front of channels and row
 ends, with core_clk and reg_clk in front of channel 3, the register port in
@@ -418,38 +422,46 @@ aligned over them and joined by via4.
 
 The static drop is limited to 3% per rail, 48 mV at 1.60 V, with each macro
 counted at 5 mW (50 mW and 31 mA for ten). A met5 strap of 1.6 um across the
-width has 0.0178 ohm/um (the flow's met5 figure) x 2,386 um = 42.5 ohm. Fed at both ends and loaded
+width has 0.0178 ohm/um (the flow's met5 figure) x 2,397 um = 42.7 ohm. Fed at both ends and loaded
 evenly, its drop at the middle is I x R / 8. One strap therefore carries
 0.048 x 8 / 42.5 = 9.0 mA within the limit, and the 62 straps of each net
-(1,704.5 / 27.2) carry
+(1,697 / 27.2) carry
 about 560 mA, or 0.9 W. The macros use 6% of that. The share of the drop in
 met4 and met1 and the logic power are not estimated here. The logic power
 comes from the workload's activity, and the figure that counts is the
 sign-off IR-drop check.
 
-Estimates
----------
+Estimates and measured figures
+------------------------------
+
+Figures measured so far come from the first placed run (ss_100C_1v60 with
+estimated parasitics). The clock, drop and SRAM figures are still estimates.
 
 =================================  ============  ======================================
-Figure                             Value         Replaced by
+Figure                             Planned       Measured or replaced by
 =================================  ============  ======================================
-cells per unit, total              38,400        first synthesis
-cell area after scan replacement   0.55 mm2      first synthesis with scan, which fixes
-                                                 the outline
-core outline                       2,386 x       the same, frozen at RTL freeze
-                                   1,705 um
-band density                       60% or less   floorplan report
+cells, DEMAPPERS = 4               38,400        62,002 after synthesis (cell area
+                                                 0.497 mm2, macros aside)
+cell area after scan replacement   0.55 mm2      0.551 mm2
+core                               2,386 x       2,396.6 x 1,697.3 um, outline 2,437.1
+                                   1,705 um      x 1,740.8 um, frozen at RTL freeze
+utilization at start of placement  45%           45.1%
+band density                       60% or less   56.4%
 trunk delay                        0.63 ns/mm    clock report after the tree
 leaf delay                         1.18 to       clock report after the tree
                                    1.29 ns
 insertion delay and skew           2.8 ns,       clock report after the tree and after
                                    0.6 ns        routing
 lane insertion delay               1.6 ns        clock report
-drain of a 4096-QAM frame          3,461 cycles  workload ``drain_cycles``
+drain of a 4096-QAM frame          3,461 cycles  3,464 cycles (bench run test=workload)
                                    or more
 static drop                        within 3%     sign-off IR-drop check
 SRAM timing                        typical view  none (the kit has no other corner), so
                                                  SRAM paths stay estimates with 10% OCV
 =================================  ============  ======================================
 
-None of the clock, density or drop figures has been measured yet.
+The cell count is well above the planned figure while the cell area is not,
+because the synthesis recipe that meets 75 MHz at the slow corner maps to many
+small cells. The same recipe gives 42,831 cells with two demappers and 84,401
+with six. Two demappers come nearer 38,000 cells, but cannot meet the drain
+goal (4,614 cycles measured at the read side), so four is kept.

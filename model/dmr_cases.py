@@ -35,6 +35,16 @@ def mixed_profiles(shift):
     return values
 
 
+def quiet_everywhere(seed, places):
+    while True:
+        found = seed
+        for symbol, lane in places:
+            found = quiet_seed(found, 0, symbol, lane)
+        if found == seed:
+            return seed
+        seed = found
+
+
 def exclusion(seed, count, spacing):
     width = 256 if spacing == 0 else 512
     value = 0
@@ -161,7 +171,8 @@ def profiles():
     grants = [
         [(0, 1, 1), (1, 2, 3), (3, 1, 9), (4, 2, 13), (6, 1, 0), (7, 3, 7), (10, 1, 4)],
         [(0, 9, 8)],
-        [(31, 1, 6), (2, 2, 0), (4, 1, 5), (5, 4, 1), (9, 1, 10), (10, 2, 12), (12, 1, 15), (20, 1, 2)],
+        [(31, 1, 6), (2, 2, 0), (4, 1, 5), (5, 4, 1), (9, 1, 10), (10, 2, 12), (12, 1, 15), (13, 1, 14),
+         (20, 1, 2)],
     ]
     for index in range(3):
         case.sync(index, 1)
@@ -345,12 +356,13 @@ def lane_errors():
     ]
     full = sticky_lane_full(0) | sticky_lane_full(1) | sticky_lane_full(3)
     for n, (outcome, damage, lane, symbol) in enumerate(plan):
-        seed = quiet_seed(0x1234 + n, 0, 20, 0) if n == 1 else None
+        seed = quiet_everywhere(0x1234 + n, [(20, 0), (28, 3)]) if n == 1 else None
         case.frame(n, seed=seed, damage=damage, lane=lane, symbol=symbol, outcome=outcome,
                    sticky=full if n == 3 else 0)
 
-    # frame 1 also carries a bad TYPE on lane 0 after it is abandoned
+    # frame 1 also carries a bad TYPE on lane 0 and later on lane 3 after it is abandoned
     case.damage(1, 20, DAMAGE_TYPE, 0, sticky=sticky_lane_loss(0))
+    case.damage(1, 28, DAMAGE_TYPE, 3, sticky=sticky_lane_loss(3))
 
     # lane 2 sends only idles from symbol 20 of frame 3 to symbol 10 of frame 4
     case.outage(2, 3, 20, 36 - 20 + 10)
