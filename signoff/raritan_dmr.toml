@@ -1,5 +1,101 @@
 include = "signoff/raritan_dmr.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/crossings.sdc"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# budgets for ports outside the modes that the specification budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "lane_data*"
+modes = ["shift"]
+input_ns = [2.0, 28.0]
+
+[[timing.port]]
+name = "grant_*"
+modes = ["shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+[[timing.macro_pin]]
+name = ["u_ring.u_bank*.u_sram/addr0*", "u_ring.u_bank*.u_sram/addr1*", "u_ring.u_bank*.u_sram/wmask0*"]
+reason = "the macro's typical Liberty limits these pins to 0.04 ns, which no kit cell meets at the slow corner; each address pin is driven by a buffer beside it that meets the SDC's limit, and wmask0 is tied high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "plain flops are replaced by scan flops after floorplan and the twelve chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.wr_ptr_gray*", "u_lane_fifo*.rd_ptr_gray*"]
+reason = "Gray-coded write and read pointers of the four elastic buffers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.lane_locked*"]
+reason = "lane lock level, read as a level in the core and the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.lane_full_toggle*", "u_regs.xfer_req_toggle*", "u_status.request_toggle*", "u_status.answer_toggle*"]
+reason = "toggles of the dropped-word events and of the table and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo*.g_pair*.g_entry*.entry*"]
+reason = "elastic buffer words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_profile*.entry*", "u_regs.g_pilot*.entry*", "u_regs.g_exclude*.entry*", "u_regs.xfer_spacing*"]
+reason = "staged tables, held by the register port from its request toggle until the core's answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot_*"]
+reason = "counter and flag snapshot, held by the core from its request toggle until the register port's answer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins drive every register directly"

@@ -1,0 +1,32 @@
+source flow/load.tcl
+
+# legalisation
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# legalisation stretches some nets past the slew limit, so they are repaired once more
+# and the new buffers legalised
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the buffers that placement and repair added
+global_connect
+
+estimate_parasitics -placement
+foreach clock {core_clk reg_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+  report_checks -group_path_count 1 -path_delay max -to [all_registers -clock $clock -edge_triggered] -format end
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,207 @@
+source flow/load.tcl
+set block [ord::get_db_block]
+
+# outline
+# fixed from the first full synthesis, whose 549,702 um2 of cells after scan fill 45%
+# of the core that the macros leave free, in a 1.4:1 outline with the routing margins
+# outside the core
+set core_width 2396.60
+set core_height 1697.28
+set margin_x 20.24
+set margin_y 21.76
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$margin_x + $core_width}]
+set core_uy [expr {$margin_y + $core_height}]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+# macro rows
+proc pin_side { inst pin_name } {
+  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set inst_box [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set distances [list \
+    N [expr {[$inst_box yMax] - $pin_y}] \
+    S [expr {$pin_y - [$inst_box yMin]}] \
+    E [expr {[$inst_box xMax] - $pin_x}] \
+    W [expr {$pin_x - [$inst_box xMin]}]]
+  set nearest [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+  return $nearest
+}
+
+set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set macro_width [ord::dbu_to_microns [$sram_master getHeight]]
+set macro_height [ord::dbu_to_microns [$sram_master getWidth]]
+set channel 46.0
+set site 0.46
+set row_end [expr {($core_width - 5 * $macro_width - 4 * $channel) / 2}]
+set row_end [expr {round($row_end / $site) * $site}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+if { [llength $macros] != 10 } {
+  error "expected ten SRAM macros, found [llength $macros]"
+}
+
+# each bank's read corner (csb1, addr1) faces the band, and banks alternate so that
+# channels face either two dout1 edges or two din0 edges
+foreach inst $macros {
+  regexp {u_bank(\d+)} [$inst getName] -> bank
+  set column [expr {$bank % 5}]
+  set x [expr {$core_lx + $row_end + $column * ($macro_width + $channel)}]
+  if { $bank < 5 } {
+    set y [expr {$core_uy - $macro_height}]
+    set band_side S
+  } else {
+    set y $core_ly
+    set band_side N
+  }
+  set dout1_side [expr {$column % 2 == 0 ? "E" : "W"}]
+  set placed 0
+  foreach orient {R90 R270 MXR90 MYR90} {
+    $inst setOrient $orient
+    $inst setLocation 0 0
+    set box [$inst getBBox]
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - [$box xMin]}] [expr {[ord::microns_to_dbu $y] - [$box yMin]}]
+    if { [pin_side $inst csb1] == $band_side && [pin_side $inst {dout1[0]}] == $dout1_side } {
+      set placed 1
+      break
+    }
+  }
+  if { !$placed } {
+    error "no orientation of [$inst getName] puts csb1 on $band_side and dout1 on $dout1_side"
+  }
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-24s %-6s %8.2f %8.2f" [$inst getName] $orient $x $y]
+}
+
+# macro legality
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    error "[$inst getName] lies outside the core"
+  }
+  if { [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 } {
+    error "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { $other != $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# rows and taps
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2.0 -halo_width_y 2.0
+
+# capture registers
+# each bank's dout1 registers are fixed in the channel beside their own pins, so that
+# the unheld read data has short nets and only the registered bus runs to the band.
+# Left to the placer, they drifted towards the band and their nets crossed the macros.
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set halo [ord::microns_to_dbu 2.0]
+set rows {}
+foreach row [$block getRows] {
+  dict lappend rows [[$row getBBox] yMin] $row
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  if { [$inst isPlaced] && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set macro_of {}
+foreach macro $macros {
+  regexp {u_bank(\d+)} [$macro getName] -> bank
+  dict set macro_of $bank $macro
+}
+
+set fixed 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_ring\.u_bank(\d+)\.cap_data\\?\[(\d+)\\?\]} [$inst getName] -> bank bit] } {
+    continue
+  }
+  set macro [dict get $macro_of $bank]
+  set macro_box [$macro getBBox]
+  set pin_box [[$macro findITerm "dout1\[$bit\]"] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set placed 0
+  dict for {row_y row_list} $rows {
+    if { $placed || $pin_y < $row_y || $pin_y >= $row_y + [[[lindex $row_list 0] getBBox] dy] } {
+      continue
+    }
+    foreach row $row_list {
+      set row_box [$row getBBox]
+      if { [pin_side $macro {dout1[0]}] == "E" } {
+        set gap [expr {[$row_box xMin] - [$macro_box xMax]}]
+        set x [$row_box xMin]
+        set step $site_dbu
+      } else {
+        set gap [expr {[$macro_box xMin] - [$row_box xMax]}]
+        set x [expr {[$row_box xMin] + (([$row_box xMax] - $width - [$row_box xMin]) / $site_dbu) * $site_dbu}]
+        set step [expr {-$site_dbu}]
+      }
+      if { $gap < 0 || $gap > 4 * $halo } {
+        continue
+      }
+      while { $x >= [$row_box xMin] && $x + $width <= [$row_box xMax] } {
+        set free 1
+        if { [dict exists $occupied $row_y] } {
+          foreach span [dict get $occupied $row_y] {
+            if { $x < [lindex $span 1] && $x + $width > [lindex $span 0] } {
+              set free 0
+            }
+          }
+        }
+        if { $free } {
+          $inst setOrient [$row getOrient]
+          $inst setLocation 0 0
+          set origin [$inst getBBox]
+          $inst setLocation [expr {$x - [$origin xMin]}] [expr {$row_y - [$origin yMin]}]
+          $inst setPlacementStatus FIRM
+          dict lappend occupied $row_y [list $x [expr {$x + $width}]]
+          set placed 1
+          break
+        }
+        incr x $step
+      }
+    }
+  }
+  if { !$placed } {
+    error "no free site beside dout1\[$bit\] of [$macro getName] for [$inst getName]"
+  }
+  incr fixed
+}
+puts "capture registers fixed beside their pins: $fixed"
+
+# band
+set band_bottom [expr {$core_ly + $macro_height}]
+set band_top [expr {$core_uy - $macro_height}]
+set band_area [expr {$core_width * ($band_top - $band_bottom)}]
+set free_area [expr {$core_width * $core_height - 10 * $macro_width * $macro_height}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] == "CORE" } {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+puts [format "band %.2f to %.2f um, %.0f um2 of %.0f um2 free, %.0f um2 of cells before scan" \
+  $band_bottom $band_top $band_area $free_area $cell_area]
+puts [format "band density with every cell in the band %.1f%%, placement target 55%%" [expr {100 * $cell_area / $band_area}]]
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,86 @@
+source flow/load.tcl
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+proc port_names { patterns } {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+proc place_row { names edge center pitch } {
+  global die_width die_height
+  set start [expr {$center - ([llength $names] - 1) * $pitch / 2.0}]
+  set index 0
+  foreach name $names {
+    set offset [expr {$start + $index * $pitch}]
+    switch $edge {
+      west  { place_pin -pin_name $name -layer met3 -location [list 0 $offset] -pin_size {0.9 0.3} -force_to_die_boundary }
+      east  { place_pin -pin_name $name -layer met3 -location [list $die_width $offset] -pin_size {0.9 0.3} -force_to_die_boundary }
+      south { place_pin -pin_name $name -layer met2 -location [list $offset 0] -pin_size {0.28 0.9} -force_to_die_boundary }
+    }
+    incr index
+  }
+}
+
+# band and channels from the placed macros
+set north_bottom $die_height
+set south_top 0
+set columns {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if { $bottom > $die_height / 2 } {
+    set north_bottom [expr {min($north_bottom, $bottom)}]
+  } else {
+    set south_top [expr {max($south_top, $top)}]
+    lappend columns [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+  }
+}
+set columns [lsort -real $columns]
+set channel_centers {}
+foreach {left right} [lrange $columns 1 end-1] {
+  lappend channel_centers [expr {($left + $right) / 2.0}]
+}
+set band_center [expr {($north_bottom + $south_top) / 2.0}]
+set band_height [expr {$north_bottom - $south_top}]
+
+# lanes on the west edge of the band, lane 0 to the north
+place_row [lreverse [port_names {lane_data0* lane_data1* lane_data2* lane_data3*}]] west $band_center 6.8
+
+# grants above the llr port on the east edge, spread to three band heights
+set east_names [lreverse [port_names {grant_valid grant_data* grant_ready llr_ready llr_valid llr_cw_first llr_cw_last llr_count* llr_modem* llr_data*}]]
+place_row $east_names east $band_center [expr {floor(3 * $band_height / [llength $east_names] / 0.68) * 0.68}]
+
+# lane clocks and resets at the west channel
+place_row [port_names {lane_clk0 rst_lane0_n lane_clk1 rst_lane1_n lane_clk2 rst_lane2_n lane_clk3 rst_lane3_n}] south [lindex $channel_centers 0] 4.6
+place_row [port_names {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}] south [expr {[lindex $channel_centers 0] + 40}] 2.76
+
+# register port between the west and the core channel
+place_row [port_names {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* cfg_irq}] south [lindex $channel_centers 1] 0.92
+
+# core_clk at the channel just east of the centre, reg_clk beside it
+set core_channel [lindex $channel_centers 2]
+place_pin -pin_name core_clk -layer met2 -location [list $core_channel 0] -pin_size {0.28 0.9} -force_to_die_boundary
+place_row {rst_core_n} south [expr {$core_channel - 4.6}] 1
+place_row {reg_clk rst_reg_n} south [expr {$core_channel + 9.2}] 4.6
+place_row {scan_en test_mode} south [expr {$core_channel - 13.8}] 4.6
+set core_scan {}
+foreach chain {4 5 6 7 8 9 10 11} {
+  lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_row $core_scan south [expr {$core_channel + 40}] 2.76
+
+write_db $::env(STAGE_OUTPUT)
