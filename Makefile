@@ -122,6 +122,7 @@ report: $(PLACED)
 	  openroad -no_init -threads $(THREADS) -exit flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 	STAGE_INPUT=$(PLACED) IMAGE=$(FLOW_DIR)/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+	magick $(FLOW_DIR)/placement.png -resize 60% -colors 64 runs/placement.png
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)

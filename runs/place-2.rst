@@ -17,20 +17,12 @@ slack. The worst path is now the packer's fill-level loop into the beat ring
 (10.43 ns of logic).
 
 A global route of a scratch copy, run for the congestion picture, finished
-with congestion:
-
-::
-
-   [WARNING GRT-0115] Global routing finished with congestion.
-
-Of the 26,663 units of overflow in the report, 25,233 lie over the macro rows,
-1,296 in the channels and 27 in the band. The tiles over the macros have no
-capacity, since the SRAM's LEF obstructs met1 to met3 whole and carries 143
-obstructions on met4, and routing stops at met4. Nets are therefore being
-routed across the macros instead of round them. Port 0's pins (clk0, csb0,
-web0, addr0) face the outline, so their nets must run up a channel and along
-the 20 um margin. Finding which nets cross and keeping them in the channels
-and margins is the next step before detailed routing.
+with congestion (GRT-0115). Nearly all of it lay over the macro rows, whose
+tiles have no capacity, since the SRAM's LEF obstructs met1 and met2 whole and
+carries 61 obstructions on met3 and 143 on met4. That route still used the
+router's default layers, met5 included, so its totals are not quoted here.
+The capture registers were then fixed beside their pins (placement.rst, run
+place-3).
 
 Also measured on this RTL: DEMAPPERS = 2 gives 42,831 cells and DEMAPPERS = 6
 gives 84,401 in the same synthesis.

@@ -10,19 +10,21 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 ![placed layout](runs/placement.png)
 
 The design is placed, not yet routed, and not signed off. Figures below come
-from the RTL of commit 381718a, which later commits leave unchanged.
+from the RTL of commit 381718a, which later commits leave unchanged, and
+the flow of commit 12843c9 (run place-3).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60 with OCV | placed WNS +1.531 ns, TNS 0 | place-2 |
-| Lane and register clocks | 16 MHz, 40 MHz | placed WNS +3.26 ns, +2.65 ns | place-2 |
-| Hold at the fast corner | met | placed WNS +0.014 ns (reg_clk) | place-2 |
+| Core clock | 75 MHz at ss_100C_1v60 with OCV | placed WNS +1.233 ns, TNS 0 | place-3 |
+| Lane and register clocks | 16 MHz, 40 MHz | placed WNS +3.17 ns, +2.42 ns | place-3 |
+| Hold at the fast corner | met | placed WNS +0.012 ns (reg_clk) | place-3 |
+| Shift mode at 20 MHz | met | placed setup +2.42 ns, hold +0.012 ns | place-3 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
 | Read to LLR port | 12 cycles | 12 cycles (DEMAPPERS = 4) | tests/latency |
-| Starting utilization | 45% | 45.1% | floorplan check, place-2 |
-| Band density at floorplan | below 60% | 56.4% | floorplan check, place-1 |
-| Outline | 1.4:1 | 2,437.08 x 1,740.80 um (1.400:1) | place-2 |
-| Cells | about 38,000 | 62,002 (0.497 mm2 of cells) | synthesis, place-2 |
+| Starting utilization | 45% | 45.9% | floorplan check, place-3 |
+| Band density at the start of placement | below 60% | 55.0% (56.2% after detailed placement) | place-3 |
+| Outline | 1.4:1 | 2,437.08 x 1,740.80 um (1.400:1) | place-3 |
+| Cells | about 38,000 | 62,455 (0.497 mm2 of cells) | synthesis, place-3 |
 | Core insertion delay and skew | 3.0 ns, 0.6 ns | not built yet | |
 | Gray bus delay and spread | 5 ns, 1.5 ns | not built yet | |
 | Static IR drop | 3% per rail | not run yet | |
@@ -45,8 +47,9 @@ placement on every clock.
 Open, each with its figure in signoff/pending:
 
 - Clock trees, routing, GDS and the whole sign-off run have not been done. The
-  global route of the placed design overflows, almost all of it over the macro
-  rows, where met1 to met4 are obstructed (runs/place-2.rst).
+  global route of the placed design overflows by 82,556, mostly over the
+  macro rows, where met1 to met4 are obstructed, and met1 and met2 run at
+  89% and 96% of their capacity (runs/placement.rst).
 - With six demappers one latency case takes 13 cycles (tests/latency). The
   block is built with four, where every case meets 12.
 - The locked limits give 76,000 planned cells, twice the specification's
