@@ -144,7 +144,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/crossings.sdc"
     ]
   },
   "goal": {

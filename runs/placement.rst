@@ -76,22 +76,22 @@ placement stage repairs once more after legalisation, which had stretched 30
 nets past the limit. The placed design then has no slew, capacitance or
 fanout violation in either mode.
 
-Congestion after the change
----------------------------
+Congestion after the changes
+----------------------------
 
-The global route of the second run, with the platform's 20% reduction on met1
-to met4, still ends with congestion::
+The global route of the final placed design, with the platform's 20%
+reduction on met1 to met4, still ends with congestion after 38 minutes::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    met1            302735        269523           89.03%            10 /  2 / 42142
-    met2            286908        274887           95.81%             2 / 10 / 33516
-    met3            211889        138915           65.56%             6 /  3 / 4873
-    met4            132391         67399           50.91%             2 /  5 / 2025
-    Total           933923        750724           80.38%            20 / 20 / 82556
+    met1            302793        270147           89.22%            8 /  2 / 42358
+    met2            286908        275785           96.12%            2 / 14 / 33985
+    met3            211889        139703           65.93%            7 /  2 / 5123
+    met4            132391         67879           51.27%            1 /  4 / 1924
+    Total           933981        753514           80.68%           18 / 22 / 83390
 
-Of the first 20,000 tiles in its report, 18,300 lie over the macro rows, 770
-in the channels and 750 in the band, the last at its east end beside the
-output pins. The spill over the macros now comes from 1,429 other nets
+Of the first 20,000 tiles in its report, 18,209 lie over the macro rows, 810
+in the channels and 795 in the band, the last at its east end beside the
+output pins. The spill over the macros now comes from about 1,400 other nets
 (repair buffers, core_clk, test_mode, scan outputs and the bank select's
 entries), and met1 and met2 carry most of the demand while met3 and met4 stay
 below two thirds. This is the open problem before detailed routing.
