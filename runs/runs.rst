@@ -11,7 +11,7 @@ Run        RTL       Stage         core_clk WNS / TNS     Hold WNS   Overflow  A
 =========  ========  ============  =====================  =========  ========  =====  ===  ==============
 place-1    d2d6368   detail place  -3.769 / -88.41 ns     +0.013 ns  see note  3.532  n/a  place-1.rst
 place-2    381718a   detail place  +1.531 / 0 ns          +0.014 ns  see note  3.526  n/a  place-2.rst
-place-3    381718a   detail place  +1.233 / 0 ns          +0.012 ns  82,556    3.532  n/a  placement.rst
+place-3    381718a   detail place  +1.233 / 0 ns          +0.012 ns  83,390    3.532  n/a  placement.rst
 =========  ========  ============  =====================  =========  ========  =====  ===  ==============
 
 Area is the design area after repair in mm2, macros included. The global

@@ -47,7 +47,7 @@ placement on every clock.
 Open, each with its figure in signoff/pending:
 
 - Clock trees, routing, GDS and the whole sign-off run have not been done. The
-  global route of the placed design overflows by 82,556, mostly over the
+  global route of the placed design overflows by 83,390, mostly over the
   macro rows, where met1 to met4 are obstructed, and met1 and met2 run at
   89% and 96% of their capacity (runs/placement.rst).
 - With six demappers one latency case takes 13 cycles (tests/latency). The
