@@ -20,7 +20,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SIGNOFF := signoff/raritan_dmr.toml
 PLACED ?= $(FLOW_DIR)/3_4_detail_place.odb
 
-.PHONY: synth floorplan global-place place early check-floorplan report ci cts route gds signoff FORCE
+.PHONY: synth floorplan global-place place early check-floorplan scan-shift report ci cts route gds signoff FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -111,6 +111,9 @@ early: $(PLACED)
 check-floorplan: $(PLACED)
 	mkdir -p $(LOGS)
 	CHECK_START=$(FLOW_DIR)/2_4_pdn.odb CHECK_INPUT=$(PLACED) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+scan-shift: $(PLACED)
+	FLOW_DIR=$(FLOW_DIR) sh tests/scan_shift/run.sh $(PLACED)
 
 # figures of the placed design
 report: $(PLACED)

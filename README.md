@@ -40,7 +40,8 @@ gives the derivation (doc/plan.rst, Estimates and measured figures).
 Closed: the full-size RTL, its reference model and the self-checking bench
 (twelve runs, all passing in sign-off's bench check), mutants (29 of 30 and
 19 of 20) and coverage (lines and branches above 90%), the read-side checks at
-two, four and six demappers, the four-state reset check, constraints for both
+two, four and six demappers, the four-state reset check, the scan shift
+simulation of all twelve chains on the placed netlist, constraints for both
 modes, and a placement in the designed floorplan that meets setup and hold at
 placement on every clock.
 
@@ -71,6 +72,7 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 | `make report` | timing per clock and mode, congestion and the layout picture of the placed database |
 | `tests/latency/run.sh`, `tests/read_side/run.sh` | read-to-port latency and the read side at two, four and six demappers |
 | `tests/reset_x/run.sh` | no control output unknown after reset, in Icarus |
+| `make scan-shift` | flushes a pattern through all twelve scan chains of the placed netlist (tests/scan_shift) |
 | `python3 model/dmr_model.py cases` | regenerates the bench's stimulus and expected beats in tests/cases |
 
 Stages rerun when the content of their inputs changes. build/ may be a link
