@@ -1,18 +1,27 @@
 source flow/load.tcl
 
+# capture registers
+# fixed beside their pins through global placement and repair, they are legalised with
+# the rest, since repair may have sized them over a neighbour
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # legalisation
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {500 200}
 
 # legalisation stretches some nets past the slew limit, so they are repaired once more
 # and the new buffers legalised
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+detailed_placement -max_displacement {500 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -102,6 +102,38 @@ foreach inst $macros {
   }
 }
 
+# channel blockages
+# left open, the channels filled with logic whose nets ran from one channel to the
+# next straight across the macros, where no layer up to met4 is free. Global placement
+# keeps out of each channel except its last 350 um at the band, where a detour through
+# the band is short, and only legalisation and repair may place further in.
+set channel_open [ord::microns_to_dbu 350.0]
+set core_box [$block getCoreArea]
+set channels 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { [$box yMin] > ([$core_box yMin] + [$core_box yMax]) / 2 } {
+    set bottom [expr {[$box yMin] + $channel_open}]
+    set top [$box yMax]
+  } else {
+    set bottom [$box yMin]
+    set top [expr {[$box yMax] - $channel_open}]
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    set gap [expr {[$other_box xMin] - [$box xMax]}]
+    if { [$other_box yMin] == [$box yMin] && $gap > 0 && $gap < [ord::microns_to_dbu [expr {2 * $channel}]] } {
+      set blockage [odb::dbBlockage_create $block [$box xMax] $bottom [$other_box xMin] $top]
+      $blockage setSoft
+      incr channels
+    }
+  }
+}
+if { $channels != 8 } {
+  error "expected eight channels, found $channels"
+}
+puts "channels under soft placement blockage: $channels"
+
 # rows and taps
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2.0 -halo_width_y 2.0
@@ -138,7 +170,9 @@ foreach inst [$block getInsts] {
   set macro_box [$macro getBBox]
   set pin_box [[$macro findITerm "dout1\[$bit\]"] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set width [[$inst getMaster] getWidth]
+  # room for the scan flop that replaces it after floorplan
+  set scan_master [[ord::get_db] findMaster [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] sky130_fd_sc_hd__s]]
+  set width [$scan_master getWidth]
   set placed 0
   dict for {row_y row_list} $rows {
     if { $placed || $pin_y < $row_y || $pin_y >= $row_y + [[[lindex $row_list 0] getBBox] dy] } {

@@ -1,15 +1,28 @@
 source flow/load.tcl
+set block [ord::get_db_block]
+
+# synchronizers
+# repair must not buffer between a synchronizer's first and second stage, where the
+# settling time is wanted and where the scan chain expects the second stage alone
+set synchronizer_nets 0
+foreach inst [$block getInsts] {
+  if { [regexp {\.stage1\M} [$inst getName]] } {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+    incr synchronizer_nets
+  }
+}
+puts "synchronizer nets held: $synchronizer_nets"
+
 
 # placement density
-# the band between the macro rows must stay below 60% at the start, so the placer's
-# target is held under it and the channels and row ends take the overflow
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+# the channels are closed but for their ends at the band, so the band, the row ends
+# and those channel ends take the logic
+global_placement -timing_driven -density 0.66 -pad_left 1 -pad_right 1
 
 # supplies of the buffers that placement added
 global_connect
 
 # band density at the start of placement
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set band_bottom [$core yMin]
 set band_top [$core yMax]

@@ -1,4 +1,22 @@
 source flow/load.tcl
+set block [ord::get_db_block]
+
+# synchronizers
+# global placement can leave a first stage halfway to its source, and its held net
+# cannot be buffered, so each first stage joins its second and is legalised there
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![regexp {\.stage1\M} [$inst getName]] } {
+    continue
+  }
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if { [[$load getMTerm] getName] == "D" } {
+      $inst setLocation {*}[[$load getInst] getLocation]
+      incr moved
+    }
+  }
+}
+puts "synchronizer first stages moved to their second stage: $moved"
 
 # tie cells
 # synthesis leaves one tie cell for every constant, so each load gets its own beside it
@@ -11,7 +29,7 @@ estimate_parasitics -placement
 # repair_design passes over nets that case analysis holds constant, yet sign-off holds
 # their slew to the limit, so scan_en and test_mode are freed while it runs
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.1 -max_passes 5 -repair_tns 100
 

@@ -26,9 +26,17 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  set origin [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   set area_before [expr {$area_before + [$master getWidth] * [$master getHeight]}]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if { $status != "NONE" } {
+    $scan_inst setOrient $orient
+    $scan_inst setLocation {*}$origin
+    $scan_inst setPlacementStatus $status
+  }
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }

@@ -1,13 +1,6 @@
 source flow/load.tcl
 set block [ord::get_db_block]
 
-# capture registers, fixed for global placement only, go back to repair and legalisation
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # clock port of a flop, through buffers and clock gates
 proc clock_port { iterm } {
   set net [$iterm getNet]
@@ -89,6 +82,15 @@ proc serpentine { units } {
   return $order
 }
 
+# the held synchronizer nets take their scan load and are held again afterwards
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
+
 set chain_ports {lane_clk0 {0} lane_clk1 {1} lane_clk2 {2} lane_clk3 {3} reg_clk {4} core_clk {5 6 7 8 9 10 11}}
 dict for {port chains} $chain_ports {
   set units {}
@@ -148,6 +150,10 @@ dict for {port chains} $chain_ports {
     puts [format "scan chain %2d on %-9s %5d flops" $chain $port $length]
     incr index
   }
+}
+
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 
 # scan enable

@@ -40,7 +40,12 @@ unheld dout1 nets and the registered bus ran across neighbouring macros.
 
 The floorplan now fixes each capture register on the row of its own dout1
 pin, in the channel or row end that the pin faces, and hands it back to
-repair and legalisation after global placement.
+repair and legalisation after global placement. The "After" count below is the
+floorplan's own (its log line "capture registers fixed beside their pins:
+320"). The scan replacement that follows the floorplan recreated each flop
+without its place, so in the placed database of place-3 the registers were
+scattered again. This was found and fixed in place-4 to place-7
+(place-4.rst).
 
 =========================================  =============  ===============
 Figure                                     Before         After

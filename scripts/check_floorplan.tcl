@@ -133,6 +133,27 @@ set band_density [expr {100.0 * $band_cells / $band_area}]
 result band_density [expr {$band_density < 60.0}] [format "%.1f%% (%.0f um2 of cells in %.0f um2 between %.2f and %.2f um)" \
   $band_density $band_cells $band_area $south_top $north_bottom]
 
+
+# capture registers
+# each sits in the channel beside its own dout1 pin, so that the unheld read data stays short
+set capture 0
+set far {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_ring\.u_bank(\d+)\.cap_data\\?\[(\d+)\\?\]} [$inst getName] -> bank bit] } {
+    continue
+  }
+  incr capture
+  set pin [[$block findInst "u_ring.u_bank$bank.u_sram"] findITerm "dout1\[$bit\]"]
+  set pin_box [$pin getBBox]
+  set box [$inst getBBox]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2) \
+    + abs(([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2)}]]
+  if { $distance > 30.0 } {
+    lappend far [format "%s %.0f um" [$inst getName] $distance]
+  }
+}
+result capture_registers [expr {$capture == 320 && [llength $far] == 0}] \
+  "[expr {$capture - [llength $far]}] of $capture within 30 um of their dout1 pin[expr {[llength $far] ? ", far: [lrange $far 0 4]" : ""}]"
 # pins
 set channels {}
 set south_row [lsort -integer -index 0 $south]
