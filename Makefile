@@ -4,6 +4,7 @@ SHELL := /bin/bash
 FLOW_DIR ?= $(CURDIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 include flow/config.mk
 
@@ -20,12 +21,16 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SIGNOFF := signoff/raritan_dmr.toml
 PLACED ?= $(FLOW_DIR)/3_4_detail_place.odb
 
-.PHONY: synth floorplan global-place place early check-floorplan scan-shift report ci cts route gds signoff FORCE
+.PHONY: synth floorplan global-place place cts route final gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
 global-place: $(FLOW_DIR)/3_2_scan_stitch.odb
 place: $(FLOW_DIR)/3_4_detail_place.odb
+cts: $(FLOW_DIR)/4_1_cts.odb
+route: $(FLOW_DIR)/5_2_detail_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # run-time views of the SRAM
 # the LEF gets gate areas for antenna repair and the Liberty loses the 0.04 ns pin
@@ -67,6 +72,14 @@ $(STAMPS)/3_3_repair: $(FLOW_DIR)/3_2_scan_stitch.odb flow/repair.tcl $(COMMON) 
 	$(stamp)
 $(STAMPS)/3_4_detail_place: $(FLOW_DIR)/3_3_repair.odb flow/detail_place.tcl $(COMMON) FORCE
 	$(stamp)
+$(STAMPS)/4_1_cts: $(FLOW_DIR)/3_4_detail_place.odb flow/cts.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/5_1_global_route: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl flow/route_layers.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/5_2_detail_route: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/6_final: $(FLOW_DIR)/5_2_detail_route.odb flow/final.tcl $(COMMON) FORCE
+	$(stamp)
 
 # synthesis
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/1_synth
@@ -103,6 +116,29 @@ $(FLOW_DIR)/3_3_repair.odb: $(STAMPS)/3_3_repair
 	$(call stage,repair,$(FLOW_DIR)/3_2_scan_stitch.odb)
 $(FLOW_DIR)/3_4_detail_place.odb: $(STAMPS)/3_4_detail_place
 	$(call stage,detail_place,$(FLOW_DIR)/3_3_repair.odb)
+$(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts
+	$(call stage,cts,$(FLOW_DIR)/3_4_detail_place.odb)
+$(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/5_1_global_route
+	$(call stage,global_route,$(FLOW_DIR)/4_1_cts.odb)
+$(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route
+	$(call stage,detail_route,$(FLOW_DIR)/5_1_global_route.odb)
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final
+	$(call stage,final,$(FLOW_DIR)/5_2_detail_route.odb)
+
+# stream out
+# the technology file's LEF paths count from the DEF's folder, so it is written there
+GDS_FILES := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(ADDITIONAL_GDS)
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(LOGS)
+	cp $(TECH_LEF) $(FLOW_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_DIR)/klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(FLOW_DIR)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+	if grep -E '^\[ERROR' $(LOGS)/6_gds.log; then exit 1; fi
+	mv $@.tmp $@
 
 # checks on the placed design
 early: $(PLACED)
@@ -133,6 +169,56 @@ ci:
 	$(MAKE) early PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb
 	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb
 
-cts route gds signoff:
-	@echo "$@: not written yet" >&2
-	@exit 1
+# hand-off views
+# GDS, abstract LEF, netlist, parasitics, a timing model for each corner and the
+# constraints of both modes
+HANDOFF := build/handoff
+handoff: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(HANDOFF) $(LOGS)
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/raritan_dmr.gds
+	cp $(FLOW_DIR)/6_final.lef $(HANDOFF)/raritan_dmr.lef
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/raritan_dmr.v
+	cp constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc $(HANDOFF)/
+	STAGE_INPUT=$(FLOW_DIR)/6_final.odb STAGE_OUTPUT=$(HANDOFF)/raritan_dmr.spef \
+	  openroad -no_init -threads $(THREADS) -exit flow/extract.tcl > $(LOGS)/handoff_extract.log 2>&1
+	for corner in $(CORNERS_ALL); do
+	  CORNER=$$corner CORNER_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	  STAGE_INPUT=$(FLOW_DIR)/6_final.odb SPEF=$(HANDOFF)/raritan_dmr.spef STAGE_OUTPUT=$(HANDOFF)/raritan_dmr_$$corner.lib \
+	    openroad -no_init -threads $(THREADS) -exit flow/timing_model.tcl > $(LOGS)/handoff_$$corner.log 2>&1
+	done
+	ls -l $(HANDOFF)
+
+# sign-off
+# the command judges the layout, then the project's own checks run on the same files;
+# every step runs and the target fails at the end if any of them failed
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SIGNOFF_OUT := build/signoff/raritan_dmr
+CORNERS_ALL := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-report: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(LOGS)
+	rm -f $(LOGS)/clock_report.txt
+	status=0
+	for mode in func shift; do
+	  for corner in $(CORNERS_ALL); do
+	    LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
+	    NETLIST=$(FLOW_DIR)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    SDC="constraints/$$mode.sdc constraints/crossings.sdc" MODE=$$mode CORNER=$$corner \
+	    OUT=$(LOGS)/clock_report_$${mode}_$$corner.txt \
+	      sta -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || status=1
+	    cat $(LOGS)/clock_report_$${mode}_$$corner.txt >> $(LOGS)/clock_report.txt || status=1
+	  done
+	done
+	cat $(LOGS)/clock_report.txt
+	exit $$status
+
+signoff: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(LOGS)
+	status=0
+	signoff run $(SIGNOFF) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=1
+	$(MAKE) clock-report || status=1
+	$(MAKE) scan-shift PLACED=$(FLOW_DIR)/6_final.odb || status=1
+	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb || status=1
+	sh tests/latency/run.sh || status=1
+	sh tests/reset_x/run.sh || status=1
+	exit $$status

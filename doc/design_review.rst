@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row below gives a case that failed on the plan, its severity, the fix that
 the Plan and the Interface document now carry, and the test or run that covers
 it. Rows R1 to R12 come from that review, S1 to S6 from a second pass over the
-plan, and D1 from design work. The results of the runs are recorded with the
+plan, and D1 to D3 from design work. The results of the runs are recorded with the
 runs, and a run marked as not built or not run has no result yet.
 
 .. list-table::
@@ -109,7 +109,7 @@ runs, and a run marked as not built or not run has no result yet.
      - medium
      - Clock gates sit at the leaves, core_clk enters east of the centre, and
        the budget is 1.6 ns for the trunk and 1.2 ns from tap to flop.
-     - clock report (not built yet)
+     - clock report (scripts/clock_report.tcl)
    * - R11
      - At the slow corner and the bare 6.9 fF pin load, buf_16 gives a 46 ps
        and clkbuf_16 a 51 ps transition, against the 40 ps limit of the
@@ -165,7 +165,7 @@ runs, and a run marked as not built or not run has no result yet.
      - high
      - Each capture register is clocked no later than its macro's clk1,
        checked at every corner from the rising edge of clk1.
-     - clock report (not built yet)
+     - clock report (scripts/clock_report.tcl)
    * - S6
      - A register-port reset during a table transfer can load tables that it
        has half cleared into the core.
@@ -181,3 +181,19 @@ runs, and a run marked as not built or not run has no result yet.
      - None needed. K is fixed at 36 and 18 by the framing, and neither value
        conflicts.
      - tests/read_side (DEMAPPERS 2, 4, 6)
+   * - D2
+     - With the channels open to placement, the placer fills them with band
+       logic, and a net between cells in two channels runs straight across
+       the macro between them, where met1 to met4 have no capacity. place-3
+       overflowed by 83,390 in global route.
+     - high
+     - Global placement keeps out of each channel except its last 350 um at
+       the band (soft blockages).
+     - runs place-4 to place-7 (runs/place-4.rst), global route
+   * - D3
+     - Scan replacement recreates every flop, and the capture registers that
+       the floorplan fixed beside their dout1 pins lose their places, so the
+       unheld read data crosses the die.
+     - high
+     - Scan replacement keeps each flop's location, orientation and status.
+     - floorplan check (capture_registers), seen to fail on place-4

@@ -304,15 +304,24 @@ free area                                                1.2223
 
 The band alone would hold the cells at 0.5514 / 0.7935 = 69%. Band density
 must start below 60%, so the band holds at most 0.6 x 0.7935 = 0.476 mm2, and
-at least 0.075 mm2 (14% of the cells) goes into the channels and row ends.
-The first placed run measured 56.4% in the band (0.448 mm2 of cells).
-The pieces that move out of the band are whole: each
-bank's capture, write and address registers and its share of the row select in
-its channels, the lane receivers and elastic buffers at the west end, and the
-output stage at the east end. The band carries the data flow from west to east:
-deskew and ring write, then the walker, bank select and register port near the
-middle, then the demappers, packer and grant queue. Band density is reported at
-floorplan.
+at least 0.075 mm2 (14% of the cells) goes into the row ends and channels.
+
+Global placement keeps out of each channel except its last 350 um at the
+band, under a soft placement blockage. Left open along their whole length,
+the channels filled with band logic, and nets between two channels ran
+straight across the macro between them, where met1 to met4 have no capacity
+(runs/place-4.rst). A net between two channel ends detours through the band by
+at most 700 um. The open channel ends add 8 x 46 x 350 um = 0.129 mm2 to the
+band and row ends, 1.100 mm2 in all. Legalisation and repair may still place
+cells deeper in a channel, and the capture registers stay fixed there beside
+their pins. place-7 measured 58.9% in the band at global placement and 0.671
+mm2 of cells after repair, 61% of the open area.
+
+The band carries the data flow from west to east: the lane receivers and
+elastic buffers at the west end, deskew and ring write, then the walker, bank
+select and register port near the middle, then the demappers, packer and grant
+queue, with the output stage at the east end. Band density is reported at
+floorplan and at global placement.
 
 The macros of each row are mirrored so that channels alternate between read
 channels, which face two dout1 edges and hold the capture registers, and write

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at ss_100C_1v60 for setup
-and ff_n40C_1v95 for hold, with estimated parasitics and ideal clocks.
-Overflow is the global router's total on a scratch copy of the placed
-database. No run has reached detailed routing, so no DRC count exists yet.
+and ff_n40C_1v95 for hold, with estimated parasitics, and with ideal clocks up
+to detailed placement. Overflow is the global router's total. No run has
+reached detailed routing, so no DRC count exists yet.
 
 =========  ========  ============  =====================  =========  ========  =====  ===  ==============
 Run        RTL       Stage         core_clk WNS / TNS     Hold WNS   Overflow  Area   DRC  Record
@@ -12,9 +12,19 @@ Run        RTL       Stage         core_clk WNS / TNS     Hold WNS   Overflow  A
 place-1    d2d6368   detail place  -3.769 / -88.41 ns     +0.013 ns  see note  3.532  n/a  place-1.rst
 place-2    381718a   detail place  +1.531 / 0 ns          +0.014 ns  see note  3.526  n/a  place-2.rst
 place-3    381718a   detail place  +1.233 / 0 ns          +0.012 ns  83,390    3.532  n/a  placement.rst
+place-4    381718a   detail place  -0.347 / -0.347 ns     +0.073 ns  not run   3.545  n/a  place-4.rst
+place-5    381718a   repair        n/a (legalisation)     n/a        not run   3.560  n/a  place-4.rst
+place-6    381718a   repair        n/a (legalisation)     n/a        not run   3.554  n/a  place-4.rst
+place-7    381718a   detail place  +0.899 / 0 ns          +0.013 ns  see r-1   3.517  n/a  place-4.rst
+route-1    381718a   global route  +0.148 / 0 ns (CTS)    +0.050 ns  see note  3.571  n/a  route-1.rst
 =========  ========  ============  =====================  =========  ========  =====  ===  ==============
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which
 include met5, so their congestion is not comparable. Both ended with
 congestion, nearly all of it over the macro rows.
+
+place-7 was also placed with the channels open along their whole length, for
+comparison, and its global route overflowed by 89,992. route-1 is the clock
+tree and global route of place-7; its figures are at the clock tree with
+estimated parasitics (runs/route-1.rst).

@@ -1,0 +1,40 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+# routing layers and capacity
+source flow/route_layers.tcl
+
+# global route
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pin_access
+global_route -allow_congestion -verbose -congestion_report_file $::env(FLOW_DIR)/logs/5_1_congestion.rpt
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05 -max_passes 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# antennas
+# the SRAM pins carry gate areas in the run-time LEF, so nets into them are repaired too
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $::env(STAGE_OUTPUT)

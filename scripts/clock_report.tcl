@@ -1,0 +1,181 @@
+# insertion delay, skew, Gray bus delay and spread, and capture registers against clk1,
+# for one mode at one corner on the extracted layout
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design raritan_dmr
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set failures 0
+set out [open $::env(OUT) w]
+
+proc figure { name value limit } {
+  global out failures mode corner
+  if { $value eq "" } {
+    puts $out "$mode $corner $name unread"
+    incr failures
+    return
+  }
+  set verdict pass
+  if { $limit ne "" && $value > $limit } {
+    set verdict fail
+    incr failures
+  }
+  puts $out [format "%s %s %s %.3f %s %s" $mode $corner $name $value [expr {$limit eq "" ? "-" : $limit}] $verdict]
+}
+
+# synchronizer inputs reached from a pin through buffers and inverters
+proc synchronizer_inputs { pin } {
+  set found {}
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if { [regexp {__(buf|clkbuf|inv|clkinv)_} $master] } {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend found {*}[synchronizer_inputs $output]
+        }
+      } elseif { [string match *stage1* [get_full_name $cell]] && [get_property $load lib_pin_name] eq "D" } {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_of { cell name } {
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] eq $name } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# arrival in ns of a rising clock edge, or of either data edge, late or early
+proc arrival { pin side { edges {rise} } } {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  foreach edge $edges {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+    if { $path eq "NULL" || $path eq "" } {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e9}]
+    if { $found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found) } {
+      set found $time
+    }
+  }
+  return $found
+}
+
+# insertion delay and skew
+# every edge-triggered register and every SRAM clock pin of the clock is a sink
+set macro_pins [get_pins -quiet u_ring.u_bank*.u_sram/clk*]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sinks [all_registers -clock $clock -clock_pins -edge_triggered]
+  if { $name eq "core_clk" } {
+    set sinks [concat $sinks $macro_pins]
+  }
+  set late {}
+  set early {}
+  foreach pin $sinks {
+    set value [arrival $pin max]
+    if { $value eq "" } {
+      puts $out "$mode $corner $name no arrival at [get_full_name $pin]"
+      incr failures
+      continue
+    }
+    lappend late $value
+    lappend early [arrival $pin min]
+  }
+  if { [llength $late] == 0 } {
+    figure ${name}_insertion_ns "" ""
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$late]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$late]}]
+  set early_skew [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
+  set limit_insertion [expr {$name eq "core_clk" && $corner eq "ss_100C_1v60" ? 3.0 : ""}]
+  set limit_skew [expr {$name eq "core_clk" ? 0.6 : ([string match lane_clk* $name] ? 0.5 : "")}]
+  puts $out [format "%s %s %s sinks %d" $mode $corner $name [llength $late]]
+  figure ${name}_insertion_ns $latest $limit_insertion
+  figure ${name}_skew_ns [expr {max($skew, $early_skew)}] $limit_skew
+}
+
+# Gray buses
+# launch is the pointer register's clock pin, arrival is at the first synchronizer flop
+foreach lane {0 1 2 3} {
+  foreach bus {wr_ptr_gray rd_ptr_gray} {
+    set delays {}
+    set latest {}
+    set earliest {}
+    set bits 0
+    foreach flop [get_cells -quiet "u_lane_fifo$lane.$bus*"] {
+      set launch [pin_of $flop CLK]
+      set output [pin_of $flop Q]
+      set targets [synchronizer_inputs $output]
+      if { [llength $targets] != 1 } {
+        puts $out "$mode $corner lane$lane $bus [get_full_name $flop] reaches [llength $targets] synchronizer inputs"
+        incr failures
+        continue
+      }
+      set target [lindex $targets 0]
+      set start [arrival $launch max]
+      set stop [arrival $target max {rise fall}]
+      set first [arrival $target min {rise fall}]
+      if { $start eq "" || $stop eq "" || $first eq "" } {
+        puts $out "$mode $corner lane$lane $bus [get_full_name $flop] unread"
+        incr failures
+        continue
+      }
+      lappend delays [expr {$stop - $start}]
+      lappend latest $stop
+      lappend earliest $first
+      incr bits
+    }
+    if { $bits != 5 } {
+      puts $out "$mode $corner lane$lane $bus found $bits of 5 bits"
+      incr failures
+      continue
+    }
+    figure lane${lane}_${bus}_delay_ns [tcl::mathfunc::max {*}$delays] 5.0
+    figure lane${lane}_${bus}_spread_ns [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}] 1.5
+  }
+}
+
+# capture registers against clk1
+# each bank's read data is captured no later than the bank's own read clock
+foreach bank {0 1 2 3 4 5 6 7 8 9} {
+  set clk1 [get_pins u_ring.u_bank$bank.u_sram/clk1]
+  set read_clock [arrival $clk1 max]
+  set worst ""
+  foreach flop [get_cells -quiet "u_ring.u_bank$bank.cap_data*"] {
+    set value [arrival [pin_of $flop CLK] max]
+    if { $value ne "" && ($worst eq "" || $value > $worst) } {
+      set worst $value
+    }
+  }
+  if { $worst eq "" || $read_clock eq "" } {
+    figure bank${bank}_capture_after_clk1_ns "" ""
+    continue
+  }
+  figure bank${bank}_capture_after_clk1_ns [expr {$worst - $read_clock}] 0.0
+}
+
+close $out
+if { $failures > 0 } {
+  puts "clock report: $failures failures"
+  exit 1
+}

@@ -9,24 +9,25 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![placed layout](runs/placement.png)
 
-The design is placed, not yet routed, and not signed off. Figures below come
-from the RTL of commit 381718a, which later commits leave unchanged, and
-the flow of commit 12843c9 (run place-3).
+The design is placed and its clock trees are built, but it does not route yet
+and is not signed off. Figures below come from the RTL of commit 381718a, which
+later commits leave unchanged, and the flow of the commit that adds
+runs/route-1.rst (runs place-7 and route-1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60 with OCV | placed WNS +1.233 ns, TNS 0 | place-3 |
-| Lane and register clocks | 16 MHz, 40 MHz | placed WNS +3.17 ns, +2.42 ns | place-3 |
-| Hold at the fast corner | met | placed WNS +0.012 ns (reg_clk) | place-3 |
-| Shift mode at 20 MHz | met | placed setup +2.42 ns, hold +0.012 ns | place-3 |
+| Core clock | 75 MHz at ss_100C_1v60 with OCV | WNS +0.148 ns, TNS 0 after the clock tree (estimated parasitics) | route-1 |
+| Hold at the fast corner | met | WNS +0.050 ns after the clock tree | route-1 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
 | Read to LLR port | 12 cycles | 12 cycles (DEMAPPERS = 4) | tests/latency |
-| Starting utilization | 45% | 45.9% | floorplan check, place-3 |
-| Band density at the start of placement | below 60% | 55.0% (56.2% after detailed placement) | place-3 |
-| Outline | 1.4:1 | 2,437.08 x 1,740.80 um (1.400:1) | place-3 |
-| Cells | about 38,000 | 62,455 (0.497 mm2 of cells) | synthesis, place-3 |
-| Core insertion delay and skew | 3.0 ns, 0.6 ns | not built yet | |
-| Gray bus delay and spread | 5 ns, 1.5 ns | not built yet | |
+| Starting utilization | 45% | 45.9% | floorplan check, place-7 |
+| Band density at the start of placement | below 60% | 58.9% | place-7 |
+| Outline | 1.4:1 | 2,437.08 x 1,740.80 um (1.400:1) | place-7 |
+| Cells | about 38,000 | 62,455 (0.497 mm2 of cells) | synthesis |
+| Core insertion delay and skew | 3.0 ns, 0.6 ns | 5.57 ns, 1.61 ns (tree builder's report, estimate) | route-1 |
+| Lane clock skew | 0.5 ns | 0.85 ns (lane_clk0, estimate) | route-1 |
+| Gray bus delay and spread | 5 ns, 1.5 ns | not measured: no extracted layout | |
+| Routing on met1 to met4 | no overflow | overflows (89,992 with open channels) | route-1 |
 | Static IR drop | 3% per rail | not run yet | |
 
 The cell count is well above the specification's figure while the cell area
@@ -42,15 +43,25 @@ Closed: the full-size RTL, its reference model and the self-checking bench
 19 of 20) and coverage (lines and branches above 90%), the read-side checks at
 two, four and six demappers, the four-state reset check, the scan shift
 simulation of all twelve chains on the placed netlist, constraints for both
-modes, and a placement in the designed floorplan that meets setup and hold at
-placement on every clock.
+modes, and a placement in the designed floorplan that meets setup and hold
+after the clock tree. The flow's own stages run from synthesis through the
+clock tree and global route under make. The detailed route, fill, GDS,
+hand-off and sign-off stages are written (make route, gds, handoff, signoff)
+but have not run, since the global route does not pass.
 
 Open, each with its figure in signoff/pending:
 
-- Clock trees, routing, GDS and the whole sign-off run have not been done. The
-  global route of the placed design overflows by 83,390, mostly over the
-  macro rows, where met1 to met4 are obstructed, and met1 and met2 run at
-  89% and 96% of their capacity (runs/placement.rst).
+- Routing. The band between the macro rows is 331 um tall, and east of
+  x = 1,800 um about as many nets cross it from west to east (967 to 1,315)
+  as it has horizontal tracks. Most of them belong to the packer's shifting
+  network and to the buffered nets around it (runs/route-1.rst). No detailed
+  routing, GDS, extraction, DRC, LVS, IR drop or power has been run, and
+  `make signoff` has not been run from a clean checkout.
+- Clock trees. The stock tree builder gives core_clk 5.57 ns of insertion
+  delay and 1.61 ns of skew at the slow corner (estimate), against 3.0 ns and
+  0.6 ns. The plan's hand-placed trunk is not built. The project's clock
+  report (scripts/clock_report.tcl) needs the extracted layout and has not
+  run on it.
 - With six demappers one latency case takes 13 cycles (tests/latency). The
   block is built with four, where every case meets 12.
 - The locked limits give 76,000 planned cells, twice the specification's
@@ -58,6 +69,7 @@ Open, each with its figure in signoff/pending:
 - Two mutants survive. One inverts the clock of a staging register, which
   changes nothing at the ports; the other shortens the three-cycle apply window
   of a table hand-over, whose start is not visible at the ports.
+- The RTL is not frozen yet, and the outline is not yet fixed by a freeze.
 
 ## Using it
 
@@ -68,11 +80,14 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow up to detailed placement, a database per stage under build/flow |
+| `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, a database per stage under build/flow |
+| `make route`, `make gds`, `make handoff` | global and detailed route, fill, GDS and the hand-off views (written, not yet run through) |
+| `make signoff` | GDS, then `signoff run signoff/raritan_dmr.toml` and the own checks: clock report, scan shift, floorplan check, latency, four-state reset (not yet run) |
 | `make report` | timing per clock and mode, congestion and the layout picture of the placed database |
 | `tests/latency/run.sh`, `tests/read_side/run.sh` | read-to-port latency and the read side at two, four and six demappers |
 | `tests/reset_x/run.sh` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | flushes a pattern through all twelve scan chains of the placed netlist (tests/scan_shift) |
+| `make clock-report` | insertion delay, skew, Gray bus delay and spread, and capture registers against clk1, per mode and corner, from sign-off's extracted parasitics |
 | `python3 model/dmr_model.py cases` | regenerates the bench's stimulus and expected beats in tests/cases |
 
 Stages rerun when the content of their inputs changes. build/ may be a link
