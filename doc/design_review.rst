@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row below gives a case that failed on the plan, its severity, the fix that
 the Plan and the Interface document now carry, and the test or run that covers
 it. Rows R1 to R12 come from that review, S1 to S6 from a second pass over the
-plan, and D1 to D3 from design work. The results of the runs are recorded with the
+plan, and D1 to D4 from design work. The results of the runs are recorded with the
 runs, and a run marked as not built or not run has no result yet.
 
 .. list-table::
@@ -197,3 +197,14 @@ runs, and a run marked as not built or not run has no result yet.
      - high
      - Scan replacement keeps each flop's location, orientation and status.
      - floorplan check (capture_registers), seen to fail on place-4
+   * - D4
+     - The band is 331 um tall and carries every west-east net, about 1,170
+       horizontal tracks on met1 and met3 after the router's margin. East of
+       x = 1,800 um, 967 to 1,315 placed nets cross each vertical line, most
+       of them from the packer's shifting network and the buffered nets
+       around it, and no global route of the design has closed.
+     - high
+     - Open. The east-west traffic in the east quarter must fall, by a
+       smaller shifting network in the packer or by giving the output stage
+       the east row ends, before routing again.
+     - runs/route-1.rst (net counts per vertical line, global route)

@@ -443,24 +443,26 @@ sign-off IR-drop check.
 Estimates and measured figures
 ------------------------------
 
-Figures measured so far come from the first placed run (ss_100C_1v60 with
-estimated parasitics). The clock, drop and SRAM figures are still estimates.
+Figures measured so far come from placed runs and the first clock tree
+(ss_100C_1v60 with estimated parasitics, runs place-8 and route-2). The clock,
+drop and SRAM figures are still estimates.
 
 =================================  ============  ======================================
 Figure                             Planned       Measured or replaced by
 =================================  ============  ======================================
-cells, DEMAPPERS = 4               38,400        62,002 after synthesis (cell area
-                                                 0.497 mm2, macros aside)
-cell area after scan replacement   0.55 mm2      0.551 mm2
+cells, DEMAPPERS = 4               38,400        47,934 after synthesis (cell area
+                                                 0.501 mm2, macros aside)
+cell area after scan replacement   0.55 mm2      0.566 mm2
 core                               2,386 x       2,396.6 x 1,697.3 um, outline 2,437.1
                                    1,705 um      x 1,740.8 um, frozen at RTL freeze
-utilization at start of placement  45%           45.1%
-band density                       60% or less   56.4%
+utilization at start of placement  45%           46.3%
+band density                       60% or less   59.6% at global placement
 trunk delay                        0.63 ns/mm    clock report after the tree
 leaf delay                         1.18 to       clock report after the tree
                                    1.29 ns
-insertion delay and skew           2.8 ns,       clock report after the tree and after
-                                   0.6 ns        routing
+insertion delay and skew           2.8 ns,       6.35 ns and 1.69 ns from the stock
+                                   0.6 ns        tree builder (route-2); the clock
+                                                 report after routing
 lane insertion delay               1.6 ns        clock report
 drain of a 4096-QAM frame          3,461 cycles  3,464 cycles (bench run test=workload)
                                    or more
@@ -469,8 +471,9 @@ SRAM timing                        typical view  none (the kit has no other corn
                                                  SRAM paths stay estimates with 10% OCV
 =================================  ============  ======================================
 
-The cell count is well above the planned figure while the cell area is not,
-because the synthesis recipe that meets 75 MHz at the slow corner maps to many
-small cells. The same recipe gives 42,831 cells with two demappers and 84,401
+The cell count is above the planned figure while the cell area is not. ABC's
+area script, used up to place-7, mapped the same RTL to 62,455 cells, and its
+speed script to 47,934 cells with 1% more area and 0.14 ns less slack at
+placement. The area script gives 42,831 cells with two demappers and 84,401
 with six. Two demappers come nearer 38,000 cells, but cannot meet the drain
 goal (4,614 cycles measured at the read side), so four is kept.

@@ -79,18 +79,34 @@ um, 696 are driven by buffers that placement added on long nets and 160 are
 the packer's own partial-group and beat registers. The packer spreads over
 about 600 um of the band, and its shifting network crosses that width.
 
-Figures before and after the channel change, at placement:
+Figures of the three placements that were routed or counted:
 
-=====================================  =================  =================
-Figure                                 channels open      deep channels shut
-=====================================  =================  =================
-total HPWL of placed nets              3.92 m             3.70 m
-nets longer than 500 um                959                872
-global route overflow                  89,992             see above
-=====================================  =================  =================
+=================================  ===============  ===============  ===============
+Figure                             channels open    deep channels    deep channels
+                                                    shut             shut, ABC speed
+=================================  ===============  ===============  ===============
+cells after synthesis              62,455           62,455           47,934
+setup WNS at placement (ns)        +0.837           +0.899           +0.760
+total HPWL of placed nets          3.92 m           3.70 m           3.54 m
+nets longer than 500 um            959              872              885
+global route overflow              89,992           stopped          53,487
+=================================  ===============  ===============  ===============
 
-A synthesis with ABC's speed script (47,934 cells against 62,455) placed
-with +0.760 ns and a total HPWL of 3.54 m, only 4% less wire.
+A synthesis with ABC's speed script (47,934 cells against 62,455), placed
+with the deep channels closed, met +0.760 ns at placement with a total HPWL of
+3.54 m, only 4% less wire. Its global route, from detailed placement, ended
+with congestion after 33 minutes::
+
+   met1            296293        240235           81.08%             8 /  2 / 28914
+   met2            286908        254982           88.87%             2 /  7 / 19854
+   met3            211889        133303           62.91%             8 /  1 / 3326
+   met4            132391         64138           48.45%             1 /  4 / 1393
+   Total           927481        692658           74.68%            19 / 14 / 53487
+
+Of the overflow in the first 20,000 tiles of its report, the band's share lies
+almost all east of x = 1,800 um (1,708 of 1,908), the channels carry 1,415,
+and 21,481 lies over the macros, where the router spills what the band and
+the channels cannot take.
 
 Not run: detailed routing, antenna repair, fill, GDS, extraction and the
 sign-off of the layout. The next step is to cut the east-west traffic in the

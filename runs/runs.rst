@@ -16,7 +16,9 @@ place-4    381718a   detail place  -0.347 / -0.347 ns     +0.073 ns  not run   3
 place-5    381718a   repair        n/a (legalisation)     n/a        not run   3.560  n/a  place-4.rst
 place-6    381718a   repair        n/a (legalisation)     n/a        not run   3.554  n/a  place-4.rst
 place-7    381718a   detail place  +0.899 / 0 ns          +0.013 ns  see r-1   3.517  n/a  place-4.rst
-route-1    381718a   global route  +0.148 / 0 ns (CTS)    +0.050 ns  see note  3.571  n/a  route-1.rst
+route-1    381718a   global route  +0.148 / 0 ns (CTS)    +0.050 ns  stopped   3.571  n/a  route-1.rst
+place-8    381718a   detail place  +0.760 / 0 ns          +0.011 ns  53,487    3.522  n/a  route-2.rst
+route-2    381718a   global route  +0.198 / 0 ns (CTS)    +0.051 ns  see note  3.577  n/a  route-2.rst
 =========  ========  ============  =====================  =========  ========  =====  ===  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -25,6 +27,8 @@ include met5, so their congestion is not comparable. Both ended with
 congestion, nearly all of it over the macro rows.
 
 place-7 was also placed with the channels open along their whole length, for
-comparison, and its global route overflowed by 89,992. route-1 is the clock
-tree and global route of place-7; its figures are at the clock tree with
-estimated parasitics (runs/route-1.rst).
+comparison, and its global route overflowed by 89,992. route-1 and route-2 are
+the clock trees and global routes of place-7 and place-8; their setup and hold
+figures are at the clock tree with estimated parasitics. place-8 uses ABC's
+speed script in synthesis (47,934 cells) and its overflow comes from a global
+route of its detailed placement (runs/route-2.rst).

@@ -12,28 +12,28 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 The design is placed and its clock trees are built, but it does not route yet
 and is not signed off. Figures below come from the RTL of commit 381718a, which
 later commits leave unchanged, and the flow of the commit that adds
-runs/route-1.rst (runs place-7 and route-1).
+runs/route-2.rst (runs place-8 and route-2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60 with OCV | WNS +0.148 ns, TNS 0 after the clock tree (estimated parasitics) | route-1 |
-| Hold at the fast corner | met | WNS +0.050 ns after the clock tree | route-1 |
+| Core clock | 75 MHz at ss_100C_1v60 with OCV | WNS +0.198 ns, TNS 0 after the clock tree (estimated parasitics) | route-2 |
+| Hold at the fast corner | met | WNS +0.051 ns after the clock tree | route-2 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
 | Read to LLR port | 12 cycles | 12 cycles (DEMAPPERS = 4) | tests/latency |
-| Starting utilization | 45% | 45.9% | floorplan check, place-7 |
-| Band density at the start of placement | below 60% | 58.9% | place-7 |
-| Outline | 1.4:1 | 2,437.08 x 1,740.80 um (1.400:1) | place-7 |
-| Cells | about 38,000 | 62,455 (0.497 mm2 of cells) | synthesis |
-| Core insertion delay and skew | 3.0 ns, 0.6 ns | 5.57 ns, 1.61 ns (tree builder's report, estimate) | route-1 |
-| Lane clock skew | 0.5 ns | 0.85 ns (lane_clk0, estimate) | route-1 |
+| Starting utilization | 45% | 46.3% | floorplan check, place-8 |
+| Band density at the start of placement | below 60% | 59.6% | place-8 |
+| Outline | 1.4:1 | 2,437.08 x 1,740.80 um (1.400:1) | place-8 |
+| Cells | about 38,000 | 47,934 (0.501 mm2 of cells) | synthesis |
+| Core insertion delay and skew | 3.0 ns, 0.6 ns | 6.35 ns, 1.69 ns (tree builder's report, estimate) | route-2 |
+| Lane clock skew | 0.5 ns | 0.85 ns (lane_clk0, estimate) | route-2 |
 | Gray bus delay and spread | 5 ns, 1.5 ns | not measured: no extracted layout | |
-| Routing on met1 to met4 | no overflow | overflows (89,992 with open channels) | route-1 |
+| Routing on met1 to met4 | no overflow | global route overflow 53,487 | place-8 |
 | Static IR drop | 3% per rail | not run yet | |
 
-The cell count is well above the specification's figure while the cell area
-matches the plan, because the synthesis recipe that meets 75 MHz at the slow
-corner maps to many small cells. Two demappers would come nearer 38,000 cells
-(42,831) but miss the drain goal (4,614 cycles), so four are built. The plan
+The cell count is above the specification's figure while the cell area
+matches the plan. Synthesis uses ABC's speed script, which gives 47,934 cells
+where the area script gave 62,455. Two demappers would come nearer 38,000
+cells but miss the drain goal (4,614 cycles), so four are built. The plan
 gives the derivation (doc/plan.rst, Estimates and measured figures).
 
 ## Status
@@ -54,11 +54,12 @@ Open, each with its figure in signoff/pending:
 - Routing. The band between the macro rows is 331 um tall, and east of
   x = 1,800 um about as many nets cross it from west to east (967 to 1,315)
   as it has horizontal tracks. Most of them belong to the packer's shifting
-  network and to the buffered nets around it (runs/route-1.rst). No detailed
+  network and to the buffered nets around it (runs/route-1.rst,
+  runs/route-2.rst). No detailed
   routing, GDS, extraction, DRC, LVS, IR drop or power has been run, and
   `make signoff` has not been run from a clean checkout.
-- Clock trees. The stock tree builder gives core_clk 5.57 ns of insertion
-  delay and 1.61 ns of skew at the slow corner (estimate), against 3.0 ns and
+- Clock trees. The stock tree builder gives core_clk 6.35 ns of insertion
+  delay and 1.69 ns of skew at the slow corner (estimate), against 3.0 ns and
   0.6 ns. The plan's hand-placed trunk is not built. The project's clock
   report (scripts/clock_report.tcl) needs the extracted layout and has not
   run on it.
