@@ -76,6 +76,11 @@ and inflated the cells by 24.7%::
    [INFO GPL-1012] Total routability artificial inflation: 197059.81 (+24.70%)
 
 so the placer's own estimate also finds more wire than the band can carry.
+Both changes together (speed script and routability-driven placement, band
+density 61.7% after global placement, +0.272 ns at detailed placement) made
+the global route worse, not better: 96,120 overflow and 7.57 m of wire, with
+met3 and met4 at 74% and 62% of their capacity. Where that overflow lies was
+not examined.
 Either change takes the overflow to about 54,000, and neither comes near zero,
 which agrees with the track count in route-1: the east quarter of the band
 needs about as many horizontal tracks as it has.

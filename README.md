@@ -52,12 +52,12 @@ but have not run, since the global route does not pass.
 Open, each with its figure in signoff/pending:
 
 - Routing. The band between the macro rows is 331 um tall, and east of
-  x = 1,800 um about as many nets cross it from west to east (967 to 1,315)
-  as it has horizontal tracks. Most of them belong to the packer's shifting
-  network and to the buffered nets around it (runs/route-1.rst,
-  runs/route-2.rst). No detailed
-  routing, GDS, extraction, DRC, LVS, IR drop or power has been run, and
-  `make signoff` has not been run from a clean checkout.
+  x = 1,800 um about as many nets cross it from west to east (967 to 1,315,
+  counted on place-7) as it has horizontal tracks. Most of them belong to the
+  packer's shifting network and to the buffered nets around it
+  (runs/route-1.rst, runs/route-2.rst). No detailed routing, GDS, extraction,
+  DRC, LVS, IR drop or power has been run, and `make signoff` has not been run
+  from a clean checkout.
 - Clock trees. The stock tree builder gives core_clk 6.35 ns of insertion
   delay and 1.69 ns of skew at the slow corner (estimate), against 3.0 ns and
   0.6 ns. The plan's hand-placed trunk is not built. The project's clock
