@@ -25,6 +25,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # rip-up is bounded, since the band overflows and more rounds gain little
 # (runs/route-2.rst)
 pin_access
+file delete -force $::env(FLOW_DIR)/logs/5_1_congestion.rpt
 global_route -allow_congestion -congestion_iterations 30 -verbose \
   -congestion_report_file $::env(FLOW_DIR)/logs/5_1_congestion.rpt
 
@@ -42,8 +43,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 30
 
 # antennas
-# the SRAM pins carry gate areas in the run-time LEF, so nets into them are repaired too
-repair_antennas -iterations 5 -ratio_margin 30
+# the SRAM pins carry gate areas in the run-time LEF, so nets into them are repaired too.
+# Under overflow the incremental reroute after the diodes stopped the router with
+# GRT-0228 (runs/route-3.rst), so repair waits for a route without overflow and the
+# antennas are then left to sign-off's check.
+set congestion_report $::env(FLOW_DIR)/logs/5_1_congestion.rpt
+if { [file exists $congestion_report] && [file size $congestion_report] > 0 } {
+  puts "antenna repair skipped: the global route overflows ($congestion_report)"
+} else {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 global_connect
 
