@@ -6,19 +6,19 @@ set_propagated_clock [all_clocks]
 source flow/route_layers.tcl
 
 # clock spacing rules
-# under overflow the router drops the tree builder's spacing rules about 30 nets at a
-# time, each time after a full round of rip-up (GRT-0273), which for 586 nets takes
-# hours. They are taken off here, and only rules that the flow names itself stay.
+# under overflow the router drops a net's rule only after a full round of rip-up
+# (GRT-0273), a few nets at a time, which took hours for the tree builder's 586 nets and
+# about ten minutes a net for the trunk's 18. While the band overflows every rule is
+# taken off here, the trunk's too (runs/route-5.rst).
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" && [string match CTS_NDR_* [$rule getName]] } {
+  if { [$net getNonDefaultRule] != "NULL" } {
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-puts "clock nets without the tree builder's spacing rule: $cleared"
+puts "clock nets without a spacing rule: $cleared"
 
 # global route
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,9 +1,10 @@
 cts-trunk: a hand-placed core_clk trunk
 =======================================
 
-flow/cts_trunk.tcl builds the plan's trunk on a copy of place-8's detailed
-placement. It is not yet the flow's clock tree stage, and its figures are at
-the clock tree only, with estimated parasitics, at ss_100C_1v60 with the SDC's
+The clock tree stage (flow/cts.tcl) builds the plan's trunk. It was first run
+as a separate script on a copy of place-8's detailed placement, and then became
+the stage, which gave the same figures on place-8. They are at the clock tree
+only, with estimated parasitics, at ss_100C_1v60 with the SDC's
 derates, on the SRAM's typical-only model (estimates).
 
 The core_clk pin drives a clkbuf_16 up its channel to two clkbuf_16 spine
@@ -20,7 +21,7 @@ front of early taps to balance the groups.
 Run                         core_clk     core_clk      Lane clocks 0 to 3, spread (ns)     Capture registers    Setup / hold
                             latest (ns)  spread (ns)                                       against clk1         WNS (ns)
 ==========================  ===========  ============  ==================================  ==================  ================
-stock tree (flow/cts.tcl)   6.354        2.134         0.596  0.696  0.639  0.608           0.32 to 0.81 late   +0.198 / +0.051
+stock tree builder          6.354        2.134         0.596  0.696  0.639  0.608           0.32 to 0.81 late   +0.198 / +0.051
 trunk, gate outputs built   4.761        1.747         0.408  0.668  0.487  0.436           0.002 early          -0.056 / +0.043
 ==========================  ===========  ============  ==================================  ==================  ================
 
@@ -32,6 +33,6 @@ plain registers. Leaving the gate outputs unbuilt gave 4.290 ns, but 3,598
 register clock pins then broke the 0.75 ns slew limit.
 
 Open: core_clk insertion and skew (3.0 ns and 0.6 ns), lane_clk1 skew
-(0.5 ns), setup after repair, and a global route with the trunk's rule. A
+(0.5 ns) and setup after repair. A
 bank's clk0 and clk1 lie on opposite edges, so clk0 stays with the sinks of
 the column that it faces.
