@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row below gives a case that failed on the plan, its severity, the fix that
 the Plan and the Interface document now carry, and the test or run that covers
 it. Rows R1 to R12 come from that review, S1 to S6 from a second pass over the
-plan, and D1 to D5 from design work. The results of the runs are recorded with the
+plan, and D1 to D6 from design work. The results of the runs are recorded with the
 runs, and a run marked as not built or not run has no result yet.
 
 .. list-table::
@@ -207,10 +207,15 @@ runs, and a run marked as not built or not run has no result yet.
      - Open. The east-west traffic must fall, by a smaller shifting network
        in the packer and by placing the demappers beside the packer, whose
        288 output bits now cross the middle of the band. Density settings do
-       not help: overflow follows wire length (runs/route-3.rst).
+       not help, since overflow follows wire length (runs/route-3.rst).
+       Nor do the channel openings. Three quarters of the overflow lies over
+       the macros, from nets that leave the full band over them, and closing
+       the channels lowers it only by pushing the band above 60%
+       (runs/route-4.rst).
      - runs/route-1.rst (net counts per vertical line, global route),
        runs/route-3.rst (global route after the clock tree, placement
-       comparison)
+       comparison), runs/route-4.rst (overflow by region, channel and
+       capture register placements)
    * - D5
      - A bank's clk0 and clk1 lie on opposite edges of the macro, and banks 4
        and 9 read from the east row end, so both clock pins of a bank cannot
@@ -221,3 +226,12 @@ runs, and a run marked as not built or not run has no result yet.
        that it faces.
      - runs/cts-trunk.rst (capture registers 0.002 ns ahead of clk1 at the
        slow corner, estimate)
+   * - D6
+     - Under overflow the global router drops a net's spacing rule only after
+       a full round of rip-up, a few nets at a time (GRT-0273). With the
+       trunk's 18 rule nets this restarted rip-up about every ten minutes.
+     - medium
+     - Open. The global route stage takes every spacing rule off, the trunk's
+       too, so the trunk is routed at default width and spacing until the
+       band routes without overflow.
+     - runs/route-5.rst

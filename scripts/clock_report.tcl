@@ -109,9 +109,65 @@ foreach clock [all_clocks] {
   set early_skew [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
   set limit_insertion [expr {$name eq "core_clk" && $corner eq "ss_100C_1v60" ? 3.0 : ""}]
   set limit_skew [expr {$name eq "core_clk" ? 0.6 : ([string match lane_clk* $name] ? 0.5 : "")}]
+  set sink_count($name) [llength $late]
   puts $out [format "%s %s %s sinks %d" $mode $corner $name [llength $late]]
   figure ${name}_insertion_ns $latest $limit_insertion
   figure ${name}_skew_ns [expr {max($skew, $early_skew)}] $limit_skew
+}
+
+# clock-path slew
+# every pin from the clock port through buffers, inverters and clock gates to the sinks,
+# against the design's limit in the SDC
+set slew_limit ""
+foreach sdc $::env(SDC) {
+  set file [open $sdc]
+  regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $file] -> slew_limit
+  close $file
+}
+
+proc tree_pins { pin } {
+  set found [list $pin]
+  set nets [get_nets -quiet -of_objects $pin]
+  if { [llength $nets] == 0 || $nets eq "NULL" } {
+    set nets [get_nets -quiet [get_full_name $pin]]
+  }
+  foreach net $nets {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend found $load
+      set cell [get_cells -of_objects $load]
+      if { [regexp {__(buf|clkbuf|inv|clkinv|sdlclkp|dlclkp)_} [get_property $cell ref_name]] } {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend found {*}[tree_pins $output]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set worst ""
+  set count 0
+  foreach source [get_property $clock sources] {
+    foreach pin [tree_pins $source] {
+      set value [get_property $pin slew_max]
+      if { $value ne "" && ($worst eq "" || $value > $worst) } {
+        set worst $value
+      }
+      incr count
+    }
+  }
+  puts $out [format "%s %s %s tree_pins %d" $mode $corner $name $count]
+  if { $count <= $sink_count($name) } {
+    puts $out "$mode $corner $name clock tree traced to $count pins, fewer than its sinks"
+    incr failures
+  }
+  if { $slew_limit eq "" } {
+    puts $out "$mode $corner $name clock slew limit unread"
+    incr failures
+  }
+  figure ${name}_clock_slew_ns $worst $slew_limit
 }
 
 # Gray buses
