@@ -6,7 +6,7 @@ source flow/route_layers.tcl
 # detailed route
 # the search is bounded while the global route overflows, so that the layout with
 # its violations reaches sign-off
-set iterations 3
+set iterations 1
 if { ![grt::have_routes] } {
   error "the database holds no global route"
 }
