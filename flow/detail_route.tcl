@@ -10,7 +10,7 @@ set iterations 1
 if { ![grt::have_routes] } {
   error "the database holds no global route"
 }
-detailed_route -output_drc $::env(FLOW_DIR)/logs/5_2_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route -output_drc $::env(FLOW_DIR)/logs/5_2_route_drc.rpt \
   -droute_end_iter $iterations -verbose 1
 
 # antennas left after routing
@@ -24,7 +24,7 @@ if { [file exists $congestion_report] && [file size $congestion_report] > 0 } {
 }
 while { [check_antennas] && $rounds < 1 } {
   repair_antennas -ratio_margin 30
-  detailed_route -output_drc $::env(FLOW_DIR)/logs/5_2_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+  detailed_route -output_drc $::env(FLOW_DIR)/logs/5_2_route_drc.rpt \
     -droute_end_iter $iterations -verbose 1
   incr rounds
 }
