@@ -135,10 +135,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_DIR)/klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --reference-dir $(FLOW_DIR)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.tmp.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 	if grep -E '^\[ERROR' $(LOGS)/6_gds.log; then exit 1; fi
-	mv $@.tmp $@
+	mv $(FLOW_DIR)/6_final.tmp.gds $@
 
 # checks on the placed design
 early: $(PLACED)

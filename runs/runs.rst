@@ -25,6 +25,12 @@ place-9    381718a   detail place  +0.760 / 0 ns          +0.011 ns  proxy     n
 place-10   381718a   detail place  -0.681 / -20.674 ns    +0.088 ns  proxy     n/a    n/a  route-3.rst
 place-11   381718a   detail place  -1.513 / -2.106 ns     +0.011 ns  proxy     n/a    n/a  route-3.rst
 cts-trunk  381718a   clock tree    -0.056 ns (CTS)        +0.043 ns  not run   n/a    n/a  cts-trunk.rst
+place-12   381718a   detail place  +0.534 / 0 ns          +0.059 ns  proxy     3.527  n/a  route-4.rst
+place-13   381718a   detail place  +0.099 / 0 ns          +0.058 ns  proxy     3.527  n/a  route-4.rst
+place-14   381718a   detail place  +0.782 / 0 ns          +0.012 ns  proxy     3.525  n/a  route-4.rst
+place-15   381718a   detail place  +0.503 / 0 ns          +0.011 ns  proxy     3.524  n/a  route-4.rst
+route-4    381718a   global route  stopped in repair      n/a        101,093   n/a    n/a  route-4.rst
+route-5    381718a   ROUTE5_STAGE  ROUTE5_WNS             ROUTE5_H   73,314    ROUTE5_A  ROUTE5_D  route-5.rst
 =========  ========  ============  =====================  =========  ========  =====  ===  ==============
 
 Area is the design area after repair in mm2, macros included. The global
