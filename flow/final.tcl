@@ -2,6 +2,19 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 
+# net names
+# the trunk's buffers and their output nets share names, which a Verilog reader refuses,
+# so such a net takes a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] != "NULL" } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from an instance: $renamed"
+
 # hand-off netlist and layout
 set base [file rootname $::env(STAGE_OUTPUT)]
 write_def $base.def
