@@ -39,3 +39,57 @@ and inserted 823 buffers. Setup repair took the worst slack from -1.818 ns to
 -0.644 ns. Hold repair started from -2.026 ns (a scan input of the register
 port) at 912 endpoints. Both slacks rest on the detours of the overflowing
 route.
+
+Both slacks rested on the detours of the overflowing route, and hold repair
+had run for 20 minutes without ending its first iteration when it was
+stopped. The stage now skips repair and antenna repair while the route
+overflows, and the second run of the stage ended in 23 minutes with the same
+overflow, setup -3.350 ns and hold -2.026 ns on global-route parasitics.
+
+Detailed route, GDS and sign-off
+--------------------------------
+
+Detailed routing stopped at once on its layer options::
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+and now takes its layers from set_routing_layers. Bounded to one iteration
+after the first, it ran for 40 minutes on 14 threads and ended with 260,954
+markers and 5.11 m of wire. The GDS writer stopped on its temporary name
+(klayout takes the format from the name), and the final netlist was refused
+by sign-off's reader, since the trunk's buffers and their output nets share
+names::
+
+   ERROR: Cannot add cell `\core_clk_east_spine' because a signal with the same name was already created
+
+The final stage now renames such nets (311). `make signoff` then ran
+`signoff run` to its end (SIGNOFF FAIL, because the pending rows of checks
+that could not run before still stood; they are removed).
+
+==========================  ===================================================
+Figure                      route-5
+==========================  ===================================================
+Setup WNS, func             -4.774 ns (ss_100C_1v60), +2.911 (tt), +4.177 (ff)
+Setup WNS, shift            -3.057 ns (ss, recovery of rst_core_n), +2.973 (tt),
+                            +4.177 (ff)
+Hold WNS, func              -3.032 ns (ss), -1.909 (tt), -1.159 (ff)
+Hold WNS, shift             -4.757 ns (ss), -2.723 (tt), -1.717 (ff)
+Router markers (sign-off)   36,363
+DRC violations (kit deck)   78,240
+LVS                         1,083 shorts, 79,180 wires on the SRAMs' inner met1
+Antenna                     758 nets
+Slew / capacitance (ss)     4,884 / 127 pins over
+Power (workload)            112.07 mW, 91.60 mW of it in the macros (5 mW added to each)
+Static IR drop              0.52% (8.3 mV), fed at the met5 block pins
+Design area                 3,571,963 um2 (cells 707,676 um2 with fillers and
+                            taps counted by sign-off)
+==========================  ===================================================
+
+The figures describe a layout that does not route, so only the passing
+checks say something about the design: the bench on both netlists, the
+equivalence of the final and synthesized netlists, crossings, placement,
+macros, grid, power and IR drop. The hold misses come from the scan inputs
+of the register port and from reg_clk's tree, whose port registers spread by
+3.25 ns, and the setup misses from the packer's part registers, whose inputs
+reach 8.0 ns of slew through detoured nets. Power and IR drop rest on the
+SRAM's typical-only model and are estimates.

@@ -2,36 +2,37 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at ss_100C_1v60 for setup
-and ff_n40C_1v95 for hold, with estimated parasitics, and with ideal clocks up
-to detailed placement. Overflow is the global router's total. No run has
-reached detailed routing, so no DRC count exists yet. Proxy overflows are
-from a short global route and stand in runs/route-3.rst.
+and ff_n40C_1v95 for hold, with ideal clocks up to detailed placement.
+Parasitics are estimated, except for route-5, whose figures are sign-off's on
+the extracted layout. Overflow is the global router's total, and DRC is the
+kit deck's count on the GDS. Proxy overflows are from a short global route and
+stand in runs/route-3.rst and runs/route-4.rst.
 
-=========  ========  ============  =====================  =========  ========  =====  ===  ==============
-Run        RTL       Stage         core_clk WNS / TNS     Hold WNS   Overflow  Area   DRC  Record
-=========  ========  ============  =====================  =========  ========  =====  ===  ==============
-place-1    d2d6368   detail place  -3.769 / -88.41 ns     +0.013 ns  see note  3.532  n/a  place-1.rst
-place-2    381718a   detail place  +1.531 / 0 ns          +0.014 ns  see note  3.526  n/a  place-2.rst
-place-3    381718a   detail place  +1.233 / 0 ns          +0.012 ns  83,390    3.532  n/a  placement.rst
-place-4    381718a   detail place  -0.347 / -0.347 ns     +0.073 ns  not run   3.545  n/a  place-4.rst
-place-5    381718a   repair        n/a (legalisation)     n/a        not run   3.560  n/a  place-4.rst
-place-6    381718a   repair        n/a (legalisation)     n/a        not run   3.554  n/a  place-4.rst
-place-7    381718a   detail place  +0.899 / 0 ns          +0.013 ns  see r-1   3.517  n/a  place-4.rst
-route-1    381718a   global route  +0.148 / 0 ns (CTS)    +0.050 ns  stopped   3.571  n/a  route-1.rst
-place-8    381718a   detail place  +0.760 / 0 ns          +0.011 ns  53,487    3.522  n/a  route-2.rst
-route-2    381718a   global route  +0.198 / 0 ns (CTS)    +0.051 ns  see note  3.577  n/a  route-2.rst
-route-3    381718a   global route  stopped (GRT-0228)     n/a        75,969    n/a    n/a  route-3.rst
-place-9    381718a   detail place  +0.760 / 0 ns          +0.011 ns  proxy     n/a    n/a  route-3.rst
-place-10   381718a   detail place  -0.681 / -20.674 ns    +0.088 ns  proxy     n/a    n/a  route-3.rst
-place-11   381718a   detail place  -1.513 / -2.106 ns     +0.011 ns  proxy     n/a    n/a  route-3.rst
-cts-trunk  381718a   clock tree    -0.056 ns (CTS)        +0.043 ns  not run   n/a    n/a  cts-trunk.rst
-place-12   381718a   detail place  +0.534 / 0 ns          +0.059 ns  proxy     3.527  n/a  route-4.rst
-place-13   381718a   detail place  +0.099 / 0 ns          +0.058 ns  proxy     3.527  n/a  route-4.rst
-place-14   381718a   detail place  +0.782 / 0 ns          +0.012 ns  proxy     3.525  n/a  route-4.rst
-place-15   381718a   detail place  +0.503 / 0 ns          +0.011 ns  proxy     3.524  n/a  route-4.rst
-route-4    381718a   global route  stopped in repair      n/a        101,093   n/a    n/a  route-4.rst
-route-5    381718a   ROUTE5_STAGE  ROUTE5_WNS             ROUTE5_H   73,314    ROUTE5_A  ROUTE5_D  route-5.rst
-=========  ========  ============  =====================  =========  ========  =====  ===  ==============
+=========  ========  ============  =====================  =========  ========  =====  ======  ==============
+Run        RTL       Stage         core_clk WNS / TNS     Hold WNS   Overflow  Area   DRC     Record
+=========  ========  ============  =====================  =========  ========  =====  ======  ==============
+place-1    d2d6368   detail place  -3.769 / -88.41 ns     +0.013 ns  see note  3.532  n/a     place-1.rst
+place-2    381718a   detail place  +1.531 / 0 ns          +0.014 ns  see note  3.526  n/a     place-2.rst
+place-3    381718a   detail place  +1.233 / 0 ns          +0.012 ns  83,390    3.532  n/a     placement.rst
+place-4    381718a   detail place  -0.347 / -0.347 ns     +0.073 ns  not run   3.545  n/a     place-4.rst
+place-5    381718a   repair        n/a (legalisation)     n/a        not run   3.560  n/a     place-4.rst
+place-6    381718a   repair        n/a (legalisation)     n/a        not run   3.554  n/a     place-4.rst
+place-7    381718a   detail place  +0.899 / 0 ns          +0.013 ns  see r-1   3.517  n/a     place-4.rst
+route-1    381718a   global route  +0.148 / 0 ns (CTS)    +0.050 ns  stopped   3.571  n/a     route-1.rst
+place-8    381718a   detail place  +0.760 / 0 ns          +0.011 ns  53,487    3.522  n/a     route-2.rst
+route-2    381718a   global route  +0.198 / 0 ns (CTS)    +0.051 ns  see note  3.577  n/a     route-2.rst
+route-3    381718a   global route  stopped (GRT-0228)     n/a        75,969    n/a    n/a     route-3.rst
+place-9    381718a   detail place  +0.760 / 0 ns          +0.011 ns  proxy     n/a    n/a     route-3.rst
+place-10   381718a   detail place  -0.681 / -20.674 ns    +0.088 ns  proxy     n/a    n/a     route-3.rst
+place-11   381718a   detail place  -1.513 / -2.106 ns     +0.011 ns  proxy     n/a    n/a     route-3.rst
+cts-trunk  381718a   clock tree    -0.056 ns (CTS)        +0.043 ns  not run   n/a    n/a     cts-trunk.rst
+place-12   381718a   detail place  +0.534 / 0 ns          +0.059 ns  proxy     3.527  n/a     route-4.rst
+place-13   381718a   detail place  +0.099 / 0 ns          +0.058 ns  proxy     3.527  n/a     route-4.rst
+place-14   381718a   detail place  +0.782 / 0 ns          +0.012 ns  proxy     3.525  n/a     route-4.rst
+place-15   381718a   detail place  +0.503 / 0 ns          +0.011 ns  proxy     3.524  n/a     route-4.rst
+route-4    381718a   global route  stopped in repair      n/a        101,093   n/a    n/a     route-4.rst
+route-5    381718a   sign-off      -4.774 / -646.6 ns     -1.159 ns  73,314    3.572  78,240  route-5.rst
+=========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which
