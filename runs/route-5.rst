@@ -93,3 +93,30 @@ of the register port and from reg_clk's tree, whose port registers spread by
 3.25 ns, and the setup misses from the packer's part registers, whose inputs
 reach 8.0 ns of slew through detoured nets. Power and IR drop rest on the
 SRAM's typical-only model and are estimates.
+
+Own checks
+----------
+
+`make signoff` then ran the project's checks on the same layout. The clock
+report read sign-off's extracted parasitics for both modes at the three
+corners. Its worst figures, all at ss_100C_1v60 in func (shift gives the same
+tree figures):
+
+===========================  ==============================  ========  ============
+Figure                       Measured                        Limit     Verdict
+===========================  ==============================  ========  ============
+core_clk insertion delay     6.997 ns                        3.0 ns    fail
+core_clk skew                3.141 ns                        0.6 ns    fail
+lane_clk0 to 3 skew          0.361, 0.785, 0.544, 0.460 ns   0.5 ns    1 and 2 fail
+reg_clk insertion, skew      7.460, 4.020 ns                 none      n/a
+Clock-path slew, core_clk    2.587 ns                        0.75 ns   fail
+Clock-path slew, reg_clk     3.269 ns                        0.75 ns   fail
+Gray bus delay, worst        1.088 ns (lane 2 read)          5.0 ns    pass
+Gray bus spread, worst       0.793 ns (lane 0 read)          1.5 ns    pass
+Capture after clk1, worst    -0.002 ns (ahead)               0.0 ns    pass
+===========================  ==============================  ========  ============
+
+The scan shift simulation flushed a pattern through all twelve chains of the
+final netlist (234 to 1,368 flops each) and passed. The floorplan check and
+the four-state reset check passed. The latency test passed at two and four
+demappers and failed its listed case at six (13 cycles).
