@@ -64,7 +64,10 @@ names::
 
 The final stage now renames such nets (311). `make signoff` then ran
 `signoff run` to its end (SIGNOFF FAIL, because the pending rows of checks
-that could not run before still stood; they are removed).
+that could not run before still stood). With those rows removed, a second
+run on the same layout gave SIGNOFF OPEN, with 20 checks passed and rtl,
+structure, routing, antenna, drc, lvs, slack, clocks, electrical and record
+open (runs/route-5-signoff.txt).
 
 ==========================  ===================================================
 Figure                      route-5

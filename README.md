@@ -51,7 +51,8 @@ two, four and six demappers, the four-state reset check, constraints for both
 modes, and the equivalence of the final and synthesized netlists. Sign-off
 also passes crossings, placement, macros, grid, power and IR drop on the
 routed layout. The flow's own stages run under make from synthesis to GDS
-and sign-off (`make signoff`), and the layout picture of the routed design is
+and sign-off (`make signoff`, whose sign-off run gives SIGNOFF OPEN with every
+miss on the pending list), and the layout picture of the routed design is
 runs/routed.png.
 
 The RTL is frozen at commit 381718a, with the outline fixed at a die of
