@@ -13,7 +13,8 @@
     "rtl/dmr_ring.sv",
     "rtl/dmr_grant_queue.sv",
     "rtl/dmr_walker.sv",
-    "rtl/dmr_bank_select.sv",
+    "rtl/dmr_read_column.sv",
+    "rtl/dmr_read_skid.sv",
     "rtl/dmr_demap.sv",
     "rtl/dmr_packer.sv",
     "rtl/dmr_read_side.sv",

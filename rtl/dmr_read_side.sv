@@ -81,7 +81,9 @@ module dmr_read_side #(
   logic [13:0]          owner_data;
   logic                 owner_full;
   logic                 issue_valid;
+  logic [WORDS-1:0]     issue_enable;
   logic [WORDS*4-1:0]   issue_bank;
+  logic [WORDS*9-1:0]   issue_address;
   logic [DEMAPPERS-1:0] issue_mask;
   logic [2:0]           issue_bits;
   logic [7:0]           issue_scale;
@@ -125,10 +127,10 @@ module dmr_read_side #(
     .owner_push           (owner_push),
     .owner_data           (owner_data),
     .owner_full           (owner_full),
-    .rd_en                (rd_en),
-    .rd_addr              (rd_addr),
     .issue_valid          (issue_valid),
+    .issue_enable         (issue_enable),
     .issue_bank           (issue_bank),
+    .issue_address        (issue_address),
     .issue_mask           (issue_mask),
     .issue_bits           (issue_bits),
     .issue_scale          (issue_scale),
@@ -142,12 +144,10 @@ module dmr_read_side #(
     .ev_grant_done        (ev_grant_done)
   );
 
-  // cycles 0 and 1, in step with the macro and its capture register
+  // tags for cycles 0 and 1, in step with the macro and its capture register
   logic                 sampled_valid;
-  logic [WORDS*4-1:0]   sampled_bank;
   logic [TAG_WIDTH-1:0] sampled_tag;
   logic                 capture_valid;
-  logic [WORDS*4-1:0]   capture_bank;
   logic [TAG_WIDTH-1:0] capture_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,30 +161,89 @@ module dmr_read_side #(
   end
 
   always_ff @(posedge clk) begin
-    sampled_bank <= issue_bank;
     sampled_tag <= {issue_count, issue_split, issue_close_b, issue_close_a, issue_last,
                     issue_scale, issue_bits, issue_mask};
-    capture_bank <= sampled_bank;
     capture_tag <= sampled_tag;
   end
 
-  // cycles 2 and 3
+  // read columns, west to east
+  logic [WORDS*32-1:0] west_word;
+  logic [WORDS*32-1:0] middle_word;
+  logic [WORDS*32-1:0] east_word;
+
+  dmr_read_column #(
+    .WORDS      (WORDS),
+    .FIRST_BANK (0),
+    .ROW_BANKS  (2)
+  ) u_read_column0 (
+    .clk           (clk),
+    .issue_enable  (issue_enable),
+    .issue_bank    (issue_bank),
+    .issue_address (issue_address),
+    .north_en      (rd_en[1:0]),
+    .north_addr    (rd_addr[17:0]),
+    .south_en      (rd_en[6:5]),
+    .south_addr    (rd_addr[62:45]),
+    .north_data    (cap_data[63:0]),
+    .south_data    (cap_data[223:160]),
+    .in_word       ('0),
+    .out_word      (west_word)
+  );
+
+  dmr_read_column #(
+    .WORDS      (WORDS),
+    .FIRST_BANK (2),
+    .ROW_BANKS  (2)
+  ) u_read_column1 (
+    .clk           (clk),
+    .issue_enable  (issue_enable),
+    .issue_bank    (issue_bank),
+    .issue_address (issue_address),
+    .north_en      (rd_en[3:2]),
+    .north_addr    (rd_addr[35:18]),
+    .south_en      (rd_en[8:7]),
+    .south_addr    (rd_addr[80:63]),
+    .north_data    (cap_data[127:64]),
+    .south_data    (cap_data[287:224]),
+    .in_word       (west_word),
+    .out_word      (middle_word)
+  );
+
+  dmr_read_column #(
+    .WORDS      (WORDS),
+    .FIRST_BANK (4),
+    .ROW_BANKS  (1)
+  ) u_read_column2 (
+    .clk           (clk),
+    .issue_enable  (issue_enable),
+    .issue_bank    (issue_bank),
+    .issue_address (issue_address),
+    .north_en      (rd_en[4:4]),
+    .north_addr    (rd_addr[44:36]),
+    .south_en      (rd_en[9:9]),
+    .south_addr    (rd_addr[89:81]),
+    .north_data    (cap_data[159:128]),
+    .south_data    (cap_data[319:288]),
+    .in_word       (middle_word),
+    .out_word      (east_word)
+  );
+
+  // cycles 2 and 3 at the east end
   logic                 select_valid;
   logic [WORDS*32-1:0]  select_word;
   logic [TAG_WIDTH-1:0] select_tag;
 
-  dmr_bank_select #(
+  dmr_read_skid #(
     .WORDS     (WORDS),
     .TAG_WIDTH (TAG_WIDTH)
-  ) u_bank_select (
+  ) u_read_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .stall     (stall),
     .in_valid  (capture_valid),
-    .in_bank   (capture_bank),
+    .in_word   (east_word),
     .in_tag    (capture_tag),
-    .cap_data  (cap_data),
     .out_valid (select_valid),
     .out_word  (select_word),
     .out_tag   (select_tag)

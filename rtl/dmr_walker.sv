@@ -38,10 +38,10 @@ module dmr_walker #(
   output logic [13:0]              owner_data,
   input  logic                     owner_full,
 
-  output logic [9:0]               rd_en,
-  output logic [89:0]              rd_addr,
   output logic                     issue_valid,
+  output logic [DEMAPPERS/2-1:0]   issue_enable,
   output logic [DEMAPPERS*2-1:0]   issue_bank,
+  output logic [DEMAPPERS*9/2-1:0] issue_address,
   output logic [DEMAPPERS-1:0]     issue_mask,
   output logic [2:0]               issue_bits,
   output logic [7:0]               issue_scale,
@@ -550,40 +550,21 @@ module dmr_walker #(
   assign owner_data = grant_owner;
 
   // read port, cycle 0
-  logic [9:0] bank_hit;
-
-  always_comb begin
-    for (int bank = 0; bank < 10; bank++) begin
-      bank_hit[bank] = 1'b0;
-      for (int word = 0; word < WORDS; word++) begin
-        if (position_on[word] && queued_bank[4 * word +: 4] == 4'(bank)) begin
-          bank_hit[bank] = 1'b1;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_en <= '0;
+      issue_enable <= '0;
       issue_valid <= 1'b0;
     end else begin
       issue_valid <= issue;
-      rd_en <= issue ? bank_hit : 10'd0;
+      issue_enable <= issue ? position_on : '0;
     end
   end
 
   // the sideband and the addresses follow the queued read whether or not it
-  // issues, since the bank and the read pipeline look at them only with an enable
+  // issues, since the columns and the read pipeline look at them only with an enable
   always_ff @(posedge clk) begin
     if (queued) begin
-      for (int bank = 0; bank < 10; bank++) begin
-        for (int word = 0; word < WORDS; word++) begin
-          if (position_on[word] && queued_bank[4 * word +: 4] == 4'(bank)) begin
-            rd_addr[9 * bank +: 9] <= queued_address[9 * word +: 9];
-          end
-        end
-      end
+      issue_address <= queued_address;
       issue_bank <= queued_bank;
       issue_mask <= queued_mask;
       issue_bits <= bits_per_axis;

@@ -12,7 +12,8 @@ verilator --cc --exe --build -j 4 -O2 --public-flat-rw \
   "$root/rtl/dmr_read_side.sv" \
   "$root/rtl/dmr_grant_queue.sv" \
   "$root/rtl/dmr_walker.sv" \
-  "$root/rtl/dmr_bank_select.sv" \
+  "$root/rtl/dmr_read_column.sv" \
+  "$root/rtl/dmr_read_skid.sv" \
   "$root/rtl/dmr_packer.sv" \
   "$root/rtl/dmr_demap.sv" \
   "$root/rtl/dmr_clock_gate.sv" \

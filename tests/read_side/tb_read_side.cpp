@@ -257,10 +257,10 @@ int main(int argc, char** argv) {
       }
       stall_with_ready++;
     }
-    int skid_fill = root->dmr_read_side__DOT__u_bank_select__DOT__fill;
+    int skid_fill = root->dmr_read_side__DOT__u_read_skid__DOT__fill;
     if (skid_fill > skid_max) skid_max = skid_fill;
-    if (skid_fill == 3 && root->dmr_read_side__DOT__u_bank_select__DOT__in_valid &&
-        !root->dmr_read_side__DOT__u_bank_select__DOT__take) {
+    if (skid_fill == 3 && root->dmr_read_side__DOT__u_read_skid__DOT__in_valid &&
+        !root->dmr_read_side__DOT__u_read_skid__DOT__take) {
       fail("read skid overflow", edge);
     }
     int ring_used = root->dmr_read_side__DOT__u_packer__DOT__used;

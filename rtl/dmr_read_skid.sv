@@ -1,4 +1,4 @@
-module dmr_bank_select #(
+module dmr_read_skid #(
   parameter int WORDS = 2,
   parameter int TAG_WIDTH = 8
 ) (
@@ -7,45 +7,20 @@ module dmr_bank_select #(
   input  logic                  scan_en,
   input  logic                  stall,
   input  logic                  in_valid,
-  input  logic [WORDS*4-1:0]    in_bank,
+  input  logic [WORDS*32-1:0]   in_word,
   input  logic [TAG_WIDTH-1:0]  in_tag,
-  input  logic [319:0]          cap_data,
   output logic                  out_valid,
   output logic [WORDS*32-1:0]   out_word,
   output logic [TAG_WIDTH-1:0]  out_tag
 );
 
-  // an entry holds both rows' candidates of every word position
-  localparam int ENTRY_WIDTH = TAG_WIDTH + WORDS * 65;
+  localparam int ENTRY_WIDTH = TAG_WIDTH + WORDS * 32;
   localparam int ENTRIES = 3;
   localparam int GROUPS = (ENTRY_WIDTH + 31) / 32;
-  localparam int OUT_WIDTH = TAG_WIDTH + WORDS * 32;
-  localparam int OUT_GROUPS = (OUT_WIDTH + 31) / 32;
 
-  // five to one within each row
   logic [ENTRY_WIDTH-1:0] arriving;
 
-  always_comb begin
-    arriving = '0;
-    arriving[TAG_WIDTH-1:0] = in_tag;
-    for (int word = 0; word < WORDS; word++) begin
-      logic [3:0]  bank;
-      logic [2:0]  column;
-      logic [31:0] north;
-      logic [31:0] south;
-      bank = in_bank[4 * word +: 4];
-      column = bank >= 4'd5 ? 3'(bank - 4'd5) : bank[2:0];
-      north = '0;
-      south = '0;
-      for (int index = 0; index < 5; index++) begin
-        if (column == 3'(index)) begin
-          north = cap_data[32 * index +: 32];
-          south = cap_data[32 * (index + 5) +: 32];
-        end
-      end
-      arriving[TAG_WIDTH + 65 * word +: 65] = {bank >= 4'd5, south, north};
-    end
-  end
+  assign arriving = {in_word, in_tag};
 
   // stage 2 register in entry 0, skid in entries 1 and 2
   logic [ENTRY_WIDTH-1:0] entry [ENTRIES];
@@ -99,19 +74,9 @@ module dmr_bank_select #(
     end
   end
 
-  // stage 3, row select into the demapper input register
-  logic [OUT_WIDTH-1:0] steered;
-  logic [OUT_WIDTH-1:0] steered_q;
-  logic                 out_load;
-
-  always_comb begin
-    steered[TAG_WIDTH-1:0] = entry[0][TAG_WIDTH-1:0];
-    for (int word = 0; word < WORDS; word++) begin
-      logic [64:0] candidates;
-      candidates = entry[0][TAG_WIDTH + 65 * word +: 65];
-      steered[TAG_WIDTH + 32 * word +: 32] = candidates[64] ? candidates[63:32] : candidates[31:0];
-    end
-  end
+  // stage 3, demapper input register
+  logic [ENTRY_WIDTH-1:0] presented;
+  logic                   out_load;
 
   assign out_load = take;
 
@@ -123,9 +88,9 @@ module dmr_bank_select #(
     end
   end
 
-  for (genvar group = 0; group < OUT_GROUPS; group++) begin : g_out_group
+  for (genvar group = 0; group < GROUPS; group++) begin : g_out_group
     localparam int LOW = 32 * group;
-    localparam int WIDTH = OUT_WIDTH - LOW < 32 ? OUT_WIDTH - LOW : 32;
+    localparam int WIDTH = ENTRY_WIDTH - LOW < 32 ? ENTRY_WIDTH - LOW : 32;
     logic             gated_clk;
     logic [WIDTH-1:0] stored;
 
@@ -137,13 +102,13 @@ module dmr_bank_select #(
     );
 
     always_ff @(posedge gated_clk) begin
-      stored <= steered[LOW +: WIDTH];
+      stored <= entry[0][LOW +: WIDTH];
     end
 
-    assign steered_q[LOW +: WIDTH] = stored;
+    assign presented[LOW +: WIDTH] = stored;
   end
 
-  assign out_tag = steered_q[TAG_WIDTH-1:0];
-  assign out_word = steered_q[OUT_WIDTH-1:TAG_WIDTH];
+  assign out_tag = presented[TAG_WIDTH-1:0];
+  assign out_word = presented[ENTRY_WIDTH-1:TAG_WIDTH];
 
 endmodule
