@@ -51,7 +51,7 @@ Units and data flow
 
 Data flows through the units in this order: four lane receivers (one per lane
 clock), four elastic buffers into core_clk, deskew, ring write, the ring of ten
-banks, and the read side (grant queue, walker, bank select, demappers and
+banks, and the read side (grant queue, walker, read columns, demappers and
 packer). The register port sits in reg_clk and hands tables to the core. The
 sizing parameter ``DEMAPPERS`` takes the values 2, 4 and 6 because a ring word
 holds two samples and the walker fetches whole words. Four is planned. Two
@@ -67,7 +67,8 @@ dmr_deskew                         core_clk             800
 dmr_ring_write                     core_clk             2,500
 dmr_ring, dmr_ring_bank (10)       core_clk             1,500
 dmr_grant_queue, dmr_walker,       core_clk             6,500
-dmr_bank_select, dmr_tables
+dmr_read_column (3),
+dmr_read_skid, dmr_tables
 dmr_demap (4)                      core_clk             10,000
 dmr_packer                         core_clk             8,000
 dmr_regs, dmr_status_xfer          reg_clk              5,500
@@ -125,8 +126,8 @@ K            (K - 1) mod   (K - 2) mod   Words at the wrap
 The framing fixes K at 36 and 18, and the conflict cannot occur. A frame
 of 11, 21 or 31 symbols (or 12, 22 or 32 with six demappers) would put the wrap
 on one bank and is not supported. Two words of one cycle can still lie in the
-same row of five banks, which is why each word position has a separate
-ten-to-one select.
+same row of five banks or in the same read column, which is why every read
+column has a separate select for each word position.
 
 Read pipeline and latency
 -------------------------
@@ -136,6 +137,20 @@ A read sampled by a bank at cycle 0 reaches the output register at cycle 9,
 which leaves three cycles of the 12-cycle bound. The macro returns read data
 after the falling edge of clk1 and does not hold it, so a capture register
 beside each macro's dout1 pins loads at every rising edge.
+
+Read data follows the band from west to east. Three read columns, one at each
+read channel's mouth (banks 0, 1, 5 and 6 at channel 1, banks 2, 3, 7 and 8 at
+channel 3) and one at the east row end (banks 4 and 9), each select their own
+banks' captured words at cycle 2. For each word position the column that
+holds the addressed bank drives its word and the others drive zero, so the
+columns' words merge by OR as the bus runs east into the stage 2 register at
+the east end. At most DEMAPPERS x 16 bits of read data and their tags cross
+any vertical line of the band, 64 bits at four demappers. The bus runs about
+1.9 mm from the west column to the stage 2 register within cycle 2. The read
+addresses travel the same way, one 9-bit word address, bank number and enable
+per word position from the walker's cycle-0 registers, decoded into the bank
+enables and addresses inside each column, so the macro still samples them at
+cycle 0.
 
 The three spare cycles are spent in the packer, and two rules keep every read
 within them.
@@ -318,10 +333,10 @@ their pins. place-7 measured 58.9% in the band at global placement and 0.671
 mm2 of cells after repair, 61% of the open area.
 
 The band carries the data flow from west to east: the lane receivers and
-elastic buffers at the west end, deskew and ring write, then the walker, bank
-select and register port near the middle, then the demappers, packer and grant
-queue, with the output stage at the east end. Band density is reported at
-floorplan and at global placement.
+elastic buffers at the west end, deskew and ring write, then the walker and
+register port near the middle, with each read column at its channel's mouth,
+then the demappers, packer and grant queue, with the output stage at the east
+end. Band density is reported at floorplan and at global placement.
 
 The macros of each row are mirrored so that channels alternate between read
 channels, which face two dout1 edges and hold the capture registers, and write

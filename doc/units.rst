@@ -25,11 +25,14 @@ dmr_deskew        core_clk                 lane alignment, sample rebuild
 dmr_ring_write    core_clk                 exclusion, packing, slots, frames
 dmr_ring          core_clk                 ten dmr_ring_bank instances
 dmr_ring_bank     core_clk                 SRAM and read capture register
-dmr_read_side     core_clk                 grant queue, walker, bank select,
-                                           demappers, packer, stall
+dmr_read_side     core_clk                 grant queue, walker, read columns,
+                                           read skid, demappers, packer, stall
 dmr_grant_queue   core_clk                 eight-entry grant queue
 dmr_walker        core_clk                 minislot walk, addressing, pacing
-dmr_bank_select   core_clk                 ten-to-one select per word position
+dmr_read_column   core_clk                 address decode and word select for
+                                           the banks of one read channel
+dmr_read_skid     core_clk                 stage 2 register with its two-entry
+                                           skid, demapper input register
 dmr_demap         core_clk                 one sample: metrics, scale,
                                            saturation
 dmr_packer        core_clk                 compaction, accumulator, output
@@ -92,9 +95,9 @@ core_clk by the top.
 
 Ring write to ring (core_clk): ``wr_en[9:0]``, ``wr_addr[8:0]``,
 ``wr_data[31:0]``. Read side to ring: ``rd_en[9:0]``, ``rd_addr[89:0]`` (nine
-bits per bank). Ring to read side: ``cap_data[319:0]``, each bank's capture
-register, loaded at every rising edge. The ring takes ``test_mode`` and holds
-every write off while it is 1.
+bits per bank), decoded in the read columns. Ring to read side:
+``cap_data[319:0]``, each bank's capture register, loaded at every rising edge.
+The ring takes ``test_mode`` and holds every write off while it is 1.
 
 Ring write to read side (core_clk):
 
@@ -160,11 +163,12 @@ Read pipeline
 =====  ===================================================================
 Cycle  Stage
 =====  ===================================================================
-0      walker's address and enable registers, sampled by the bank
+0      walker's word address, bank and enable registers, decoded in each
+       read column and sampled by the bank
 1      capture register at the bank
-2      five-to-one select within the north (banks 0 to 4) or south row
-       (banks 5 to 9), per word position
-3      two-to-one row select, pilot mask, demapper input register
+2      select in each read column, OR of the columns' words along the band,
+       stage 2 register at the east end (dmr_read_skid)
+3      pilot mask, demapper input register (dmr_read_skid)
 4      metrics L1 to L6 on the sample (dmr_demap)
 5      multiplication by the scale (dmr_demap)
 6      saturation, selection by bits per axis, count (dmr_demap)
@@ -183,6 +187,29 @@ first read is therefore issued one cycle after its walk starts. The grant's
 last read is the last read of its last minislot that holds a sample. It is
 found from the pilot pattern when the grant is set up (the last pair with a
 sample and, for a one-word step, the symbol parity of the pair's last read).
+
+Each read column serves the banks of one read channel and is placed at the
+channel's mouth on the band. It decodes the walker's cycle-0 registers (one
+9-bit word address, a 4-bit bank number and an enable per word position) into
+the enables and addresses of its own banks, so 14 x DEMAPPERS/2 nets reach the
+columns from the walker instead of the 100 bank nets. The decode is
+combinational, so the macro still samples at cycle 0. Each column delays its
+decoded bank hits by two registers, in step with the capture registers, and at
+cycle 2 drives each word position with the addressed bank's word, or zero when
+none of its banks is addressed. A column ORs its words into the bus from the
+column to its west, and the stage 2 register sits east of column 2.
+
+==============  ================  ============  ===============================
+Instance        Banks             Position      Select per word position
+==============  ================  ============  ===============================
+u_read_column0  0, 1, 5, 6        channel 1     four to one
+u_read_column1  2, 3, 7, 8        channel 3     four to one
+u_read_column2  4, 9              east row end  two to one
+==============  ================  ============  ===============================
+
+The words of one cycle lie in different banks, so at most one column drives a
+word position and the OR is exact. The tags travel from the walker to the
+stage 2 register in two registers of their own.
 
 The metrics are taken on the 8-bit sample and then scaled, which is exact
 because S is not negative, and keeps the multipliers small (8 by 8 bits for
