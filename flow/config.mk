@@ -31,7 +31,9 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 # 0.14 ns less slack at placement and 4% less wire (run route-1)
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 13333
-export SYNTH_ARGS = -noabc
+# keep the RTL's state encoding, since sign-off's rtl check cannot pair the walker's
+# one-hot recoding with its two-bit state register (run synth-fsm)
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 
 # routing

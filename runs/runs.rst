@@ -32,6 +32,7 @@ place-14   381718a   detail place  +0.782 / 0 ns          +0.012 ns  proxy     3
 place-15   381718a   detail place  +0.503 / 0 ns          +0.011 ns  proxy     3.524  n/a     route-4.rst
 route-4    381718a   global route  stopped in repair      n/a        101,093   n/a    n/a     route-4.rst
 route-5    381718a   sign-off      -4.774 / -646.6 ns     -1.159 ns  73,314    3.572  78,240  route-5.rst
+synth-fsm  381718a   synthesis     n/a                    n/a        not run   n/a    n/a     synth-fsm.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global

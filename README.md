@@ -72,6 +72,12 @@ give its cores to the project's own run. The routed figures above come from
 the project's build under make, which ran the global route, detailed route,
 GDS and `make signoff` on the later commits.
 
+Synthesis has kept the RTL's state encoding since run synth-fsm, because
+sign-off's rtl check did not pair the walker's one-hot state register with
+the RTL and failed 336 registers. The rtl check passes on the new netlist
+(runs/synth-fsm.rst). The route-5 layout was built from the one-hot netlist,
+and no layout has been built from the new one yet.
+
 Open, each with its figure in signoff/pending:
 
 - Routing. The band between the macro rows is 331 um tall, and east of
@@ -90,9 +96,6 @@ Open, each with its figure in signoff/pending:
   clock tree (estimate, runs/cts-trunk.rst) and 6.997 ns with 3.141 ns of skew
   once routed through the overflowing band without its spacing rule (design
   review row D6), against 3.0 ns and 0.6 ns.
-- The synthesized netlist differs from the RTL in 336 registers' next states
-  over random cycles in sign-off's rtl check, while the bench passes on it.
-  The cause is not yet found.
 - 28 inputs are unread in the final netlist and not yet listed with their
   reason.
 - With six demappers one latency case takes 13 cycles (tests/latency). The
