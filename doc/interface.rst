@@ -165,17 +165,21 @@ frames were missed. When F equals P the other fifteen numbers are marked.
 Grants
 ------
 
-============  =======  ==================================================
-Bits          Field    Meaning
-============  =======  ==================================================
-3:0           frame    frame number
-7             last     last grant of the frame
-13:8          first    first minislot, 0 to 63
-22:16         count    number of minislots, 0 to 127
-45:32         owner    modem, given on llr_modem
-51:48         profile  profile number
-other                  ignored
-============  =======  ==================================================
+============  ========  ==================================================
+Bits          Field     Meaning
+============  ========  ==================================================
+3:0           frame     frame number
+6:4           reserved  ignored
+7             last      last grant of the frame
+13:8          first     first minislot, 0 to 63
+15:14         reserved  ignored
+22:16         count     number of minislots, 0 to 127
+31:23         reserved  ignored
+45:32         owner     modem, given on llr_modem
+47:46         reserved  ignored
+51:48         profile   profile number
+63:52         reserved  ignored
+============  ========  ==================================================
 
 Grants are queued in arrival order, eight deep. The grant at the head is
 taken as follows.

@@ -52,6 +52,19 @@ output_ns = [0.0, 12.5]
 name = ["u_ring.u_bank*.u_sram/addr0*", "u_ring.u_bank*.u_sram/addr1*", "u_ring.u_bank*.u_sram/wmask0*"]
 reason = "the macro's typical Liberty limits these pins to 0.04 ns, which no kit cell meets at the slow corner; each address pin is driven by a buffer beside it that meets the SDC's limit, and wmask0 is tied high"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "grant_data[4]", "grant_data[5]", "grant_data[6]", "grant_data[14]",
+  "grant_data[15]", "grant_data[23]", "grant_data[24]", "grant_data[25]",
+  "grant_data[26]", "grant_data[27]", "grant_data[28]", "grant_data[29]",
+  "grant_data[30]", "grant_data[31]", "grant_data[46]", "grant_data[47]",
+  "grant_data[52]", "grant_data[53]", "grant_data[54]", "grant_data[55]",
+  "grant_data[56]", "grant_data[57]", "grant_data[58]", "grant_data[59]",
+  "grant_data[60]", "grant_data[61]", "grant_data[62]", "grant_data[63]"
+]
+reason = "reserved bits of the grant word (6:4, 15:14, 31:23, 47:46 and 63:52), marked reserved and ignored in the Grants section of the Interface document"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -96,8 +96,6 @@ Open, each with its figure in signoff/pending:
   clock tree (estimate, runs/cts-trunk.rst) and 6.997 ns with 3.141 ns of skew
   once routed through the overflowing band without its spacing rule (design
   review row D6), against 3.0 ns and 0.6 ns.
-- 28 inputs are unread in the final netlist and not yet listed with their
-  reason.
 - With six demappers one latency case takes 13 cycles (tests/latency). The
   block is built with four, where every case meets 12.
 - The locked limits give 76,000 planned cells, twice the specification's
