@@ -30,9 +30,7 @@ by synthesis) are paired by the check without any setting.
 ======================================  ==================  ==================
 Figure                                  one-hot recoding    -nofsm
 ======================================  ==================  ==================
-rtl check items passed                  4 of 6              7 of 8, the eighth
-                                                            being the stale
-                                                            pending row
+rtl check items passed                  4 of 6              7 of 7
 registers whose next state differs      336 of 10,382       0
 registers whose reset differs           1 (walker state)    0
 points undecided by proof               99                  86 of 31,848
@@ -41,12 +39,13 @@ flip-flops                              10,246              10,227
 ======================================  ==================  ==================
 
 The rtl check of the new synthesis ran on a database read from the
-synthesized netlist alone, because no layout has been built from it.
+synthesized netlist alone, because no layout has been built from it. The 86
+points that rest on 20,000 random cycles are 64 bits of elastic buffer words
+and 22 bits of read-side tags and walker counts. The bench passes on the RTL
+(20 of 20 items, drain_cycles 3,464), and gatesim passes on the new netlist
+(24 of 24 items), with the same database standing in for the final netlist.
+
 Sign-off's equiv check between the route-5 layout and the new synthesis fails
 on the same recoding (2,522 of 10,227 registers and 10 resets), all in the
 lane receivers, the table hand-over and the read side, where the ten state
-machines stand. The
-86 points that rest on 20,000 random cycles are 64 bits of elastic buffer
-words and 22 bits of read-side tags and walker counts. The bench
-passes on the RTL (20 of 20 items, drain_cycles 3,464). The timing of the
-new netlist, and gatesim on it, have not been run.
+machines stand. The timing of the new netlist has not been run.
