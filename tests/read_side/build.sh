@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 demappers=$1
 out=$2
 
-verilator --cc --exe --build -j 4 -O2 --public-flat-rw \
+verilator --cc --exe --build -j "${JOBS:-3}" -O2 --public-flat-rw --vpi \
   -GDEMAPPERS="$demappers" --top-module dmr_read_side \
   -Mdir "$out/obj$demappers" -o tb \
   "$root/tests/read_side/tb_read_side.cpp" \

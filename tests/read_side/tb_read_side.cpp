@@ -11,8 +11,8 @@
 #include <vector>
 
 #include "Vdmr_read_side.h"
-#include "Vdmr_read_side___024root.h"
 #include "verilated.h"
+#include "verilated_vpi.h"
 
 namespace {
 
@@ -116,6 +116,37 @@ struct WordRead {
   int address;
 };
 
+// internal nets are looked up by name at run time, so that a renamed net fails
+// its own check instead of the build
+struct Probe {
+  vpiHandle handle = nullptr;
+  std::string name;
+
+  explicit Probe(const char* path) : name(path) {
+    handle = vpi_handle_by_name(const_cast<PLI_BYTE8*>(path), nullptr);
+  }
+
+  bool found() const { return handle != nullptr; }
+
+  int read() const {
+    if (!handle) return 0;
+    s_vpi_value value;
+    value.format = vpiIntVal;
+    vpi_get_value(handle, &value);
+    return value.value.integer;
+  }
+};
+
+// the reads of one edge, as seen from the LLRs they produce
+struct ReadInfo {
+  uint64_t codeword = 0;
+  bool split = false;
+  uint64_t first_beat = 0;
+  uint64_t last_beat = 0;
+  int latency = 0;
+  bool seen = false;
+};
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -132,7 +163,13 @@ int main(int argc, char** argv) {
 
   auto context = std::make_unique<VerilatedContext>();
   auto top = std::make_unique<Vdmr_read_side>(context.get());
-  auto* root = top->rootp;
+
+  Probe stall_probe("TOP.dmr_read_side.stall");
+  Probe skid_fill_probe("TOP.dmr_read_side.u_bank_select.fill");
+  Probe skid_in_probe("TOP.dmr_read_side.u_bank_select.in_valid");
+  Probe skid_take_probe("TOP.dmr_read_side.u_bank_select.take");
+  Probe ring_used_probe("TOP.dmr_read_side.u_packer.used");
+  Probe ring_size_probe("TOP.dmr_read_side.u_packer.BEATS");
 
   std::vector<uint32_t> memory(10 * 512, 0);
   uint32_t macro_out[10] = {};
@@ -183,6 +220,11 @@ int main(int argc, char** argv) {
   uint64_t beat_edge = 0;
   bool ready_low_seen = false;
   uint64_t stall_with_ready = 0;
+  uint64_t stall_first_edge = 0;
+  uint64_t latency_over = 0;
+  std::string latency_first;
+  std::map<uint64_t, ReadInfo> read_info;
+  uint64_t codeword_serial = 0;
   int skid_max = 0;
   int ring_max = 0;
 
@@ -251,21 +293,22 @@ int main(int argc, char** argv) {
     if (top->ev_grant_done) done++;
     if (top->ev_grant_rejected) rejected++;
     if (top->ev_grant_discarded) discarded++;
-    if (root->dmr_read_side__DOT__u_packer__DOT__stall && c.ready == "high" && edge > 12) {
+    // llr_ready has been high at every edge since edge 11 and is registered at edge 11
+    if (stall_probe.read() && c.ready == "high" && edge > 12) {
       if (std::getenv("TB_VERBOSE") && stall_with_ready < 5) {
         std::printf("stall at edge %llu grant %zu\n", (unsigned long long)edge, group_index);
       }
+      if (!stall_with_ready) stall_first_edge = edge;
       stall_with_ready++;
     }
-    int skid_fill = root->dmr_read_side__DOT__u_bank_select__DOT__fill;
+    int skid_fill = skid_fill_probe.read();
     if (skid_fill > skid_max) skid_max = skid_fill;
-    if (skid_fill == 3 && root->dmr_read_side__DOT__u_bank_select__DOT__in_valid &&
-        !root->dmr_read_side__DOT__u_bank_select__DOT__take) {
+    if (skid_fill == 3 && skid_in_probe.read() && !skid_take_probe.read()) {
       fail("read skid overflow", edge);
     }
-    int ring_used = root->dmr_read_side__DOT__u_packer__DOT__used;
+    int ring_used = ring_used_probe.read();
     if (ring_used > ring_max) ring_max = ring_used;
-    if (ring_used > root->dmr_read_side__DOT__u_packer__DOT__BEATS) fail("beat ring overflow", edge);
+    if (ring_used > ring_size_probe.read()) fail("beat ring overflow", edge);
 
     uint32_t sampled[10];
     bool sampled_valid[10];
@@ -315,7 +358,10 @@ int main(int argc, char** argv) {
         if (count < 1 || count > 32) fail("llr_count out of range", edge);
         if (beat_modem != g.owner) fail("llr_modem", edge);
         bool starts = codeword_left < 0;
-        if (starts) codeword_left = g.codewords[codeword_index];
+        if (starts) {
+          codeword_left = g.codewords[codeword_index];
+          codeword_serial++;
+        }
         if (beat_first != starts) fail("llr_cw_first", edge);
         if (count > codeword_left) fail("beat crosses a codeword end", edge);
         codeword_left -= count;
@@ -351,10 +397,29 @@ int main(int argc, char** argv) {
             while (reads.front().edge < read_edge) reads.pop_front();
             int latency = (int)(appeared - read_edge);
             if (latency > latency_max) latency_max = latency;
-            if (latency > 12 && std::getenv("TB_VERBOSE")) {
-              std::printf("latency %d grant %zu llr %zu read edge %llu\n", latency, group_index, llr_index,
-                          (unsigned long long)read_edge);
+            if (latency > 12) {
+              if (!latency_over) {
+                char text[160];
+                std::snprintf(text, sizeof text, "%d cycles for the read at edge %llu (grant %zu, llr %zu)", latency,
+                              (unsigned long long)read_edge, group_index, llr_index);
+                latency_first = text;
+              }
+              latency_over++;
+              if (std::getenv("TB_VERBOSE")) {
+                std::printf("latency %d grant %zu llr %zu read edge %llu\n", latency, group_index, llr_index,
+                            (unsigned long long)read_edge);
+              }
             }
+
+            ReadInfo& info = read_info[read_edge];
+            if (!info.seen) {
+              info.seen = true;
+              info.codeword = codeword_serial;
+              info.first_beat = beats;
+            }
+            if (info.codeword != codeword_serial) info.split = true;
+            info.last_beat = beats;
+            if (latency > info.latency) info.latency = latency;
           }
           llr_index++;
         }
@@ -384,17 +449,47 @@ int main(int argc, char** argv) {
   if (done != c.done) fail("GRANTS_DONE events", edge);
   if (rejected != c.rejected) fail("GRANTS_REJECTED events", edge);
   if (discarded != c.discarded) fail("GRANTS_DISCARDED events", edge);
-  if (check_latency && stall_with_ready) fail("stall while llr_ready was held high", edge);
+  if (!stall_probe.found()) fail("cannot observe the stall (dmr_read_side.stall)", edge);
+  if (!skid_fill_probe.found() || !skid_in_probe.found() || !skid_take_probe.found()) {
+    fail("cannot observe the read skid (u_bank_select fill, in_valid, take)", edge);
+  }
+  if (!ring_used_probe.found() || !ring_size_probe.found()) fail("cannot observe the beat ring (u_packer used, BEATS)", edge);
+  if (check_latency && stall_with_ready) {
+    std::printf("FAIL stall high in %llu cycles with llr_ready held high, first at edge %llu\n",
+                (unsigned long long)stall_with_ready, (unsigned long long)stall_first_edge);
+    fail("stall while llr_ready was held high", edge);
+  }
+
+  // reads whose LLRs end one codeword and start the next
+  uint64_t split_reads = 0;
+  int split_latency = 0;
+  uint64_t split_beats = 0;
+  for (const auto& entry : read_info) {
+    if (!entry.second.split) continue;
+    split_reads++;
+    if (entry.second.latency > split_latency) split_latency = entry.second.latency;
+    uint64_t spanned = entry.second.last_beat - entry.second.first_beat + 1;
+    if (spanned > split_beats) split_beats = spanned;
+  }
 
   std::printf("case %s: %llu edges, %llu beats, %llu partial inside a codeword, events %d/%d/%d, skid %d, ring %d\n",
               c.name.c_str(), (unsigned long long)edge, (unsigned long long)beats,
               (unsigned long long)partial_inside, done, rejected, discarded, skid_max, ring_max);
   std::printf("FIGURE latency_max %d\n", latency_max);
+  std::printf("FIGURE split_reads %llu\n", (unsigned long long)split_reads);
+  if (split_reads) {
+    std::printf("FIGURE split_latency_max %d\n", split_latency);
+    std::printf("FIGURE split_beats_max %llu\n", (unsigned long long)split_beats);
+  }
+  if (c.ready == "high") std::printf("FIGURE stall_cycles_ready_high %llu\n", (unsigned long long)stall_with_ready);
   if (c.name == "full_rate") {
     std::printf("FIGURE drain_cycles %llu\n", (unsigned long long)(last_beat - first_beat + 1));
   }
   if (check_latency && ready_low_seen) fail("latency run with llr_ready low", edge);
-  if (check_latency && latency_max > 12) fail("latency above 12 cycles with llr_ready high", edge);
+  if (check_latency && latency_max > 12) {
+    std::printf("FAIL %llu LLRs over 12 cycles, first %s\n", (unsigned long long)latency_over, latency_first.c_str());
+    fail("latency above 12 cycles with llr_ready high", edge);
+  }
   if (errors) {
     std::printf("FAIL %s: %d errors\n", c.name.c_str(), errors);
     return 1;
