@@ -6,7 +6,7 @@ out=${BUILD_DIR:-$root/build}/read_side
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-cases="full_rate qpsk_pilots mixed wide"
+cases="full_rate qpsk_pilots mixed wide pacing_4096 pacing_1024 codeword_split bases bases_wide"
 python3 "$root/tests/read_side/cases.py" "$out/cases" $cases
 
 status=0

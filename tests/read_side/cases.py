@@ -186,12 +186,75 @@ def wide():
     return case
 
 
+def pacing(m, name, seed, ready="high"):
+    case = Case(name, ready=ready, seed=seed)
+    two_pilots = 0x0020_0001
+    case.profile(0, 0, m, 0, 23, 5940)
+    case.profile(0, 1, m, two_pilots, 23, 16200)
+    case.profile(0, 2, m, two_pilots, 19, 33)
+    case.profile(0, 3, m, 0x0000_0003, 27, 100)
+    case.profile(0, 4, m, 0, 31, 100)
+    case.profile(0, 5, m, 0, 21, 33)
+    case.profile(0, 6, m, two_pilots, 25, 5940)
+
+    # short grants back to back, each ending on a partial beat
+    short = case.frame(1, 0, gap=5)
+    first = 0
+    for owner, (count, profile) in enumerate([(1, 2), (2, 3), (1, 4), (2, 0), (1, 5), (1, 1), (2, 6), (1, 2),
+                                              (2, 5), (1, 3), (2, 4), (1, 0), (2, 2), (1, 6), (2, 5), (1, 1),
+                                              (2, 3), (2, 4), (1, 2), (2, 0), (1, 5), (1, 6)]):
+        last = first + count == 32
+        case.grant(short, first, count, 500 + owner, profile, last)
+        first += count
+    assert first == 32
+
+    whole = case.frame(2, 10, gap=3)
+    case.grant(whole, 0, 32, 600, 1, True)
+    whole = case.frame(3, 10, gap=3)
+    case.grant(whole, 0, 32, 601, 5, True)
+    return case
+
+
+def codeword_split():
+    # 5,940 is 185 beats and 20 LLRs, so the codeword ends fall at every phase
+    # of the beat and some 72-LLR reads with six demappers touch four beats
+    case = Case("codeword_split", seed=11)
+    case.profile(0, 0, 6, 0, 23, 5940)
+    case.profile(0, 1, 6, 0x0020_0001, 29, 5940)
+    frame = case.frame(4, 0)
+    case.grant(frame, 0, 32, 700, 0, True)
+    frame = case.frame(5, 10, gap=2)
+    case.grant(frame, 0, 16, 701, 1, False)
+    case.grant(frame, 16, 16, 702, 0, True)
+    return case
+
+
+def bases(spacing, name, seed):
+    # every bank as the first slot, and a frame across the ring's end
+    case = Case(name, spacing=spacing, seed=seed)
+    case.profile(0, 0, 6, 0, 23, 16200)
+    case.profile(0, 1, 2, 0x0081_0000, 40, 100)
+    sizes = model.SPACINGS[spacing]
+    starts = [1, 3, 5, 6, 9, sizes["NS"] - 5]
+    for index, base in enumerate(starts):
+        frame = case.frame(8 + index, base, gap=2)
+        case.grant(frame, 3 * index, 1, 800 + index, index % 2, False)
+        case.grant(frame, 31, 1, 810 + index, 0, True)
+    return case
+
+
 CASES = {
     "full_rate": full_rate,
     "qpsk_pilots": qpsk_pilots,
     "mixed": mixed,
     "wide": wide,
     "ready_random": lambda: mixed(ready="random", seed=5, name="ready_random"),
+    "pacing_4096": lambda: pacing(6, "pacing_4096", 7),
+    "pacing_1024": lambda: pacing(5, "pacing_1024", 8),
+    "pacing_random": lambda: pacing(6, "pacing_random", 9, ready="random"),
+    "codeword_split": codeword_split,
+    "bases": lambda: bases(0, "bases", 12),
+    "bases_wide": lambda: bases(1, "bases_wide", 13),
 }
 
 

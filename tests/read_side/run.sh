@@ -6,7 +6,7 @@ out=${BUILD_DIR:-$root/build}/read_side
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-cases="full_rate qpsk_pilots mixed wide ready_random"
+cases="full_rate qpsk_pilots mixed wide ready_random pacing_random bases bases_wide"
 python3 "$root/tests/read_side/cases.py" "$out/cases" $cases
 
 status=0
