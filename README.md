@@ -95,8 +95,9 @@ Open, each with its figure in signoff/pending:
   The cause is not yet found.
 - 28 inputs are unread in the final netlist and not yet listed with their
   reason.
-- With six demappers one latency case takes 13 cycles (tests/latency). The
-  block is built with four, where every case meets 12.
+- With six demappers four latency cases take 13 cycles (tests/latency), at
+  short codewords, at 5,940-LLR codewords with pilots and at 25 kHz. The block
+  is built with four, where every case meets 12.
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
 - Two mutants survive. One inverts the clock of a staging register, which
