@@ -108,8 +108,8 @@
       "tests/cases/reset_lane_beats.hex",
       "tests/cases/reset_core_reg_stimulus.hex",
       "tests/cases/reset_core_reg_beats.hex",
-      "tests/cases/reset_all_stimulus.hex",
-      "tests/cases/reset_all_beats.hex",
+      "tests/cases/reset_sweep_stimulus.hex",
+      "tests/cases/reset_sweep_beats.hex",
       "tests/cases/overflow_stimulus.hex",
       "tests/cases/overflow_beats.hex",
       "tests/cases/lane_errors_stimulus.hex",
@@ -128,7 +128,7 @@
       "+test=backpressure",
       "+test=reset_lane",
       "+test=reset_core_reg",
-      "+test=reset_all",
+      "+test=reset_sweep",
       "+test=overflow",
       "+test=lane_errors",
       "+test=grants",

@@ -55,7 +55,7 @@ runs, and a run marked as not built or not run has no result yet.
      - high
      - Each crossing is reset from both of its domains' resets, synchronized
        into each side, and stays idle until both are out of reset.
-     - bench runs test=reset_lane, test=reset_core_reg and test=reset_all
+     - bench runs test=reset_lane, test=reset_core_reg and test=reset_sweep
    * - R5
      - Lane 2 loses lock. Deskew waits on its empty buffer while the other
        three fill within about 1 us and lose words, and when lane 2 relocks its
@@ -172,7 +172,7 @@ runs, and a run marked as not built or not run has no result yet.
      - medium
      - A copied set becomes valid and in force only three core cycles after
        the copy, and the crossing reset cancels it within that window.
-     - bench run test=reset_core_reg
+     - bench runs test=reset_core_reg and test=reset_sweep
    * - D1
      - A frame of 11, 21 or 31 symbols puts the wrap of the time interleaver
        on one bank, so two words of one cycle need the same read port. With

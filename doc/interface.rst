@@ -354,10 +354,14 @@ rst_reg_n          registers, staging, sticky bits and enables return to
 =================  ========================================================
 
 Every crossing between two domains is reset from both domains' resets, so a
-reset of either side clears both ends. A hand-over's set is made valid only
-three core cycles after it has been copied, and a register-port reset in
-that window cancels it. The set in force is therefore never one whose copy a
-reset has cut.
+reset of either side clears both ends. A hand-over is copied at the fourth
+rising edge of core_clk after the reg_clk edge that raises cfg_ack for its
+COMMIT, or at the first later edge at which the set that is not in force is
+free. The copied set is made valid and in force at the third core_clk edge
+after the copy. A register-port reset asserted before that edge cancels the
+hand-over and the set in force stays as it was, while one asserted after it
+leaves the new set in force. The set in force is therefore never one whose
+copy a reset has cut.
 
 Orders that are free
 --------------------

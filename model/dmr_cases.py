@@ -1,6 +1,7 @@
 from dmr_model import (
     Case, SPACINGS, quiet_seed, profile_value, grant_word,
-    RESET_ALL, RESET_CORE, RESET_REG, reset_lane as lane_reset,
+    RESET_ALL, RESET_CORE, RESET_REG, reset_lane as lane_reset, profile_readback,
+    REG_GRANTS_DONE, COUNTERS,
     READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH,
     DAMAGE_LOCK, DAMAGE_INFO, DAMAGE_TYPE,
     REG_STATUS, REG_STICKY, REG_IRQ_ENABLE, REG_PROFILE, REG_PILOT, REG_EXCLUDE, REG_SPACING,
@@ -15,6 +16,12 @@ FAST_SYMBOL_50 = 4500
 FAST_SYMBOL_25 = 9000
 
 LANE_STICKY = 0xFF00
+
+# lane cycles swept at the end of a symbol's samples
+BUFFER_SWEEP_CYCLES = 10
+
+# core_clk edges swept from the start of a hand-over, past the end of its status crossing
+HANDOVER_SWEEP_EDGES = 32
 
 # llr_ready high in three cycles of four, at random
 READY_BUSY = 4
@@ -236,6 +243,33 @@ def reset_lane():
             case.reset_at(lane_reset(first_lane + 1), index, 20, 245)
             case.sync(index, 21)
             case.check_status(lanes=0xF)
+
+    # elastic buffer pointers, with a reset in each lane cycle from eight sample words
+    # before the end of a symbol until its last pointer update has crossed: lane 1 alone,
+    # the core alone, and lane 2 with the core
+    sweep = case.frame(4, outcome="abandoned", symbol=1)
+    check = case.frame(5)
+    case.sync(sweep, 0)
+    case.write(REG_STICKY, LANE_STICKY)
+    for k in range(BUFFER_SWEEP_CYCLES):
+        case.reset_at(lane_reset(1), sweep, 1 + k, 252 + k)
+        case.sync(sweep, 2 + k)
+        case.check_status()
+        case.read(REG_STICKY, LANE_STICKY, expect=sticky_lane_loss(1))
+        case.write(REG_STICKY, LANE_STICKY)
+    case.drain()
+    for mask, first in ((RESET_CORE, 12), (RESET_CORE | lane_reset(2), 23)):
+        for k in range(BUFFER_SWEEP_CYCLES):
+            grant = grant_word(5, 4, 1, 0x5C0 + first + k, 5, last=False)
+            case.reset_at(mask, sweep, first + k, 252 + k, first_access=True, grant=grant)
+            case.sync(sweep, first + 1 + k)
+            case.check_status()
+            case.read(REG_STICKY, LANE_STICKY, expect=sticky_lane_loss(2) if mask != RESET_CORE else 0)
+            case.write(REG_STICKY, LANE_STICKY)
+            case.commit()
+    case.sync(check, 1)
+    case.grant(5, 0, 2, 0x5D1, 2, last=False)
+    case.grant(5, 20, 1, 0x5D2, 3)
     case.end_with_counters(sticky_mask=0xFFFF & ~LANE_STICKY)
     return case
 
@@ -290,8 +324,35 @@ def reset_core_reg():
     return case
 
 
-def reset_all():
-    case = Case("reset_all", FAST_LANE_PS, 5400, 10800, "all resets together")
+def reset_sweep():
+    case = Case("reset_sweep", FAST_LANE_PS, 5400, 10800,
+                "each reset alone and all together from a random start, and in each cycle of a hand-over")
+
+    # register-port reset alone from a random start
+    case.random_inputs(3000)
+    case.reset(RESET_REG)
+    case.read(REG_IRQ_ENABLE, expect=0)
+    case.read(REG_PROFILE + 5, expect=profile_readback(0))
+    case.read(REG_PILOT + 2, expect=0)
+    case.read(REG_EXCLUDE + 7, expect=0)
+    case.read(REG_SPACING, expect=0)
+    case.read(REG_STATUS, 0x1, expect=0)
+
+    # core reset alone from a random start, with a grant offered during the reset
+    case.random_inputs(3000)
+    case.reset(RESET_CORE, grant=grant_word(1, 0, 1, 0x7F0, 0, False))
+    case.wait_ns(1500)
+    case.read(REG_STATUS, 0x7, expect=0)
+    for number in range(len(COUNTERS)):
+        case.read(REG_FRAMES_STORED + number, 0xFFFF, expect=0)
+
+    # each lane reset alone from a random start; idles follow, so the lane stays unlocked
+    for lane in range(4):
+        case.random_inputs(3000)
+        case.reset(lane_reset(lane))
+        case.read(REG_STATUS, 0x10 << lane, expect=0)
+
+    # all together from a random start
     case.random_inputs(4000)
     case.reset(RESET_ALL, grant=grant_word(1, 0, 2, 0x701, 6, False))
     case.read(REG_STATUS, 0xF)
@@ -310,7 +371,36 @@ def reset_all():
     case.tables(mixed_profiles(9))
     case.sync(2, 1)
     case.grant(3, 0, 4, 0x731, 5)
-    case.end_with_counters()
+    case.sync(2, 35, offset_ns=6000)
+    case.advance(case.frames[2]["end"])
+    case.drain()
+
+    # every reset in each core cycle of a hand-over, from the request toggle to past the
+    # status crossing that clears COMMIT_BUSY; the staging keeps its reset values after the
+    # first register-port reset, so each COMMIT hands over the same tables
+    case.write(REG_IRQ_ENABLE, 0xFF)
+    for mask in (RESET_REG, RESET_CORE, RESET_CORE | RESET_REG, RESET_ALL):
+        for edges in range(HANDOVER_SWEEP_EDGES):
+            grant = grant_word(4, 0, 1, 0x740 + edges, 1, False) if mask & RESET_CORE else None
+            case.commit_reset(mask, edges, grant=grant)
+            case.wait_ns(1000)
+            case.read(REG_STATUS, 0x7)
+            case.read(REG_FRAMES_STORED, 0xFFFF)
+            case.read(REG_GRANTS_DONE, 0xFFFF)
+            if mask & RESET_REG:
+                case.read(REG_IRQ_ENABLE)
+                case.write(REG_IRQ_ENABLE, 0xFF)
+            if mask & RESET_CORE:
+                case.commit()
+                case.read(REG_STATUS, 0x7)
+
+    # tables, a frame and its grants after the sweep
+    case.tables(mixed_profiles(3))
+    case.frame(4)
+    case.sync(3, 1)
+    case.grant(4, 2, 3, 0x751, 7, last=False)
+    case.grant(4, 30, 2, 0x752, 9)
+    case.end_with_counters(sticky_mask=0x00FF)
     return case
 
 
@@ -484,7 +574,7 @@ CASES = {
     "backpressure": backpressure,
     "reset_lane": reset_lane,
     "reset_core_reg": reset_core_reg,
-    "reset_all": reset_all,
+    "reset_sweep": reset_sweep,
     "overflow": overflow,
     "lane_errors": lane_errors,
     "grants": grants,

@@ -526,6 +526,7 @@ OP_GAP = 0x11
 OP_OUTAGE = 0x12
 OP_RESET_AT = 0x13
 OP_DAMAGE = 0x14
+OP_COMMIT_RESET = 0x15
 OP_END = 0xFF
 
 DAMAGE_NONE = 0
@@ -547,6 +548,10 @@ def reset_lane(lane):
 
 
 RESET_ALL = 0x3F
+
+# core_clk edges from the reg_clk edge that raises cfg_ack of a COMMIT to the edge that
+# puts the copied set in force, when that set is free: the copy at the fourth, then three
+HANDOVER_APPLY_EDGES = 7
 RESET_FIRST_ACCESS = 0x100
 RESET_GRANT = 0x200
 
@@ -723,6 +728,16 @@ class Case:
         flags = (mask | RESET_FIRST_ACCESS | (RESET_GRANT if grant is not None else 0)
                  | (delay_cycles << 16))
         self.command(OP_HANDOVER_RESET, flags, length_ns, grant or 0)
+        self.apply_reset(mask, grant)
+
+    def commit_reset(self, mask, edges, length_ns=1000, first_access=True, grant=None):
+        flags = (mask | (RESET_FIRST_ACCESS if first_access else 0) | (RESET_GRANT if grant is not None else 0)
+                 | (edges << 16))
+        self.command(OP_COMMIT_RESET, flags, length_ns, grant or 0)
+
+        # a register-port reset before the set is in force cancels the hand-over
+        if mask & RESET_CORE or edges >= HANDOVER_APPLY_EDGES:
+            self.core.write(REG_COMMIT, 1)
         self.apply_reset(mask, grant)
 
     def apply_reset(self, mask, grant=None):

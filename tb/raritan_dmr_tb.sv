@@ -26,6 +26,7 @@ module raritan_dmr_tb;
   localparam int OP_OUTAGE = 8'h12;
   localparam int OP_RESET_AT = 8'h13;
   localparam int OP_DAMAGE = 8'h14;
+  localparam int OP_COMMIT_RESET = 8'h15;
   localparam int OP_END = 8'hFF;
 
   localparam int DAMAGE_LOCK = 1;
@@ -194,6 +195,7 @@ module raritan_dmr_tb;
   // symbol ticks
   int          queued_ticks = 0;
   int          symbols_started = 0;
+  realtime     tick_time [TICK_DEPTH];
   bit          tick_symbol [TICK_DEPTH];
   logic [3:0]  tick_number [TICK_DEPTH];
   bit          tick_spacing [TICK_DEPTH];
@@ -208,6 +210,7 @@ module raritan_dmr_tb;
     wait (lanes_running);
     forever begin
       if (symbols_started < queued_ticks) begin
+        tick_time[symbols_started] = $realtime;
         symbols_started = symbols_started + 1;
         #(symbol_ns[tick_spacing[symbols_started - 1]]);
       end else begin
@@ -521,11 +524,25 @@ module raritan_dmr_tb;
     do begin
       @(posedge reg_clk);
       cycles++;
+      if (!rst_reg_n) begin
+        break;
+      end
       if (cycles > 200) begin
         fail($sformatf("no cfg_ack for %s of %03h", write ? "a write" : "a read", address));
         break;
       end
     end while (!cfg_ack);
+
+    // a register-port reset ends the access without an acknowledge
+    if (!rst_reg_n) begin
+      read_data = 32'd0;
+      cfg_req <= 1'b0;
+      cfg_write <= 1'b0;
+      cfg_wdata <= 32'd0;
+      cfg_busy = 1'b0;
+      return;
+    end
+
     if (cfg_ack && reg_edges_after_reset < 2) begin
       fail($sformatf("an access was taken %0d reg_clk cycles after rst_reg_n rose", reg_edges_after_reset));
     end
@@ -553,8 +570,7 @@ module raritan_dmr_tb;
   endtask
 
   // resets
-  task automatic apply_reset(input int flags, input real length_ns, input logic [63:0] grant);
-    logic [31:0] value;
+  task automatic assert_reset(input int flags, input logic [63:0] grant);
     if (flags[0]) begin
       rst_core_n = 1'b0;
       held = 1'b0;
@@ -570,7 +586,10 @@ module raritan_dmr_tb;
     if (flags[9]) begin
       grant_queue.push_back(grant);
     end
-    #(length_ns);
+  endtask
+
+  task automatic release_reset(input int flags);
+    logic [31:0] value;
     if (flags[0]) begin
       core_edges_after_reset = 0;
     end
@@ -586,6 +605,33 @@ module raritan_dmr_tb;
         fail($sformatf("ID read %08h in the first access after a reset", value));
       end
     end
+  endtask
+
+  task automatic apply_reset(input int flags, input real length_ns, input logic [63:0] grant);
+    assert_reset(flags, grant);
+    #(length_ns);
+    release_reset(flags);
+  endtask
+
+  // COMMIT, then a reset that starts a given number of core_clk edges after the
+  // reg_clk edge that raises cfg_ack, which is where the request toggle changes
+  task automatic commit_reset(input int flags, input int edges, input real length_ns, input logic [63:0] grant);
+    logic [31:0] ignored;
+    realtime     asserted;
+    fork
+      reg_access(1'b1, 12'h004, 32'd1, ignored);
+      begin
+        @(posedge cfg_ack);
+        for (int n = 0; n < edges; n++) begin
+          @(posedge core_clk);
+        end
+        #1;
+        assert_reset(flags, grant);
+        asserted = $realtime;
+      end
+    join
+    #(asserted + length_ns - $realtime);
+    release_reset(flags);
   endtask
 
   // stimulus
@@ -631,6 +677,10 @@ module raritan_dmr_tb;
       end
     join_any
     disable fork;
+
+    // let a request left pending by the random inputs finish before the checks resume
+    cfg_req <= 1'b0;
+    repeat (4) @(posedge reg_clk);
     random_inputs = 1'b0;
   endtask
 
@@ -721,9 +771,15 @@ module raritan_dmr_tb;
       end
       OP_RESET_AT: begin
         wait_tick(int'(b), 0.0);
-        #(real'(a[23:12]) * lane_period[0]);
+        started = tick_time[b] + real'(a[23:12]) * lane_period[0];
+        if ($realtime > started) begin
+          fail($sformatf("stimulus fell behind a reset at nibble %0d of tick %0d", a[23:12], b));
+        end else begin
+          #(started - $realtime);
+        end
         apply_reset(int'(a[11:0]), 1000.0, c);
       end
+      OP_COMMIT_RESET: commit_reset(int'(a[15:0]), int'(a[23:16]), real'(b), c);
       OP_RANDOM: run_random(real'(b));
       OP_IRQ: begin
         #200;

@@ -183,5 +183,26 @@ class GrantQueue(unittest.TestCase):
         self.assertFalse(self.core.busy)
 
 
+class Resets(unittest.TestCase):
+    def status(self, mask, edges):
+        case = model.Case("handover", 16000, 4500, 9000, "")
+        case.tables([model.profile_value(2, 0, 8, 64)] * 16)
+        before = case.core.in_force
+        case.commit_reset(mask, edges)
+        return before, case.core.read(model.REG_STATUS) & 0x7
+
+    def test_register_reset_cancels_before_the_set_is_in_force(self):
+        before, status = self.status(model.RESET_REG, model.HANDOVER_APPLY_EDGES - 1)
+        self.assertEqual(status, 0x4 | (before << 1))
+
+    def test_register_reset_keeps_a_set_in_force(self):
+        before, status = self.status(model.RESET_REG, model.HANDOVER_APPLY_EDGES)
+        self.assertEqual(status, 0x4 | ((1 - before) << 1))
+
+    def test_core_reset_clears_both_sets(self):
+        for edges in (0, model.HANDOVER_APPLY_EDGES, 31):
+            self.assertEqual(self.status(model.RESET_CORE, edges)[1], 0)
+
+
 if __name__ == "__main__":
     unittest.main()
