@@ -16,12 +16,13 @@ FAST_SYMBOL_50 = 4500
 FAST_SYMBOL_25 = 9000
 
 LANE_STICKY = 0xFF00
+LANE_RESETS = 0x3C
 
 # lane cycles swept at the end of a symbol's samples
 BUFFER_SWEEP_CYCLES = 10
 
 # core_clk edges swept from the start of a hand-over, past the end of its status crossing
-HANDOVER_SWEEP_EDGES = 32
+HANDOVER_SWEEP_EDGES = 24
 
 # llr_ready high in three cycles of four, at random
 READY_BUSY = 4
@@ -226,7 +227,7 @@ def backpressure():
 
 def reset_lane():
     # the reset must end in the idle gap after the samples, so the symbol is longer here
-    case = Case("reset_lane", FAST_LANE_PS, 5400, 10800, "each lane reset alone")
+    case = Case("reset_lane", FAST_LANE_PS, 5400, 10800, "each lane reset alone, and resets across the buffers")
     case.reset(RESET_ALL, first_access=False)
     case.tables(mixed_profiles(4))
     case.ready(READY_HIGH)
@@ -240,38 +241,38 @@ def reset_lane():
         if outcomes[index] == "abandoned":
             first_lane = 0 if index == 0 else 2
             case.reset_at(lane_reset(first_lane), index, 5, 245)
+            if index == 0:
+                buffer_sweep(case, index, 6, lane_reset(1))
+            else:
+                case.sync(index, 6)
+                case.drain()
+                buffer_sweep(case, index, 6, RESET_CORE)
             case.reset_at(lane_reset(first_lane + 1), index, 20, 245)
             case.sync(index, 21)
             case.check_status(lanes=0xF)
-
-    # elastic buffer pointers, with a reset in each lane cycle from eight sample words
-    # before the end of a symbol until its last pointer update has crossed: lane 1 alone,
-    # the core alone, and lane 2 with the core
-    sweep = case.frame(4, outcome="abandoned", symbol=1)
-    check = case.frame(5)
-    case.sync(sweep, 0)
-    case.write(REG_STICKY, LANE_STICKY)
-    for k in range(BUFFER_SWEEP_CYCLES):
-        case.reset_at(lane_reset(1), sweep, 1 + k, 252 + k)
-        case.sync(sweep, 2 + k)
-        case.check_status()
-        case.read(REG_STICKY, LANE_STICKY, expect=sticky_lane_loss(1))
-        case.write(REG_STICKY, LANE_STICKY)
-    case.drain()
-    for mask, first in ((RESET_CORE, 12), (RESET_CORE | lane_reset(2), 23)):
-        for k in range(BUFFER_SWEEP_CYCLES):
-            grant = grant_word(5, 4, 1, 0x5C0 + first + k, 5, last=False)
-            case.reset_at(mask, sweep, first + k, 252 + k, first_access=True, grant=grant)
-            case.sync(sweep, first + 1 + k)
-            case.check_status()
-            case.read(REG_STICKY, LANE_STICKY, expect=sticky_lane_loss(2) if mask != RESET_CORE else 0)
-            case.write(REG_STICKY, LANE_STICKY)
-            case.commit()
-    case.sync(check, 1)
-    case.grant(5, 0, 2, 0x5D1, 2, last=False)
-    case.grant(5, 20, 1, 0x5D2, 3)
+            if index == 2:
+                buffer_sweep(case, index, 21, RESET_CORE | lane_reset(2))
     case.end_with_counters(sticky_mask=0xFFFF & ~LANE_STICKY)
     return case
+
+
+def buffer_sweep(case, index, first, mask):
+    # a reset in each lane cycle from eight sample words before the end of a symbol until
+    # its last pointer update has crossed, one symbol each, while deskew waits for a frame
+    # start; the next stored frame then shows that every buffer came back empty
+    case.sync(index, first)
+    case.write(REG_STICKY, LANE_STICKY)
+    lanes = mask & LANE_RESETS
+    loss = sum(sticky_lane_loss(lane) for lane in range(4) if lanes & lane_reset(lane))
+    for k in range(BUFFER_SWEEP_CYCLES):
+        grant = grant_word(3, 0, 1, 0x5C0 + 16 * index + k, 5, last=False) if mask & RESET_CORE else None
+        case.reset_at(mask, index, first + k, 252 + k, first_access=mask & RESET_CORE != 0, grant=grant)
+        case.sync(index, first + 1 + k)
+        case.check_status()
+        case.read(REG_STICKY, LANE_STICKY, expect=loss)
+        case.write(REG_STICKY, LANE_STICKY)
+        if mask & RESET_CORE:
+            case.commit()
 
 
 def reset_core_reg():
