@@ -383,6 +383,10 @@ def reset_sweep():
     for mask in (RESET_REG, RESET_CORE, RESET_CORE | RESET_REG, RESET_ALL):
         for edges in range(HANDOVER_SWEEP_EDGES):
             grant = grant_word(4, 0, 1, 0x740 + edges, 1, False) if mask & RESET_CORE else None
+
+            # a hand-over that completes first, so the swept one does not follow a reset
+            if mask == RESET_REG:
+                case.commit()
             case.commit_reset(mask, edges, grant=grant)
             case.wait_ns(1000)
             case.read(REG_STATUS, 0x7)
