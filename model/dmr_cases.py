@@ -1,6 +1,7 @@
 from dmr_model import (
     Case, SPACINGS, quiet_seed, profile_value, grant_word,
-    RESET_ALL, RESET_CORE, RESET_REG, reset_lane as lane_reset,
+    RESET_ALL, RESET_CORE, RESET_REG, reset_lane as lane_reset, profile_readback,
+    REG_GRANTS_DONE, COUNTERS,
     READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH,
     DAMAGE_LOCK, DAMAGE_INFO, DAMAGE_TYPE,
     REG_STATUS, REG_STICKY, REG_IRQ_ENABLE, REG_PROFILE, REG_PILOT, REG_EXCLUDE, REG_SPACING,
@@ -15,6 +16,13 @@ FAST_SYMBOL_50 = 4500
 FAST_SYMBOL_25 = 9000
 
 LANE_STICKY = 0xFF00
+LANE_RESETS = 0x3C
+
+# lane cycles swept at the end of a symbol's samples
+BUFFER_SWEEP_CYCLES = 10
+
+# core_clk edges swept from the start of a hand-over, past the end of its status crossing
+HANDOVER_SWEEP_EDGES = 24
 
 # llr_ready high in three cycles of four, at random
 READY_BUSY = 4
@@ -219,7 +227,7 @@ def backpressure():
 
 def reset_lane():
     # the reset must end in the idle gap after the samples, so the symbol is longer here
-    case = Case("reset_lane", FAST_LANE_PS, 5400, 10800, "each lane reset alone")
+    case = Case("reset_lane", FAST_LANE_PS, 5400, 10800, "each lane reset alone, and resets across the buffers")
     case.reset(RESET_ALL, first_access=False)
     case.tables(mixed_profiles(4))
     case.ready(READY_HIGH)
@@ -233,11 +241,38 @@ def reset_lane():
         if outcomes[index] == "abandoned":
             first_lane = 0 if index == 0 else 2
             case.reset_at(lane_reset(first_lane), index, 5, 245)
+            if index == 0:
+                buffer_sweep(case, index, 6, lane_reset(1))
+            else:
+                case.sync(index, 6)
+                case.drain()
+                buffer_sweep(case, index, 6, RESET_CORE)
             case.reset_at(lane_reset(first_lane + 1), index, 20, 245)
             case.sync(index, 21)
             case.check_status(lanes=0xF)
+            if index == 2:
+                buffer_sweep(case, index, 21, RESET_CORE | lane_reset(2))
     case.end_with_counters(sticky_mask=0xFFFF & ~LANE_STICKY)
     return case
+
+
+def buffer_sweep(case, index, first, mask):
+    # a reset in each lane cycle from eight sample words before the end of a symbol until
+    # its last pointer update has crossed, one symbol each, while deskew waits for a frame
+    # start; the next stored frame then shows that every buffer came back empty
+    case.sync(index, first)
+    case.write(REG_STICKY, LANE_STICKY)
+    lanes = mask & LANE_RESETS
+    loss = sum(sticky_lane_loss(lane) for lane in range(4) if lanes & lane_reset(lane))
+    for k in range(BUFFER_SWEEP_CYCLES):
+        grant = grant_word(3, 0, 1, 0x5C0 + 16 * index + k, 5, last=False) if mask & RESET_CORE else None
+        case.reset_at(mask, index, first + k, 252 + k, first_access=mask & RESET_CORE != 0, grant=grant)
+        case.sync(index, first + 1 + k)
+        case.check_status()
+        case.read(REG_STICKY, LANE_STICKY, expect=loss)
+        case.write(REG_STICKY, LANE_STICKY)
+        if mask & RESET_CORE:
+            case.commit()
 
 
 def reset_core_reg():
@@ -290,8 +325,35 @@ def reset_core_reg():
     return case
 
 
-def reset_all():
-    case = Case("reset_all", FAST_LANE_PS, 5400, 10800, "all resets together")
+def reset_sweep():
+    case = Case("reset_sweep", FAST_LANE_PS, 5400, 10800,
+                "each reset alone and all together from a random start, and in each cycle of a hand-over")
+
+    # register-port reset alone from a random start
+    case.random_inputs(3000)
+    case.reset(RESET_REG)
+    case.read(REG_IRQ_ENABLE, expect=0)
+    case.read(REG_PROFILE + 5, expect=profile_readback(0))
+    case.read(REG_PILOT + 2, expect=0)
+    case.read(REG_EXCLUDE + 7, expect=0)
+    case.read(REG_SPACING, expect=0)
+    case.read(REG_STATUS, 0x1, expect=0)
+
+    # core reset alone from a random start, with a grant offered during the reset
+    case.random_inputs(3000)
+    case.reset(RESET_CORE, grant=grant_word(1, 0, 1, 0x7F0, 0, False))
+    case.wait_ns(1500)
+    case.read(REG_STATUS, 0x7, expect=0)
+    for number in range(len(COUNTERS)):
+        case.read(REG_FRAMES_STORED + number, 0xFFFF, expect=0)
+
+    # each lane reset alone from a random start; idles follow, so the lane stays unlocked
+    for lane in range(4):
+        case.random_inputs(3000)
+        case.reset(lane_reset(lane))
+        case.read(REG_STATUS, 0x10 << lane, expect=0)
+
+    # all together from a random start
     case.random_inputs(4000)
     case.reset(RESET_ALL, grant=grant_word(1, 0, 2, 0x701, 6, False))
     case.read(REG_STATUS, 0xF)
@@ -310,7 +372,40 @@ def reset_all():
     case.tables(mixed_profiles(9))
     case.sync(2, 1)
     case.grant(3, 0, 4, 0x731, 5)
-    case.end_with_counters()
+    case.sync(2, 35, offset_ns=6000)
+    case.advance(case.frames[2]["end"])
+    case.drain()
+
+    # every reset in each core cycle of a hand-over, from the request toggle to past the
+    # status crossing that clears COMMIT_BUSY; the staging keeps its reset values after the
+    # first register-port reset, so each COMMIT hands over the same tables
+    case.write(REG_IRQ_ENABLE, 0xFF)
+    for mask in (RESET_REG, RESET_CORE, RESET_CORE | RESET_REG, RESET_ALL):
+        for edges in range(HANDOVER_SWEEP_EDGES):
+            grant = grant_word(4, 0, 1, 0x740 + edges, 1, False) if mask & RESET_CORE else None
+
+            # a hand-over that completes first, so the swept one does not follow a reset
+            if mask == RESET_REG:
+                case.commit()
+            case.commit_reset(mask, edges, grant=grant)
+            case.wait_ns(1000)
+            case.read(REG_STATUS, 0x7)
+            case.read(REG_FRAMES_STORED, 0xFFFF)
+            case.read(REG_GRANTS_DONE, 0xFFFF)
+            if mask & RESET_REG:
+                case.read(REG_IRQ_ENABLE)
+                case.write(REG_IRQ_ENABLE, 0xFF)
+            if mask & RESET_CORE:
+                case.commit()
+                case.read(REG_STATUS, 0x7)
+
+    # tables, a frame and its grants after the sweep
+    case.tables(mixed_profiles(3))
+    case.frame(4)
+    case.sync(3, 1)
+    case.grant(4, 2, 3, 0x751, 7, last=False)
+    case.grant(4, 30, 2, 0x752, 9)
+    case.end_with_counters(sticky_mask=0x00FF)
     return case
 
 
@@ -484,7 +579,7 @@ CASES = {
     "backpressure": backpressure,
     "reset_lane": reset_lane,
     "reset_core_reg": reset_core_reg,
-    "reset_all": reset_all,
+    "reset_sweep": reset_sweep,
     "overflow": overflow,
     "lane_errors": lane_errors,
     "grants": grants,
