@@ -1,6 +1,6 @@
 module dmr_packer #(
   parameter int DEMAPPERS = 4,
-  parameter int BEATS = 6
+  parameter int BEATS = DEMAPPERS + 3
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -35,16 +35,15 @@ module dmr_packer #(
 );
 
   localparam int SLOTS = 12 * DEMAPPERS;
-  localparam int CHUNKS_A = (SLOTS + 31 + 31) / 32;
-  localparam int CHUNKS_B = (SLOTS - 1 + 31) / 32;
-  localparam int AGE_LIMIT = 3;
+  localparam int ROWS = (SLOTS + 31) / 32;
+  localparam int AGE_LIMIT = 4;
   localparam int INDEX_WIDTH = $clog2(BEATS);
-  localparam int BEAT_WIDTH = 192 + 14;
+  localparam int USED_WIDTH = $clog2(BEATS + 1);
 
-  // stage 7, compaction and split at the codeword end
+  // whole samples, pilots dropped
   logic [3:0]  width;
   logic [71:0] gathered [DEMAPPERS];
-  logic [6*SLOTS-1:0] compacted;
+  logic [6*32*ROWS-1:0] compacted;
 
   always_comb begin
     width = '0;
@@ -80,85 +79,24 @@ module dmr_packer #(
     end
   end
 
-  logic [6*SLOTS-1:0] part_a;
-  logic [6*SLOTS-1:0] part_b;
+  // rotator into the beat lanes
+  // every beat keeps its LLRs at the lanes where the stream put them, starting at
+  // its own start lane, so that a codeword end needs no second shifter; the
+  // output turns the beat back to lane 0
+  logic [4:0]   lane;
+  logic [191:0] rotated [ROWS];
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      part_a[6 * slot +: 6] = 7'(slot) < in_split ? compacted[6 * slot +: 6] : 6'd0;
-    end
-    part_b = compacted;
-    for (int level = 0; level < 7; level++) begin
-      if (in_split[level] && (1 << level) < SLOTS) begin
-        part_b = part_b >> (6 * (1 << level));
+    for (int row = 0; row < ROWS; row++) begin
+      rotated[row] = compacted[192 * row +: 192];
+      for (int level = 0; level < 5; level++) begin
+        logic [383:0] doubled;
+        doubled = {rotated[row], rotated[row]};
+        if (lane[level]) begin
+          rotated[row] = doubled[192 - 6 * (1 << level) +: 192];
+        end
       end
     end
-  end
-
-  logic               s7_valid;
-  logic               s7_last;
-  logic               s7_close_a;
-  logic               s7_close_b;
-  logic [6:0]         s7_count_a;
-  logic [6:0]         s7_count_b;
-  logic [6*SLOTS-1:0] s7_part_a;
-  logic [6*SLOTS-1:0] s7_part_b;
-  logic               s7_load;
-
-  assign s7_load = !stall && in_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s7_valid <= 1'b0;
-      s7_last <= 1'b0;
-      s7_close_a <= 1'b0;
-      s7_close_b <= 1'b0;
-      s7_count_a <= '0;
-      s7_count_b <= '0;
-    end else if (!stall) begin
-      s7_valid <= in_valid;
-      s7_last <= in_last;
-      s7_close_a <= in_close_a;
-      s7_close_b <= in_close_b;
-      s7_count_a <= in_split;
-      s7_count_b <= in_total - in_split;
-    end
-  end
-
-  localparam int PART_GROUPS = (6 * SLOTS + 31) / 32;
-
-  for (genvar group = 0; group < PART_GROUPS; group++) begin : g_part_group
-    localparam int LOW = 32 * group;
-    localparam int WIDTH = 6 * SLOTS - LOW < 32 ? 6 * SLOTS - LOW : 32;
-    logic             gated_clk_a;
-    logic             gated_clk_b;
-    logic [WIDTH-1:0] stored_a;
-    logic [WIDTH-1:0] stored_b;
-
-    dmr_clock_gate u_gate_a (
-      .clk       (clk),
-      .enable    (s7_load),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk_a)
-    );
-
-    dmr_clock_gate u_gate_b (
-      .clk       (clk),
-      .enable    (s7_load && in_close_a),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk_b)
-    );
-
-    always_ff @(posedge gated_clk_a) begin
-      stored_a <= part_a[LOW +: WIDTH];
-    end
-
-    always_ff @(posedge gated_clk_b) begin
-      stored_b <= part_b[LOW +: WIDTH];
-    end
-
-    assign s7_part_a[LOW +: WIDTH] = stored_a;
-    assign s7_part_b[LOW +: WIDTH] = stored_b;
   end
 
   // owner of each grant in flight
@@ -194,8 +132,10 @@ module dmr_packer #(
     end
   end
 
-  // stage 8, beat ring
-  logic [BEAT_WIDTH-1:0]  beat_data [BEATS];
+  // beat ring
+  logic [191:0]           beat_data [BEATS];
+  logic [4:0]             beat_start [BEATS];
+  logic [13:0]            beat_owner [BEATS];
   logic [5:0]             beat_count [BEATS];
   logic [BEATS-1:0]       beat_done;
   logic [BEATS-1:0]       beat_first;
@@ -203,14 +143,18 @@ module dmr_packer #(
   logic [INDEX_WIDTH-1:0] head;
   logic [INDEX_WIDTH-1:0] tail;
   logic [4:0]             phase;
-  logic [1:0]             age;
-  logic [3:0]             used;
+  logic [2:0]             age;
+  logic [USED_WIDTH-1:0]  used;
   logic                   first_pending;
 
-  logic absorb;
+  logic       absorb;
+  logic [6:0] count_a;
+  logic [6:0] count_b;
 
-  assign absorb = !stall && s7_valid;
-  assign owner_pop = absorb && s7_last;
+  assign absorb = !stall && in_valid;
+  assign owner_pop = absorb && in_last;
+  assign count_a = in_split;
+  assign count_b = in_total - in_split;
 
   function automatic logic [INDEX_WIDTH-1:0] ring_add(input logic [INDEX_WIDTH-1:0] index, input logic [3:0] offset);
     logic [4:0] sum;
@@ -221,41 +165,59 @@ module dmr_packer #(
     return sum[INDEX_WIDTH-1:0];
   endfunction
 
-  // part A continues the partial beat, part B starts a fresh one
-  logic [7:0]              total_a;
-  logic [3:0]              touched_a;
-  logic [3:0]              full_a;
-  logic [4:0]              rest_a;
-  logic [3:0]              touched_b;
-  logic [3:0]              full_b;
-  logic [4:0]              rest_b;
-  logic [6*32*CHUNKS_A-1:0] shifted_a;
-  logic [6*32*CHUNKS_B-1:0] padded_b;
+  // part A continues the open beat, part B opens a fresh one
+  logic [7:0] total_a;
+  logic [3:0] touched_a;
+  logic [3:0] full_a;
+  logic [4:0] rest_a;
+  logic [3:0] touched_b;
+  logic [3:0] full_b;
+  logic [4:0] rest_b;
+  logic [4:0] start_a;
+  logic [4:0] start_b;
 
-  assign total_a = {3'd0, phase} + {1'b0, s7_count_a};
+  assign total_a = {3'd0, phase} + {1'b0, count_a};
   assign touched_a = 4'((total_a + 8'd31) >> 5);
   assign full_a = 4'(total_a >> 5);
   assign rest_a = total_a[4:0];
-  assign touched_b = 4'(({1'b0, s7_count_b} + 8'd31) >> 5);
-  assign full_b = 4'(s7_count_b >> 5);
-  assign rest_b = s7_count_b[4:0];
+  assign touched_b = 4'(({1'b0, count_b} + 8'd31) >> 5);
+  assign full_b = 4'(count_b >> 5);
+  assign rest_b = count_b[4:0];
+  assign start_a = lane - phase;
+  assign start_b = lane + count_a[4:0];
+
+  // beat of every rotated LLR, counted from the tail
+  // lane l of row k holds LLR 32k + u of the read, with u = l - lane, so two compares
+  // per lane place it: past the open beat's room, and below the split
+  logic [2:0] target [ROWS][32];
+  logic [2:0] base_b;
+
+  assign base_b = 3'(touched_a) - 3'(count_a[6:5]);
 
   always_comb begin
-    shifted_a = '0;
-    shifted_a[6*SLOTS-1:0] = s7_part_a;
-    for (int level = 0; level < 5; level++) begin
-      if (phase[level]) begin
-        shifted_a = shifted_a << (6 * (1 << level));
+    for (int slot = 0; slot < 32; slot++) begin
+      logic [4:0] offset;
+      logic [5:0] reach;
+      logic       below;
+      offset = 5'(slot) - lane;
+      reach = {1'b0, offset} + {1'b0, phase};
+      below = offset < count_a[4:0];
+      for (int row = 0; row < ROWS; row++) begin
+        if (2'(row) < count_a[6:5] || (2'(row) == count_a[6:5] && below)) begin
+          target[row][slot] = 3'(row) + {2'd0, reach[5]};
+        end else begin
+          target[row][slot] = base_b + 3'(row) - {2'd0, below};
+        end
       end
     end
-    padded_b = '0;
-    padded_b[6*SLOTS-1:0] = s7_part_b;
   end
 
   // beat updates
-  logic [BEAT_WIDTH-1:0]  beat_next [BEATS];
+  logic [191:0]           data_next [BEATS];
   logic [BEATS-1:0]       beat_write;
+  logic [31:0]            lane_write [BEATS];
   logic [5:0]             count_next [BEATS];
+  logic [4:0]             start_next [BEATS];
   logic [BEATS-1:0]       done_next;
   logic [BEATS-1:0]       first_next;
   logic [BEATS-1:0]       last_next;
@@ -271,20 +233,20 @@ module dmr_packer #(
     refund_next = '0;
     if (absorb) begin
       opened = touched_a - {3'd0, phase != 5'd0} + touched_b;
-      if (s7_count_b != 7'd0) begin
-        tail_moved = ring_add(tail, touched_a + (s7_close_b ? touched_b : full_b));
-        phase_moved = s7_close_b ? 5'd0 : rest_b;
-      end else if (s7_close_a) begin
+      if (count_b != 7'd0) begin
+        tail_moved = ring_add(tail, touched_a + (in_close_b ? touched_b : full_b));
+        phase_moved = in_close_b ? 5'd0 : rest_b;
+      end else if (in_close_a) begin
         tail_moved = ring_add(tail, touched_a);
         phase_moved = 5'd0;
       end else begin
         tail_moved = ring_add(tail, full_a);
         phase_moved = rest_a;
       end
-      if (s7_close_a) begin
+      if (in_close_a) begin
         refund_next = refund_next + (rest_a == 5'd0 ? 7'd32 : {2'd0, rest_a});
       end
-      if (s7_close_b) begin
+      if (in_close_b) begin
         refund_next = refund_next + (rest_b == 5'd0 ? 7'd32 : {2'd0, rest_b});
       end
     end
@@ -292,54 +254,52 @@ module dmr_packer #(
 
   always_comb begin
     for (int index = 0; index < BEATS; index++) begin
+      int         distance;
       logic [3:0] relative;
       logic [3:0] chunk_b;
       logic       in_a;
       logic       in_b;
-      logic [191:0] data;
 
-      relative = 4'(index) >= {1'b0, tail} ? 4'(index) - {1'b0, tail} : 4'(index) + 4'(BEATS) - {1'b0, tail};
+      distance = index - int'(tail);
+      relative = 4'(distance < 0 ? distance + BEATS : distance);
       chunk_b = relative - touched_a;
       in_a = absorb && relative < touched_a;
       in_b = absorb && !in_a && relative < touched_a + touched_b;
 
       beat_write[index] = in_a || in_b;
-      beat_next[index] = beat_data[index];
       count_next[index] = beat_count[index];
+      start_next[index] = beat_start[index];
       done_next[index] = beat_done[index];
       first_next[index] = beat_first[index];
       last_next[index] = beat_last[index];
 
-      data = '0;
-      for (int chunk = 0; chunk < CHUNKS_A; chunk++) begin
-        if (in_a && relative == 4'(chunk)) begin
-          data = shifted_a[192 * chunk +: 192];
-        end
-      end
-      for (int chunk = 0; chunk < CHUNKS_B; chunk++) begin
-        if (in_b && chunk_b == 4'(chunk)) begin
-          data = padded_b[192 * chunk +: 192];
+      for (int slot = 0; slot < 32; slot++) begin
+        lane_write[index][slot] = 1'b0;
+        data_next[index][6 * slot +: 6] = rotated[0][6 * slot +: 6];
+        for (int row = 0; row < ROWS; row++) begin
+          if ({1'b0, target[row][slot]} == relative) begin
+            lane_write[index][slot] = 1'b1;
+            data_next[index][6 * slot +: 6] = rotated[row][6 * slot +: 6];
+          end
         end
       end
 
       if (in_a) begin
-        if (relative == 4'd0 && phase != 5'd0) begin
-          beat_next[index] = {owner, beat_data[index][191:0] | data};
-        end else begin
-          beat_next[index] = {owner, data};
+        if (!(relative == 4'd0 && phase != 5'd0)) begin
           first_next[index] = relative == 4'd0 && first_pending;
         end
+        start_next[index] = start_a;
         count_next[index] = relative < full_a ? 6'd32 : {1'b0, rest_a};
-        done_next[index] = relative < full_a || s7_close_a;
-        last_next[index] = s7_close_a && relative == touched_a - 4'd1;
+        done_next[index] = relative < full_a || in_close_a;
+        last_next[index] = in_close_a && relative == touched_a - 4'd1;
       end
 
       if (in_b) begin
-        beat_next[index] = {owner, data};
         first_next[index] = chunk_b == 4'd0;
+        start_next[index] = start_b;
         count_next[index] = chunk_b < full_b ? 6'd32 : {1'b0, rest_b};
-        done_next[index] = chunk_b < full_b || s7_close_b;
-        last_next[index] = s7_close_b && chunk_b == touched_b - 4'd1;
+        done_next[index] = chunk_b < full_b || in_close_b;
+        last_next[index] = in_close_b && chunk_b == touched_b - 4'd1;
       end
     end
   end
@@ -348,38 +308,39 @@ module dmr_packer #(
   logic                   out_room;
   logic                   take;
   logic [INDEX_WIDTH-1:0] head_next;
-  logic [3:0]             used_moved;
+  logic [USED_WIDTH-1:0]  used_moved;
 
-  assign take = used != 4'd0 && beat_done[head] && out_room;
+  assign take = used != '0 && beat_done[head] && out_room;
   assign head_next = take ? ring_add(head, 4'd1) : head;
-  assign used_moved = used + opened - {3'd0, take};
+  assign used_moved = used + USED_WIDTH'(opened) - USED_WIDTH'(take);
 
   // a partial beat is sent once its oldest LLR has waited AGE_LIMIT cycles with
   // nothing queued ahead. while beats are queued one leaves every cycle, so waiting
   // for more LLRs costs the oldest one nothing.
-  logic [1:0] age_moved;
+  logic [2:0] age_moved;
   logic       age_close;
 
-  assign age_moved = absorb && (tail_moved != tail || phase == 5'd0) ? 2'd0 : (age == 2'd3 ? 2'd3 : age + 2'd1);
-  assign age_close = phase_moved != 5'd0 && ready_registered && age_moved >= 2'(AGE_LIMIT)
-                     && used_moved == 4'd1;
+  assign age_moved = absorb && (tail_moved != tail || phase == 5'd0) ? 3'd0 : (age == 3'(AGE_LIMIT) ? age : age + 3'd1);
+  assign age_close = phase_moved != 5'd0 && ready_registered && age_moved == 3'(AGE_LIMIT)
+                     && used_moved == USED_WIDTH'(1);
 
   // stall ahead of the next absorb
-  logic       next_valid;
-  logic [6:0] next_total;
-  logic       next_split;
-  logic [3:0] next_need;
+  // while the pipeline moves, the next read is still inside the demappers, so
+  // room is kept for the most beats that any read can open
+  localparam int MOST_OPENED = ROWS + 1;
 
-  assign next_valid = stall ? s7_valid : in_valid;
-  assign next_total = stall ? s7_count_a + s7_count_b : in_total;
-  assign next_split = stall ? s7_count_b != 7'd0 : in_split != in_total;
-  assign next_need = 4'((next_total + 7'd31) >> 5) + {3'd0, next_split};
-  assign stall_next = next_valid && 4'(BEATS) - used_moved < next_need;
+  logic [3:0] held_need;
+  logic [3:0] need;
+
+  assign held_need = 4'((in_total + 7'd31) >> 5) + {3'd0, in_split != in_total};
+  assign need = stall ? (in_valid ? held_need : 4'd0) : 4'(MOST_OPENED);
+  assign stall_next = 5'(BEATS) - 5'(used_moved) < {1'b0, need};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
+      lane <= '0;
       phase <= '0;
       age <= '0;
       used <= '0;
@@ -402,15 +363,16 @@ module dmr_packer #(
       refund <= refund_next;
       lost <= age_close ? 5'(6'd32 - {1'b0, phase_moved}) : 5'd0;
       age <= age_moved;
+      if (absorb) begin
+        lane <= lane + in_total[4:0];
+        first_pending <= in_close_b || (in_close_a && count_b == 7'd0);
+      end
       if (age_close) begin
         tail <= ring_add(tail_moved, 4'd1);
         phase <= '0;
       end else begin
         tail <= tail_moved;
         phase <= phase_moved;
-      end
-      if (absorb) begin
-        first_pending <= s7_close_b || (s7_close_a && s7_count_b == 7'd0);
       end
       for (int index = 0; index < BEATS; index++) begin
         beat_count[index] <= count_next[index];
@@ -424,14 +386,31 @@ module dmr_packer #(
     end
   end
 
-  localparam int BEAT_GROUPS = (BEAT_WIDTH + 31) / 32;
-
+  // lanes are written one by one, so a beat holds stale LLRs outside its own
+  // lanes until the output masks them by llr_count
   for (genvar index = 0; index < BEATS; index++) begin : g_beat
-    for (genvar group = 0; group < BEAT_GROUPS; group++) begin : g_group
-      localparam int LOW = 32 * group;
-      localparam int WIDTH = BEAT_WIDTH - LOW < 32 ? BEAT_WIDTH - LOW : 32;
-      logic             gated_clk;
-      logic [WIDTH-1:0] stored;
+    logic       gated_clk_tag;
+    logic [4:0] stored_start;
+    logic [13:0] stored_owner;
+
+    dmr_clock_gate u_gate_tag (
+      .clk       (clk),
+      .enable    (beat_write[index]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk_tag)
+    );
+
+    always_ff @(posedge gated_clk_tag) begin
+      stored_start <= start_next[index];
+      stored_owner <= owner;
+    end
+
+    assign beat_start[index] = stored_start;
+    assign beat_owner[index] = stored_owner;
+
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      logic         gated_clk;
+      logic [23:0]  stored;
 
       dmr_clock_gate u_gate (
         .clk       (clk),
@@ -441,15 +420,33 @@ module dmr_packer #(
       );
 
       always_ff @(posedge gated_clk) begin
-        stored <= beat_next[index][LOW +: WIDTH];
+        for (int slot = 0; slot < 4; slot++) begin
+          if (lane_write[index][4 * group + slot]) begin
+            stored[6 * slot +: 6] <= data_next[index][6 * (4 * group + slot) +: 6];
+          end
+        end
       end
 
-      assign beat_data[index][LOW +: WIDTH] = stored;
+      assign beat_data[index][24 * group +: 24] = stored[23:0];
+    end
+  end
+
+  // back to lane 0
+  logic [191:0] aligned;
+
+  always_comb begin
+    aligned = beat_data[head];
+    for (int level = 0; level < 5; level++) begin
+      logic [383:0] doubled;
+      doubled = {aligned, aligned};
+      if (beat_start[head][level]) begin
+        aligned = doubled[6 * (1 << level) +: 192];
+      end
     end
   end
 
   // output register and skid; only their load enables see llr_ready
-  localparam int OUT_WIDTH = BEAT_WIDTH + 8;
+  localparam int OUT_WIDTH = 192 + 14 + 8;
   localparam int OUT_GROUPS = (OUT_WIDTH + 31) / 32;
 
   logic [OUT_WIDTH-1:0] leaving;
@@ -460,7 +457,15 @@ module dmr_packer #(
   logic                 output_load;
   logic                 skid_load;
 
-  assign leaving = {beat_data[head], beat_count[head], beat_first[head], beat_last[head]};
+  logic [191:0] kept;
+
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      kept[6 * slot +: 6] = 6'(slot) < beat_count[head] ? aligned[6 * slot +: 6] : 6'd0;
+    end
+  end
+
+  assign leaving = {beat_owner[head], kept, beat_count[head], beat_first[head], beat_last[head]};
   assign out_room = !skid_valid;
   assign output_free = !llr_valid || llr_ready;
   assign output_load = output_free && (skid_valid || take);
