@@ -132,12 +132,12 @@ Read pipeline and latency
 -------------------------
 
 The pipeline stages are listed in the Units document (section Read pipeline).
-A read sampled by a bank at cycle 0 reaches the output register at cycle 9,
-which leaves three cycles of the 12-cycle bound. The macro returns read data
+A read sampled by a bank at cycle 0 reaches the output register at cycle 8,
+which leaves four cycles of the 12-cycle bound. The macro returns read data
 after the falling edge of clk1 and does not hold it, so a capture register
 beside each macro's dout1 pins loads at every rising edge.
 
-The three spare cycles are spent in the packer, and two rules keep every read
+The four spare cycles are spent in the packer, and two rules keep every read
 within them.
 
 * The walker paces its reads to the port's rate of 32 LLRs per cycle. A read
@@ -145,16 +145,18 @@ within them.
   can leave at 32 per cycle within the bound. At 4096-QAM four samples bring
   48 LLRs and reads go out two cycles in three (2 x 48 = 3 x 32). At 256-QAM
   and below a read brings 32 LLRs or fewer and the walker reads every cycle.
-* The packer sends a partial beat when its oldest LLR would otherwise miss the
-  bound. At QPSK a read brings 8 LLRs, fewer with pilots, so a full beat needs
-  four or five reads. With five reads back to back the first read's LLRs
-  would leave at cycle 13, and later if the reads have gaps.
+* The packer sends a partial beat when its oldest LLR has waited four cycles
+  in the beat ring. At QPSK a read brings 8 LLRs, fewer with pilots, so a full
+  beat needs four or more reads, and with gaps between the reads the first
+  read's LLRs would otherwise leave after the bound.
   Apart from codeword ends, partial beats occur only where the reads cannot
   fill the port, so they cost no throughput where the port is the limit.
 
 Back-pressure stalls the pipeline. ``llr_ready`` is registered at the port, and
 the stall is a registered signal, raised when the output skid or the
-accumulator has no room for what is in flight. It holds every stage from the
+accumulator has no room for what is in flight. Because the packer takes the
+demappers' output directly, it keeps room for the largest read while the
+pipeline moves. It holds every stage from the
 demapper input onward and stops read issue in the same cycle. A two-entry skid
 follows the capture registers because a read that a bank has already sampled
 cannot be stopped. The output also has a two-entry skid because ``llr_ready``
@@ -167,7 +169,14 @@ need 11 x 32 = 352 LLRs of storage, against the accumulator's one beat and
 remainder.
 
 The fill-level update of the accumulator is a one-cycle loop of an add and a
-compare. The wide shift into the accumulator is kept outside the loop.
+compare. The wide shift into the accumulator is one rotator, kept outside the
+loop. It turns the read's LLRs by a running lane pointer, so that part B of a
+read that crosses a codeword end continues at the next lane in a fresh beat
+without a second shifter, and the output turns each beat back to lane 0. This
+replaced a six-beat ring fed by two cascaded shifters (576 and 384 bits wide,
+each broadcast to every beat) and a stage-7 register, because that network
+crowded the band where the packer stands (Design review, row D4). The Units
+document (section Packer) describes it.
 
 Throughput
 ----------

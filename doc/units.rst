@@ -168,9 +168,9 @@ Cycle  Stage
 4      metrics L1 to L6 on the sample (dmr_demap)
 5      multiplication by the scale (dmr_demap)
 6      saturation, selection by bits per axis, count (dmr_demap)
-7      compaction of the cycle's LLRs, split at a codeword end (dmr_packer)
-8      beat ring of six beats, the fill-level accumulator (dmr_packer)
-9      output register at the LLR port, with a one-entry skid (dmr_packer)
+7      compaction of the cycle's samples, rotation into the beat ring, the
+       fill-level accumulator (dmr_packer)
+8      output register at the LLR port, with a one-entry skid (dmr_packer)
 =====  ===================================================================
 
 The walker has two stages ahead of cycle 0. The position stage steps through
@@ -192,6 +192,52 @@ Reads are paced to the LLR port. The walker earns 32 credits per cycle while
 the output can send and spends a read's LLR count (plus 32 for each codeword
 end inside it) when it issues the read. The packer refunds a beat closed at a
 codeword end and charges the slots lost to a partial beat. A partial beat is
-sent when its oldest LLR has waited three cycles, which keeps every read
+sent when its oldest LLR has waited four cycles, which keeps every read
 within twelve cycles of the port while llr_ready is high. Up to four grants
 can be in flight, each with its owner in a small queue in the packer.
+
+Packer
+------
+
+Every sample of one cycle carries the same number of LLRs (2m), and a pilot
+arrives as a sample with a count of 0. The packer therefore gathers the
+samples that carry LLRs into the low sample positions and lays them out at a
+stride of 2m, which gives the read's LLRs in order from LLR 0. One rotator
+turns this vector by the lane pointer, a 5-bit running sum of the LLRs taken,
+so that LLR i of the read lands on lane (pointer + i) mod 32. With four
+demappers the 48 LLRs fill two rows of 32 lanes, and each lane holds at most
+two of them.
+
+The LLR stream is continuous across lanes, and a beat is a run of at most 32
+stream positions that starts at any lane. A beat never holds LLRs of two
+codewords, so at a codeword end inside a read (part A, ``in_split`` LLRs) the
+rest of the read (part B) opens a fresh beat at the next lane, and no second
+shifter is needed. Two compares per lane (against the open beat's free room
+and against the split) give the beat of each rotated LLR, and each beat entry
+loads only the lanes that fall to it. The output turns the head beat back to
+lane 0 by its start lane and clears the LLRs at and above its count.
+
+===============  =====  ==================================================
+Register         Width  Contents
+===============  =====  ==================================================
+beat_data        192    per beat, the LLRs at the lanes where they arrived;
+                        lanes outside the beat hold stale values
+beat_start       5      per beat, lane of its first LLR
+beat_count       6      per beat, number of LLRs, 1 to 32
+beat_owner       14     per beat, modem of its grant
+beat_done        1      per beat, full, closed or closed by age
+lane             5      lane of the next LLR
+phase            5      LLRs in the open beat, 0 when none is open
+age              3      cycles since the open beat's first LLR, up to 4
+used             3      beats in the ring, the open one included (4 bits
+                        with six demappers)
+===============  =====  ==================================================
+
+The ring holds ``DEMAPPERS`` + 3 beats (seven with four demappers). The
+fill-level update (``phase``, ``tail``, ``used``) is the one-cycle loop of an
+add and a compare, and the rotator, fed by ``lane``, stays outside it. The
+stall for the next cycle is raised when the ring could not take the next
+read. While the pipeline moves, that read is still in the demappers, so room
+is kept for the most beats that one read can open, that is
+ceil(12 x ``DEMAPPERS`` / 32) + 1. While the pipeline is held, the held read's
+own need is used.
