@@ -80,9 +80,8 @@ module dmr_packer #(
   end
 
   // rotator into the beat lanes
-  // every beat keeps its LLRs at the lanes where the stream put them, starting at
-  // its own start lane, so that a codeword end needs no second shifter; the
-  // output turns the beat back to lane 0
+  // a beat keeps its LLRs at the lanes where they arrive, from its own start lane,
+  // so a codeword end needs no second shifter. the output turns it back to lane 0.
   logic [4:0]   lane;
   logic [191:0] rotated [ROWS];
 
@@ -187,8 +186,8 @@ module dmr_packer #(
   assign start_b = lane + count_a[4:0];
 
   // beat of every rotated LLR, counted from the tail
-  // lane l of row k holds LLR 32k + u of the read, with u = l - lane, so two compares
-  // per lane place it: past the open beat's room, and below the split
+  // lane l of row k holds LLR 32k + (l - lane) of the read, so two compares per lane
+  // place it, one against the open beat's room and one against the split.
   logic [2:0] target [ROWS][32];
   logic [2:0] base_b;
 
