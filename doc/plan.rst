@@ -163,9 +163,9 @@ cannot be stopped. The output also has a two-entry skid because ``llr_ready``
 is registered. The latency bound holds with ``llr_ready`` high only.
 
 A credit scheme was not chosen because of its storage. A credit returns about
-11 cycles after its read issues (9 cycles to the output, one to register the
+10 cycles after its read issues (8 cycles to the output, one to register the
 credit and one to issue again), and to run at the port's rate the packer would
-need 11 x 32 = 352 LLRs of storage, against the accumulator's one beat and
+need 10 x 32 = 320 LLRs of storage, against the accumulator's one beat and
 remainder.
 
 The fill-level update of the accumulator is a one-cycle loop of an add and a
