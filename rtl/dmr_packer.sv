@@ -1,6 +1,8 @@
 module dmr_packer #(
   parameter int DEMAPPERS = 4,
-  parameter int BEATS = DEMAPPERS + 3
+  // two demappers open at most three beats a read but need a sixth beat to cover the
+  // registered stall at short codewords
+  parameter int BEATS = DEMAPPERS < 4 ? 6 : DEMAPPERS + 3
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
