@@ -1,7 +1,6 @@
 module dmr_packer #(
   parameter int DEMAPPERS = 4,
-  // two demappers open at most three beats a read but need a sixth beat to cover the
-  // registered stall at short codewords
+  // two demappers need a sixth beat to cover the registered stall at short codewords
   parameter int BEATS = DEMAPPERS < 4 ? 6 : DEMAPPERS + 3
 ) (
   input  logic                     clk,

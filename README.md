@@ -96,9 +96,6 @@ Open, each with its figure in signoff/pending:
   clock tree (estimate, runs/cts-trunk.rst) and 6.997 ns with 3.141 ns of skew
   once routed through the overflowing band without its spacing rule (design
   review row D6), against 3.0 ns and 0.6 ns.
-- With six demappers four latency cases take 13 cycles (tests/latency), at
-  short codewords, at 5,940-LLR codewords with pilots and at 25 kHz. The block
-  is built with four, where every case meets 12.
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
 - Two mutants survive. One inverts the clock of a staging register, which
