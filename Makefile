@@ -52,6 +52,7 @@ define stamp
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
+export BAND_CAPACITY := $(FLOW_DIR)/2_5_band_capacity.txt
 COMMON := flow/config.mk flow/load.tcl $(FLOW_SDC) $(SRAM_LEF) $(SRAM_LIB)
 
 $(STAMPS)/1_synth: $(VERILOG_FILES) flow/config.mk $(SRAM_LEF) $(SRAM_LIB) FORCE
@@ -64,21 +65,25 @@ $(STAMPS)/2_3_pins: $(FLOW_DIR)/2_2_scan_replace.odb flow/pins.tcl $(COMMON) FOR
 	$(stamp)
 $(STAMPS)/2_4_pdn: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/3_1_global_place: $(FLOW_DIR)/2_4_pdn.odb flow/global_place.tcl $(COMMON) FORCE
+$(STAMPS)/2_5_band_capacity: $(FLOW_DIR)/2_4_pdn.odb flow/band_capacity.tcl flow/route_layers.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/3_1_global_place: $(FLOW_DIR)/2_4_pdn.odb flow/global_place.tcl flow/fences.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/3_2_scan_stitch: $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/3_3_repair: $(FLOW_DIR)/3_2_scan_stitch.odb flow/repair.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/3_4_detail_place: $(FLOW_DIR)/3_3_repair.odb flow/detail_place.tcl $(COMMON) FORCE
+$(STAMPS)/3_4_detail_place: $(FLOW_DIR)/3_3_repair.odb $(BAND_CAPACITY) flow/detail_place.tcl flow/band_lines.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/4_1_cts: $(FLOW_DIR)/3_4_detail_place.odb flow/cts.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/5_1_global_route: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl flow/route_layers.tcl $(COMMON) FORCE
+$(STAMPS)/5_1_global_route: $(FLOW_DIR)/4_1_cts.odb $(BAND_CAPACITY) flow/global_route.tcl flow/band_lines.tcl flow/route_layers.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/5_2_detail_route: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/6_final: $(FLOW_DIR)/5_2_detail_route.odb flow/final.tcl $(COMMON) FORCE
+$(STAMPS)/5_3_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/route_layers.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/6_final: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl $(COMMON) FORCE
 	$(stamp)
 
 # synthesis
@@ -108,6 +113,8 @@ $(FLOW_DIR)/2_3_pins.odb: $(STAMPS)/2_3_pins
 	$(call stage,pins,$(FLOW_DIR)/2_2_scan_replace.odb)
 $(FLOW_DIR)/2_4_pdn.odb: $(STAMPS)/2_4_pdn
 	$(call stage,pdn,$(FLOW_DIR)/2_3_pins.odb)
+$(BAND_CAPACITY): $(STAMPS)/2_5_band_capacity
+	$(call stage,band_capacity,$(FLOW_DIR)/2_4_pdn.odb)
 $(FLOW_DIR)/3_1_global_place.odb: $(STAMPS)/3_1_global_place
 	$(call stage,global_place,$(FLOW_DIR)/2_4_pdn.odb)
 $(FLOW_DIR)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch
@@ -122,8 +129,10 @@ $(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/5_1_global_route
 	$(call stage,global_route,$(FLOW_DIR)/4_1_cts.odb)
 $(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route
 	$(call stage,detail_route,$(FLOW_DIR)/5_1_global_route.odb)
+$(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	$(call stage,eco,$(FLOW_DIR)/5_2_detail_route.odb)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final
-	$(call stage,final,$(FLOW_DIR)/5_2_detail_route.odb)
+	$(call stage,final,$(FLOW_DIR)/5_3_eco.odb)
 
 # stream out
 # the technology file's LEF paths count from the DEF's folder, so it is written there

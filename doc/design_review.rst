@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row below gives a case that failed on the plan, its severity, the fix that
 the Plan and the Interface document now carry, and the test or run that covers
 it. Rows R1 to R12 come from that review, S1 to S6 from a second pass over the
-plan, and D1 to D6 from design work. The results of the runs are recorded with the
+plan, D1 to D6 from design work, V1 to V5 from the review of the plan's revision
+after the first routed layout, and W1 to W9 from a review of the revised
+architecture by working its cases with figures from the kit's Liberty and LEF
+views (estimates, with the SRAM's typical view only). The results of the runs are recorded with the
 runs, and a run marked as not built or not run has no result yet.
 
 .. list-table::
@@ -235,3 +238,118 @@ runs, and a run marked as not built or not run has no result yet.
        too, so the trunk is routed at default width and spacing until the
        band routes without overflow.
      - runs/route-5.rst
+   * - V1
+     - The walker, grant queue, table sets, demappers and packer are about 62%
+       of the cells. At 60% they need about 0.52 mm2, while the band east of
+       the middle offers 0.395 mm2, so they would sit near 80% there while the
+       west half stays below 45%.
+     - high
+     - Units are laid along the whole band in data-flow order, each in a slab
+       sized from its measured cell area at 60%, and only the demappers,
+       packer and grant queue stand east of about x = 1,100 um (flow/fences.tcl).
+     - slab densities and the east slab's start in the global placement log,
+       band lines at detailed placement and global route (runs/route-6.rst)
+   * - V2
+     - With 48 LLRs in and 32 out per cycle, a registered stall holds stages 3
+       to 8 one cycle in three, so a read's last LLRs leave at cycle 12 or 13.
+     - high
+     - The walker paces read issue to the port while llr_ready is high, so the
+       stall does not rise then, at two, four and six demappers.
+     - tests/latency at DEMAPPERS 2, 4 and 6 (stall cycles with ready high)
+   * - V3
+     - The register port's 80 nets would enter through a 46 um channel that
+       already carries a bank pair's 54 to 64 nets, so they would go over the
+       macros.
+     - medium
+     - The register port, reg_clk and its reset enter by the west row end.
+     - floorplan check (register_port_pins, reg_clk_pin), band lines
+   * - V4
+     - Counted from the layers, the band's track figure includes met1 tracks
+       that the rails block, so a limit of 80% of it is 96% of the real
+       capacity.
+     - medium
+     - The capacity of each vertical line is the router's own figure with the
+       grid in place (flow/band_capacity.tcl, 1,042 to 1,099 free tracks in a
+       macro column), and placed nets are held below 80% of it.
+     - band lines at detailed placement and global route
+   * - V5
+     - Capture registers below a leaf cell on the rib trail their macro's clk1
+       by up to 0.45 ns, and on a shared net down the channel the far ones
+       trail by about 50 ps.
+     - medium
+     - Each bank's capture registers have a leaf buffer of their own, and clk1
+       is fed from that net through a clkbuf_1 beside the pin.
+     - clock report, capture lead per bank at ss, tt and ff
+   * - W1
+     - The fishbone's 2.30 ns allows nothing for wire. With feed, spine and rib
+       wire, a band flop reaches 3.03 to 3.79 ns at ss with OCV, and the
+       spine's short third and fourth levels each cost a full buffer delay.
+     - high
+     - Five cells from the pin to each register: the root, a half and a
+       quarter spine driver, a rib driver and the leaf. The tree stage
+       measured 0.4 to 0.6 ns a clkbuf_16 at ss.
+     - clock tree stage log, clock report (runs/route-6.rst)
+   * - W2
+     - Feeding clk1 from the far end of the capture net gives at most 37 ps of
+       lead against the 50 ps needed, since clk1 is 29 um from the band edge
+       and the capture registers 152 to 539 um up the channel.
+     - high
+     - clk1 is fed through a clkbuf_1 (0.10 ns at ff, 0.31 ns at ss), and the
+       capture group is balanced with the other leaves on clk1's arrival.
+     - clock report, capture lead per bank
+   * - W3
+     - clk0 taken from one branch buffer arrives 0.74 to 1.13 ns apart from
+       the registers, beyond the 0.6 ns skew limit, and banks 0 and 5 have no
+       write channel.
+     - high
+     - Each clk0 branch (one per write channel, one up the west row end for
+       banks 0 and 5) hangs on a rib like a leaf and is balanced with the
+       leaves.
+     - clock report (core_clk skew)
+   * - W4
+     - A pacing of 32 LLRs per cycle that ignores the short beats at codeword
+       and grant ends lets a backlog build, so read-to-port reaches 15 to 35
+       cycles and the stall rises with llr_ready high.
+     - high
+     - The walker's credit charges a codeword end a whole beat at issue and
+       the packer refunds the LLRs that filled it, so the credit counts the
+       port's beats. The packer keeps room for the largest read, with six
+       beats at two demappers.
+     - tests/latency cases pacing_4096, pacing_1024 and codeword_split at
+       DEMAPPERS 2, 4 and 6
+   * - W5
+     - The three spare pipeline cycles do not exist: a 72-LLR read split by a
+       codeword end needs four beats.
+     - medium
+     - The packer's stage 7 register is gone, and LLRs reach the output
+       register at cycle 8, which leaves one cycle for timing at six
+       demappers.
+     - tests/latency case codeword_split (split reads and their beats)
+   * - W6
+     - Frames of 11, 12, 21, 22, 31 or 32 symbols put two words of one cycle in
+       one bank.
+     - medium
+     - None needed. The framing fixes K at 36 and 18 (row D1), and a frame
+       start before the K-th symbol abandons the frame.
+     - tests/latency and tests/read_side cases bases and bases_wide (frames
+       starting on every bank)
+   * - W7
+     - addr1[7:8] lie on the din0 side of each macro and clk1 and addr1[0:1]
+       on the dout1 side, so the read column's address decode reaches around
+       the macro's corner.
+     - low
+     - The nets stay, since the pins are the macro's. The band lines report
+       counts nets that join cells in two channels of one row.
+     - band lines (two-sided nets)
+   * - W8
+     - The band has at most 1,097 horizontal tracks, not 1,170.
+     - low
+     - The router's figure is used (row V4).
+     - flow/band_capacity.tcl
+   * - W9
+     - The Floorplan section placed reg_clk beside core_clk, against the
+       revision.
+     - low
+     - reg_clk and its reset sit with the register port under the west row
+       end.
+     - floorplan check (reg_clk_pin)

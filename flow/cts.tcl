@@ -61,7 +61,7 @@ proc end_sinks { inst } {
     if { [$load getIoType] ne "INPUT" } {
       continue
     }
-    if { [regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|clkdlybuf4s50)_} [[[$load getInst] getMaster] getName]] } {
+    if { [regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|clkdlybuf4s[0-9]+)_} [[[$load getInst] getMaster] getName]] } {
       lappend found {*}[end_sinks [$load getInst]]
     } else {
       lappend found $load
@@ -161,96 +161,213 @@ foreach port {core_clk reg_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
   lappend trunk_nets [output_net $root]
 }
 
-# core_clk sink groups
-# each bank's clk1 and capture registers form one group, and every other sink is
-# grouped by region, with the clock gates apart from the registers
-set groups {}
-set bank_of {}
-foreach macro $macros {
-  dict set bank_of [regsub {\.[^.]+$} [$macro getName] ""] [$macro getName]
-}
+# core_clk sinks
+# clock gates hang on the ribs, each bank's capture registers and clk1 get a leaf
+# buffer of their own, the clk0 pins get one branch per write channel or row end, and
+# the other registers are clustered under leaf buffers
+set max_leaf_registers 24
+set balance_points {}
+set capture_sinks {}
+set clk0_sinks {}
+set gate_sinks {}
+set register_sinks {}
 foreach iterm $sinks(core_clk) {
   set inst [$iterm getInst]
   set name [$inst getName]
-  set group ""
-  if { [[$inst getMaster] getType] eq "BLOCK" && [[$iterm getMTerm] getName] eq "clk1" } {
-    set group "[regsub {^.*\.} [regsub {\.[^.]+$} $name ""] ""]_capture"
-  } else {
-    dict for {prefix macro_name} $bank_of {
-      if { [string match "$prefix.cap_data*" $name] } {
-        set group "[regsub {^.*\.} $prefix ""]_capture"
-      }
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    regexp {u_bank(\d+)} $name -> bank
+    if { [[$iterm getMTerm] getName] eq "clk1" } {
+      dict lappend capture_sinks $bank $iterm
+    } else {
+      lappend clk0_sinks [list $bank $iterm]
     }
+  } elseif { [regexp {^u_ring\.u_bank(\d+)\.cap_data} $name -> bank] } {
+    dict lappend capture_sinks $bank $iterm
+  } elseif { [is_clock_gate $inst] } {
+    lappend gate_sinks $iterm
+  } else {
+    lappend register_sinks $iterm
   }
-  if { $group eq "" } {
-    lassign [region_of $iterm] column side
-    set kind [expr {[is_clock_gate $inst] ? "gates" : "registers"}]
-    set group "column${column}_${side}_$kind"
-  }
-  dict lappend groups $group $iterm
 }
+puts "core_clk sinks: [llength $gate_sinks] clock gates, [llength $register_sinks] registers, [dict size $capture_sinks] capture groups, [llength $clk0_sinks] clk0 pins"
 
-# core_clk trunk
-# the root drives the feed up the entry channel to two spine buffers at the band,
-# and each spine is one long net along the band that carries the taps of its side,
-# so that the taps on one side see nearly the same delay
+# spine
+# the root drives a clkbuf_16 at the middle of each half of the band, each of those
+# drives one at the middle of each quarter, and each quarter driver drives the rib
+# drivers at four rib points, so that every register sees five cells from the pin. At
+# the slow corner a clkbuf_16 takes 0.4 to 0.6 ns, and a feed buffer of its own at the
+# band, or a rib driver with 43 loads, cost more than its wire saved.
 set root [dict get $roots core_clk]
-set root_x [lindex [$root getLocation] 0]
-set spine_y [expr {$band_bottom + 4 * [[master clkbuf_16] getHeight]}]
-foreach side {west east} {
-  set spine($side) [place_buffer core_clk_${side}_spine clkbuf_16 $root_x $spine_y]
-  [$spine($side) findITerm A] connect [output_net $root]
-  lappend trunk_nets [output_net $spine($side)]
-}
-set entry_column 0
-set index 0
-foreach centre $column_centres {
-  if { abs($centre - $root_x) < abs([lindex $column_centres $entry_column] - $root_x) } {
-    set entry_column $index
+lassign [$root getLocation] root_x root_y
+set buffer_height [[master clkbuf_16] getHeight]
+lappend trunk_nets [output_net $root]
+set core_lx [$core xMin]
+set core_width [$core dx]
+set spine_y [expr {$band_middle - $buffer_height / 2}]
+set spine_buffers {}
+set rib_points {}
+set level_driver {}
+foreach half {0 1} {
+  set half_x [expr {$core_lx + (2 * $half + 1) * $core_width / 4}]
+  set half_driver [place_buffer core_clk_spine_half$half clkbuf_16 $half_x $spine_y]
+  [$half_driver findITerm A] connect [output_net $root]
+  lappend spine_buffers $half_driver
+  lappend trunk_nets [output_net $half_driver]
+  foreach quarter {0 1} {
+    set index [expr {2 * $half + $quarter}]
+    set quarter_x [expr {$core_lx + (2 * $index + 1) * $core_width / 8}]
+    set quarter_driver [place_buffer core_clk_spine_quarter$index clkbuf_16 $quarter_x $spine_y]
+    [$quarter_driver findITerm A] connect [output_net $half_driver]
+    lappend spine_buffers $quarter_driver
+    lappend trunk_nets [output_net $quarter_driver]
+    foreach offset {-3 -1 1 3} {
+      lappend rib_points [expr {$quarter_x + $offset * $core_width / 32}]
+      lappend level_driver $quarter_driver
+    }
   }
-  incr index
+}
+puts "rib points at [lmap x $rib_points {format %.1f [expr {$x / $microns}]}] um"
+
+# ribs
+# each rib point drives one rib buffer for the north half of the band and one for the south half
+set ribs {}
+foreach x $rib_points driver $level_driver {
+  foreach side {north south} {
+    set y [expr {$side eq "north" ? $band_middle + ($band_top - $band_middle) / 2 : $band_middle - ($band_middle - $band_bottom) / 2}]
+    set rib [place_buffer core_clk_rib_[llength $ribs]_$side clkbuf_16 $x $y]
+    [$rib findITerm A] connect [output_net $driver]
+    lappend trunk_nets [output_net $driver]
+    dict set ribs [list $x $side] $rib
+  }
+}
+set trunk_nets [lsort -unique $trunk_nets]
+
+proc nearest_rib { x y } {
+  global ribs band_middle
+  set best ""
+  set distance ""
+  dict for {key rib} $ribs {
+    lassign $key rib_x side
+    if { ($side eq "north") != ($y > $band_middle) } {
+      continue
+    }
+    if { $distance eq "" || abs($x - $rib_x) < $distance } {
+      set distance [expr {abs($x - $rib_x)}]
+      set best $rib
+    }
+  }
+  return $best
 }
 
-# taps
-# a clkbuf_8 tap on the spine drives each group net, which the tree builder then
-# builds. A capture group has no tree but a clkbuf_16 beyond its farthest capture
-# register, so that clk1 is the last pin on its net and no capture register is
-# clocked after it.
-set tree_nets {}
-set balance_points {}
-set trunk_places {}
-dict for {group iterms} $groups {
-  lassign [centre $iterms] x y
-  if { [string match *_capture $group] } {
-    set column [lindex [region_of [lindex $iterms 0]] 0]
-    set far $y
-    foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      if { $y > $band_top } {
-        set far [expr {max($far, [$box yMax] + [[master clkbuf_16] getHeight])}]
-      } else {
-        set far [expr {min($far, [$box yMin] - 2 * [[master clkbuf_16] getHeight])}]
-      }
-    }
-    set y $far
-  } else {
-    regexp {column([0-9]+)} $group -> column
+proc iterm_location { iterm } {
+  set box [[$iterm getInst] getBBox]
+  if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+    set box [$iterm getBBox]
   }
-  set side [expr {$column < $entry_column ? "west" : "east"}]
-  set tap [place_buffer core_clk_tap_$group clkbuf_8 [lindex $column_centres $column] $band_middle]
-  [$tap findITerm A] connect [output_net $spine($side)]
-  dict set trunk_places $tap [$tap getLocation]
-  if { [string match *_capture $group] } {
-    lappend trunk_nets [output_net $tap]
-    set driver [place_buffer core_clk_$group clkbuf_16 $x $y]
-    [$driver findITerm A] connect [output_net $tap]
-    move_sinks $iterms [output_net $driver]
-  } else {
-    move_sinks $iterms [output_net $tap]
-    lappend tree_nets [[output_net $tap] getName]
-  }
-  lappend balance_points [list core_clk $tap]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# leaf clock gates on the ribs
+# the gates are raised to sdlclkp_4, which drives up to 32 registers within the leaf budget
+set leaves {}
+foreach iterm $gate_sinks {
+  set inst [$iterm getInst]
+  $inst swapMaster [master sdlclkp_4]
+  set rib [nearest_rib {*}[iterm_location $iterm]]
+  $iterm disconnect
+  $iterm connect [output_net $rib]
+  lappend leaves $inst
+}
+
+# leaf buffers of the ungated registers
+# the registers nearest each rib are taken in order of x and cut into groups of at
+# most max_leaf_registers, each with a clkbuf_8 at its centre
+set by_rib {}
+foreach iterm $register_sinks {
+  lassign [iterm_location $iterm] x y
+  dict lappend by_rib [nearest_rib $x $y] [list $x $y $iterm]
+}
+set leaf_count 0
+dict for {rib members} $by_rib {
+  set members [lsort -real -index 0 $members]
+  for {set start 0} {$start < [llength $members]} {incr start $max_leaf_registers} {
+    set group [lsort -real -index 1 [lrange $members $start [expr {$start + $max_leaf_registers - 1}]]]
+    set iterms [lmap member $group {lindex $member 2}]
+    lassign [centre $iterms] x y
+    set leaf [place_buffer core_clk_leaf_$leaf_count clkbuf_8 $x $y]
+    incr leaf_count
+    [$leaf findITerm A] connect [output_net $rib]
+    move_sinks $iterms [output_net $leaf]
+    lappend leaves $leaf
+  }
+}
+puts "core_clk leaves: [llength $gate_sinks] clock gates, $leaf_count register buffers"
+
+# capture groups
+# each bank's capture registers have a clkbuf_16 of their own, and clk1 is fed from that
+# net through a clkbuf_1 beside the pin, so that every capture register leads clk1 by
+# that cell's delay at every corner. Feeding clk1 from the far end of the net gave a
+# lead of a few tens of picoseconds, the wire's alone.
+dict for {bank iterms} $capture_sinks {
+  set registers {}
+  set clk1 ""
+  foreach iterm $iterms {
+    if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+      set clk1 $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  lassign [centre $registers] x y
+  set driver [place_buffer core_clk_capture_bank$bank clkbuf_16 $x $y]
+  set rib [nearest_rib $x [expr {$y > $band_middle ? $band_top : $band_bottom}]]
+  [$driver findITerm A] connect [output_net $rib]
+  move_sinks $registers [output_net $driver]
+  lassign [iterm_location $clk1] pin_x pin_y
+  set delay [place_buffer core_clk_clk1_bank$bank clkbuf_1 $pin_x $pin_y]
+  [$delay findITerm A] connect [output_net $driver]
+  move_sinks [list $clk1] [output_net $delay]
+  lappend leaves $driver
+}
+
+# clk0 branches
+# one clkbuf_16 at the band end of each write channel or row end drives the clk0 pins
+# of the macros on either side of it
+set branches {}
+foreach entry $clk0_sinks {
+  lassign $entry bank iterm
+  lassign [iterm_location $iterm] x y
+  set nearest ""
+  foreach other $clk0_sinks {
+    lassign $other other_bank other_iterm
+    lassign [iterm_location $other_iterm] other_x other_y
+    if { $other_iterm != $iterm && ($other_y > $band_middle) == ($y > $band_middle) && abs($other_x - $x) < 200 * $microns } {
+      set nearest $other_bank
+    }
+  }
+  set key [lsort -integer [concat $bank $nearest]]
+  dict lappend branches $key $iterm
+}
+dict for {key iterms} $branches {
+  lassign [centre $iterms] x y
+  set mouth [expr {$y > $band_middle ? $band_top : $band_bottom - $buffer_height}]
+  set driver [place_buffer core_clk_clk0_[join $key _] clkbuf_16 $x $mouth]
+  [$driver findITerm A] connect [output_net [nearest_rib $x $mouth]]
+  move_sinks $iterms [output_net $driver]
+  lappend leaves $driver
+  puts "clk0 branch of banks $key at [format %.1f [expr {$x / $microns}]] um"
+}
+foreach leaf $leaves {
+  lappend balance_points [list core_clk $leaf]
+}
+foreach rib [dict values $ribs] {
+  lappend trunk_nets [output_net $rib]
+}
+set trunk_places {}
+foreach inst [concat $spine_buffers [dict values $ribs]] {
+  dict set trunk_places $inst [$inst getLocation]
+}
+set tree_nets {}
 
 # lane and register clocks
 # the tree builder moves the driver of each net it is given to the middle of the sinks,
@@ -283,14 +400,28 @@ foreach net $trunk_nets {
 }
 
 # gated branches
-# with a list of nets, the tree builder builds only those, so every clock gate's
-# output is listed beside the group nets. Left unbuilt, a gate driving its 32
-# registers alone reached a 0.92 ns slew.
+# a leaf gate drives its registers directly where they lie close together. Only a gate
+# whose registers spread over more than 120 um, or number more than 32, is given to
+# the tree builder, which then buffers below it.
+set gate_trees 0
 foreach inst [$block getInsts] {
-  if { [is_clock_gate $inst] } {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  if { ![is_clock_gate $inst] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm GCLK]]
+  lassign [centre $loads] x y
+  set spread 0
+  foreach iterm $loads {
+    lassign [iterm_location $iterm] load_x load_y
+    set spread [expr {max($spread, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if { [llength $loads] > 32 || $spread > 120 * $microns } {
+    lappend tree_nets [$net getName]
+    incr gate_trees
   }
 }
+puts "clock gates buffered below by the tree builder: $gate_trees"
 global_connect
 puts "clock nets given to the tree builder: [llength $tree_nets]"
 
@@ -369,6 +500,9 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
     set count [expr {int(0.6 * $early / $stage_delay)}]
     for { set stage 0 } { $stage < $count } { incr stage } {
       set input [$tap findITerm A]
+      if { $input eq "NULL" } {
+        set input [$tap findITerm CLK]
+      }
       set feed [$input getNet]
       dict incr padding [$tap getName]
       set pad [place_buffer "[$tap getName]_pad[dict get $padding [$tap getName]]" clkbuf_2 {*}[$tap getLocation]]

@@ -38,4 +38,8 @@ report_tns -digits 3
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# nets across the band against its free tracks, to be held below 80%
+source flow/band_lines.tcl
+report_band_lines [band_crossings 25.0]
+
 write_db $::env(STAGE_OUTPUT)

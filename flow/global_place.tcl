@@ -14,10 +14,52 @@ foreach inst [$block getInsts] {
 puts "synchronizer nets held: $synchronizer_nets"
 
 
+# initial placement by wire length alone, then the unit slabs
+global_placement -skip_nesterov_place -pad_left 1 -pad_right 1
+source flow/fences.tcl
+
 # placement density
 # the channels are closed but for their ends at the band, so the band, the row ends
 # and those channel ends take the logic
-global_placement -timing_driven -density 0.66 -pad_left 1 -pad_right 1
+global_placement -timing_driven -skip_initial_place -density 0.66 -pad_left 1 -pad_right 1
+
+# unit slabs after placement
+# the share of each unit's cells that stayed in its slab, and the density of each slab
+dict for {unit span} $fence_spans {
+  if { ![dict exists $unit_cells $unit] } {
+    continue
+  }
+  lassign $span lx ux
+  set inside 0
+  foreach inst [dict get $unit_cells $unit] {
+    set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    if { $x >= $lx && $x < $ux } {
+      incr inside
+    }
+  }
+  set area 0.0
+  for {set x $lx} {$x < $ux} {set x [expr {$x + $step}]} {
+    if { [dict exists $column_spans $unit] || ![in_column $x] } {
+      lassign [placeable_spans $x] bottom top
+      set area [expr {$area + $step * ($top - $bottom)}]
+    }
+  }
+  set cells_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "CORE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if { $x >= $lx && $x < $ux && ([dict exists $column_spans $unit] || ![in_column $x]) } {
+      set cells_area [expr {$cells_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  puts [format "slab %-8s x %7.1f to %7.1f: %5.1f%% of its %d cells inside, density %.1f%%" \
+    $unit $lx $ux [expr {100.0 * $inside / [llength [dict get $unit_cells $unit]]}] \
+    [llength [dict get $unit_cells $unit]] [expr {100 * $cells_area / $area}]]
+}
 
 # supplies of the buffers that placement added
 global_connect

@@ -6,28 +6,34 @@ set_propagated_clock [all_clocks]
 source flow/route_layers.tcl
 
 # clock spacing rules
-# under overflow the router drops a net's rule only after a full round of rip-up
-# (GRT-0273), a few nets at a time, which took hours for the tree builder's 586 nets and
-# about ten minutes a net for the trunk's 18. While the band overflows every rule is
-# taken off here, the trunk's too (runs/route-5.rst).
+# the feed and spine keep their double spacing, which the router meets first since
+# their nets carry the rule. The rule came off every net while the band overflowed,
+# because the router then drops it only one net per round of rip-up (GRT-0273).
 set block [ord::get_db_block]
-set cleared 0
+set kept 0
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] != "NULL" } {
-    $net setNonDefaultRule NULL
-    incr cleared
+    if { [string match core_clk_feed* [$net getName]] || [string match core_clk_spine* [$net getName]] || [$net getName] eq "core_clk_root_buffer" } {
+      incr kept
+    } else {
+      $net setNonDefaultRule NULL
+    }
   }
 }
-puts "clock nets without a spacing rule: $cleared"
+puts "clock nets with the trunk's spacing rule: $kept"
 
 # global route
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # rip-up is bounded, since the band overflows and more rounds gain little
 # (runs/route-2.rst)
 pin_access
+source flow/band_lines.tcl
+set placed_crossings [band_crossings 25.0]
 file delete -force $::env(FLOW_DIR)/logs/5_1_congestion.rpt
 global_route -allow_congestion -congestion_iterations 30 -verbose \
   -congestion_report_file $::env(FLOW_DIR)/logs/5_1_congestion.rpt
+
+report_band_lines $placed_crossings
 
 # repair and antennas
 # under overflow the parasitics follow detours, and repair on them ran for 55 minutes

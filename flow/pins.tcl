@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 set columns [lsort -real $columns]
+set west_row_end [list [ord::dbu_to_microns [[$block getCoreArea] xMin]] [lindex $columns 0]]
 set channel_centers {}
 foreach {left right} [lrange $columns 1 end-1] {
   lappend channel_centers [expr {($left + $right) / 2.0}]
@@ -68,17 +69,23 @@ place_row $east_names east $band_center [expr {floor(3 * $band_height / [llength
 place_row [port_names {lane_clk0 rst_lane0_n lane_clk1 rst_lane1_n lane_clk2 rst_lane2_n lane_clk3 rst_lane3_n}] south [lindex $channel_centers 0] 4.6
 place_row [port_names {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}] south [expr {[lindex $channel_centers 0] + 40}] 2.76
 
-# register port between the west and the core channel
-place_row [port_names {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* cfg_irq}] south [lindex $channel_centers 1] 0.92
+# register port under the west row end
+# its nets run up the row end beside banks 0 and 5's write nets, since a channel that
+# carries a bank pair's nets has too few tracks left for them. reg_clk, its reset and
+# its scan chain sit just east of it.
+set register_port [port_names {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* cfg_irq}]
+set west_centre [expr {([lindex $west_row_end 0] + [lindex $west_row_end 1]) / 2.0}]
+place_row $register_port south $west_centre 0.69
+set register_east [expr {$west_centre + [llength $register_port] * 0.69 / 2.0}]
+place_row {reg_clk rst_reg_n scan_in[4] scan_out[4]} south [expr {$register_east + 8.0}] 2.76
 
-# core_clk at the channel just east of the centre, reg_clk beside it
+# core_clk at the channel just east of the centre
 set core_channel [lindex $channel_centers 2]
 place_pin -pin_name core_clk -layer met2 -location [list $core_channel 0] -pin_size {0.28 0.9} -force_to_die_boundary
 place_row {rst_core_n} south [expr {$core_channel - 4.6}] 1
-place_row {reg_clk rst_reg_n} south [expr {$core_channel + 9.2}] 4.6
 place_row {scan_en test_mode} south [expr {$core_channel - 13.8}] 4.6
 set core_scan {}
-foreach chain {4 5 6 7 8 9 10 11} {
+foreach chain {5 6 7 8 9 10 11} {
   lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_row $core_scan south [expr {$core_channel + 40}] 2.76

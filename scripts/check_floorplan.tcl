@@ -207,8 +207,18 @@ result east_spread [expr {$east_span > $north_bottom - $south_top}] [format "gra
 set core_x [dict get $pin_x core_clk]
 result core_clk_pin [expr {$core_channel != "" && $core_x >= [lindex $core_channel 0] && $core_x <= [lindex $core_channel 1]}] \
   [format "core_clk at x %.2f, channel east of the centre %s" $core_x $core_channel]
+# the register port and reg_clk under the west row end
+set row_end_east [expr {[um [[lindex $south_row 0 1] getBBox] xMin]]}]
+set register_far 0.0
+dict for {name x} $pin_x {
+  if { [string match cfg_* $name] } {
+    set register_far [expr {max($register_far, $x)}]
+  }
+}
+result register_port_pins [expr {$register_far <= $row_end_east}] \
+  [format "register port pins end at x %.2f, west row end ends at %.2f" $register_far $row_end_east]
 set reg_x [dict get $pin_x reg_clk]
-result reg_clk_pin [expr {abs($reg_x - $core_x) <= 20.0}] [format "reg_clk at x %.2f, %.2f um from core_clk" $reg_x [expr {abs($reg_x - $core_x)}]]
+result reg_clk_pin [expr {$reg_x <= $row_end_east + 30.0}] [format "reg_clk at x %.2f, west row end ends at %.2f" $reg_x $row_end_east]
 set west_channel [lindex $channels 0]
 foreach lane {0 1 2 3} {
   set lane_x [dict get $pin_x lane_clk$lane]
