@@ -6,21 +6,19 @@ set_propagated_clock [all_clocks]
 source flow/route_layers.tcl
 
 # clock spacing rules
-# the feed and spine keep their double spacing, which the router meets first since
-# their nets carry the rule. The rule came off every net while the band overflowed,
-# because the router then drops it only one net per round of rip-up (GRT-0273).
+# the router drops a net's rule only after a full round of rip-up (GRT-0273) and then
+# starts its rounds again, so with any overflow left, each of the spine's seven rule
+# nets cost 30 rounds (runs/route-6.rst). Every rule is taken off until the band
+# routes without overflow.
 set block [ord::get_db_block]
-set kept 0
+set cleared 0
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] != "NULL" } {
-    if { [string match core_clk_feed* [$net getName]] || [string match core_clk_spine* [$net getName]] || [$net getName] eq "core_clk_root_buffer" } {
-      incr kept
-    } else {
-      $net setNonDefaultRule NULL
-    }
+    $net setNonDefaultRule NULL
+    incr cleared
   }
 }
-puts "clock nets with the trunk's spacing rule: $kept"
+puts "clock nets without a spacing rule: $cleared"
 
 # global route
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
