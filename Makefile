@@ -195,21 +195,34 @@ CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SIGNOFF_OUT := build/signoff/raritan_dmr
 CORNERS_ALL := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
+# clock report
+# figures per clock, mode and corner from sign-off's parasitics; the report is copied to
+# runs/ only when RUN names the layout's run
+PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_REPORT := build/clock-report
+RUN ?=
 clock-report: $(FLOW_DIR)/6_final.odb
-	mkdir -p $(LOGS)
-	rm -f $(LOGS)/clock_report.txt
+	mkdir -p $(CLOCK_REPORT)
+	rm -f $(CLOCK_REPORT)/*.txt $(CLOCK_REPORT)/*.status
 	status=0
 	for mode in func shift; do
 	  for corner in $(CORNERS_ALL); do
-	    LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
-	    NETLIST=$(FLOW_DIR)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-	    SDC="constraints/$$mode.sdc constraints/crossings.sdc" MODE=$$mode CORNER=$$corner \
-	    OUT=$(LOGS)/clock_report_$${mode}_$$corner.txt \
-	      sta -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || status=1
-	    cat $(LOGS)/clock_report_$${mode}_$$corner.txt >> $(LOGS)/clock_report.txt || status=1
+	    { LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
+	      NETLIST=$(FLOW_DIR)/6_final.v SPEF=$(PARASITICS)/$$corner.spef \
+	      SDC="constraints/$$mode.sdc constraints/crossings.sdc" MODE=$$mode CORNER=$$corner \
+	      OUT=$(CLOCK_REPORT)/$${mode}_$$corner.txt \
+	        sta -no_init -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/$${mode}_$$corner.log 2>&1; \
+	      echo $$? > $(CLOCK_REPORT)/$${mode}_$$corner.status; } &
 	  done
+	  wait
 	done
-	cat $(LOGS)/clock_report.txt
+	for file in $(CLOCK_REPORT)/*.status; do
+	  [ "$$(cat $$file)" = 0 ] || status=1
+	done
+	$(PYTHON_EXE) scripts/clock_report.py --run "$(RUN)" --output $(CLOCK_REPORT)/clock-report.rst \
+	  $(foreach mode,func shift,$(foreach corner,$(CORNERS_ALL),$(CLOCK_REPORT)/$(mode)_$(corner).txt)) || status=1
+	if [ -n "$(RUN)" ]; then cp $(CLOCK_REPORT)/clock-report.rst runs/clock-report.rst; fi
+	grep -h ' fail$$\| unread$$' $(CLOCK_REPORT)/*.txt || true
 	exit $$status
 
 signoff: $(FLOW_DIR)/6_final.gds

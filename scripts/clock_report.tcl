@@ -1,5 +1,5 @@
-# insertion delay, skew, Gray bus delay and spread, and capture registers against clk1,
-# for one mode at one corner on the extracted layout
+# insertion delay, skew, clock-path slew, Gray bus delay and spread, and the capture
+# registers' lead on clk1, for one mode at one corner on the extracted layout
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -19,7 +19,8 @@ set corner $::env(CORNER)
 set failures 0
 set out [open $::env(OUT) w]
 
-proc figure { name value limit } {
+# one line per figure: mode, corner, name, value in ns, bound and verdict
+proc figure { name value { bound "" } } {
   global out failures mode corner
   if { $value eq "" } {
     puts $out "$mode $corner $name unread"
@@ -27,11 +28,20 @@ proc figure { name value limit } {
     return
   }
   set verdict pass
-  if { $limit ne "" && $value > $limit } {
+  if { $bound eq "" } {
+    set bound -
+  } elseif { ([string match <=* $bound] && $value > [string range $bound 2 end])
+             || ([string match >=* $bound] && $value < [string range $bound 2 end]) } {
     set verdict fail
     incr failures
   }
-  puts $out [format "%s %s %s %.3f %s %s" $mode $corner $name $value [expr {$limit eq "" ? "-" : $limit}] $verdict]
+  puts $out [format "%s %s %s %.3f %s %s" $mode $corner $name $value $bound $verdict]
+}
+
+proc fault { text } {
+  global out failures mode corner
+  puts $out "$mode $corner $text"
+  incr failures
 }
 
 # synchronizer inputs reached from a pin through buffers and inverters
@@ -80,7 +90,8 @@ proc arrival { pin side { edges {rise} } } {
 }
 
 # insertion delay and skew
-# every edge-triggered register and every SRAM clock pin of the clock is a sink
+# every edge-triggered register and every SRAM clock pin of the clock is a sink. The
+# mean takes each sink midway between its early and late arrival.
 set macro_pins [get_pins -quiet u_ring.u_bank*.u_sram/clk*]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -88,31 +99,36 @@ foreach clock [all_clocks] {
   if { $name eq "core_clk" } {
     set sinks [concat $sinks $macro_pins]
   }
+  set sinks [lsort -unique $sinks]
   set late {}
   set early {}
+  set middle 0.0
   foreach pin $sinks {
-    set value [arrival $pin max]
-    if { $value eq "" } {
-      puts $out "$mode $corner $name no arrival at [get_full_name $pin]"
-      incr failures
+    set latest [arrival $pin max]
+    set earliest [arrival $pin min]
+    if { $latest eq "" || $earliest eq "" } {
+      fault "$name no arrival at [get_full_name $pin]"
       continue
     }
-    lappend late $value
-    lappend early [arrival $pin min]
+    lappend late $latest
+    lappend early $earliest
+    set middle [expr {$middle + ($latest + $earliest) / 2.0}]
   }
-  if { [llength $late] == 0 } {
-    figure ${name}_insertion_ns "" ""
+  set count [llength $late]
+  set sink_count($name) $count
+  puts $out "$mode $corner $name sinks $count"
+  if { $count == 0 } {
+    figure ${name}_insertion_latest_ns ""
     continue
   }
-  set latest [tcl::mathfunc::max {*}$late]
-  set skew [expr {$latest - [tcl::mathfunc::min {*}$late]}]
+  set insertion_bound [expr {$name eq "core_clk" ? "<=3.0" : ""}]
+  set skew_bound [expr {$name eq "core_clk" ? "<=0.6" : ([string match lane_clk* $name] ? "<=0.5" : "")}]
+  set late_skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
   set early_skew [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
-  set limit_insertion [expr {$name eq "core_clk" && $corner eq "ss_100C_1v60" ? 3.0 : ""}]
-  set limit_skew [expr {$name eq "core_clk" ? 0.6 : ([string match lane_clk* $name] ? 0.5 : "")}]
-  set sink_count($name) [llength $late]
-  puts $out [format "%s %s %s sinks %d" $mode $corner $name [llength $late]]
-  figure ${name}_insertion_ns $latest $limit_insertion
-  figure ${name}_skew_ns [expr {max($skew, $early_skew)}] $limit_skew
+  figure ${name}_insertion_earliest_ns [tcl::mathfunc::min {*}$early]
+  figure ${name}_insertion_latest_ns [tcl::mathfunc::max {*}$late] $insertion_bound
+  figure ${name}_insertion_mean_ns [expr {$middle / $count}]
+  figure ${name}_skew_ns [expr {max($late_skew, $early_skew)}] $skew_bound
 }
 
 # clock-path slew
@@ -158,16 +174,15 @@ foreach clock [all_clocks] {
       incr count
     }
   }
-  puts $out [format "%s %s %s tree_pins %d" $mode $corner $name $count]
+  puts $out "$mode $corner $name tree_pins $count"
   if { $count <= $sink_count($name) } {
-    puts $out "$mode $corner $name clock tree traced to $count pins, fewer than its sinks"
-    incr failures
+    fault "$name clock tree traced to $count pins, fewer than its sinks"
   }
   if { $slew_limit eq "" } {
-    puts $out "$mode $corner $name clock slew limit unread"
-    incr failures
+    fault "$name clock slew limit unread"
+    set slew_limit 0.0
   }
-  figure ${name}_clock_slew_ns $worst $slew_limit
+  figure ${name}_clock_slew_ns $worst "<=$slew_limit"
 }
 
 # Gray buses
@@ -183,8 +198,7 @@ foreach lane {0 1 2 3} {
       set output [pin_of $flop Q]
       set targets [synchronizer_inputs $output]
       if { [llength $targets] != 1 } {
-        puts $out "$mode $corner lane$lane $bus [get_full_name $flop] reaches [llength $targets] synchronizer inputs"
-        incr failures
+        fault "lane$lane $bus [get_full_name $flop] reaches [llength $targets] synchronizer inputs"
         continue
       }
       set target [lindex $targets 0]
@@ -192,8 +206,7 @@ foreach lane {0 1 2 3} {
       set stop [arrival $target max {rise fall}]
       set first [arrival $target min {rise fall}]
       if { $start eq "" || $stop eq "" || $first eq "" } {
-        puts $out "$mode $corner lane$lane $bus [get_full_name $flop] unread"
-        incr failures
+        fault "lane$lane $bus [get_full_name $flop] unread"
         continue
       }
       lappend delays [expr {$stop - $start}]
@@ -202,32 +215,32 @@ foreach lane {0 1 2 3} {
       incr bits
     }
     if { $bits != 5 } {
-      puts $out "$mode $corner lane$lane $bus found $bits of 5 bits"
-      incr failures
+      fault "lane$lane $bus found $bits of 5 bits"
       continue
     }
-    figure lane${lane}_${bus}_delay_ns [tcl::mathfunc::max {*}$delays] 5.0
-    figure lane${lane}_${bus}_spread_ns [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}] 1.5
+    figure lane${lane}_${bus}_delay_ns [tcl::mathfunc::max {*}$delays] <=5.0
+    figure lane${lane}_${bus}_spread_ns [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}] <=1.5
   }
 }
 
 # capture registers against clk1
-# each bank's read data is captured no later than the bank's own read clock
+# the macro does not hold dout1, so every capture register of a bank must be clocked at
+# least the 50 ps hold uncertainty ahead of clk1. Late is compared with late and early with
+# early, because the two share the whole trunk and a late against an early arrival would
+# count its derate twice.
 foreach bank {0 1 2 3 4 5 6 7 8 9} {
-  set clk1 [get_pins u_ring.u_bank$bank.u_sram/clk1]
-  set read_clock [arrival $clk1 max]
-  set worst ""
+  set clk1 [get_pins -quiet u_ring.u_bank$bank.u_sram/clk1]
+  set lead ""
   foreach flop [get_cells -quiet "u_ring.u_bank$bank.cap_data*"] {
-    set value [arrival [pin_of $flop CLK] max]
-    if { $value ne "" && ($worst eq "" || $value > $worst) } {
-      set worst $value
+    foreach side {max min} {
+      set capture [arrival [pin_of $flop CLK] $side]
+      set read_clock [expr {[llength $clk1] == 1 ? [arrival $clk1 $side] : ""}]
+      if { $capture ne "" && $read_clock ne "" && ($lead eq "" || $read_clock - $capture < $lead) } {
+        set lead [expr {$read_clock - $capture}]
+      }
     }
   }
-  if { $worst eq "" || $read_clock eq "" } {
-    figure bank${bank}_capture_after_clk1_ns "" ""
-    continue
-  }
-  figure bank${bank}_capture_after_clk1_ns [expr {$worst - $read_clock}] 0.0
+  figure bank${bank}_capture_lead_ns $lead >=0.05
 }
 
 close $out
