@@ -170,23 +170,71 @@ ci:
 	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb
 
 # hand-off views
-# GDS, abstract LEF, netlist, parasitics, a timing model for each corner and the
-# constraints of both modes
+# GDS, abstract LEF, netlists, parasitics at each extraction corner, a timing model at
+# each corner and the constraints of both modes, all from the final database. Each
+# OpenROAD session runs alone on its corner, so make -j3 runs the corners side by side.
 HANDOFF := build/handoff
-handoff: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(HANDOFF) $(LOGS)
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/raritan_dmr.gds
-	cp $(FLOW_DIR)/6_final.lef $(HANDOFF)/raritan_dmr.lef
-	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/raritan_dmr.v
-	cp constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc $(HANDOFF)/
-	STAGE_INPUT=$(FLOW_DIR)/6_final.odb STAGE_OUTPUT=$(HANDOFF)/raritan_dmr.spef \
-	  openroad -no_init -threads $(THREADS) -exit flow/extract.tcl > $(LOGS)/handoff_extract.log 2>&1
-	for corner in $(CORNERS_ALL); do
-	  CORNER=$$corner CORNER_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	  STAGE_INPUT=$(FLOW_DIR)/6_final.odb SPEF=$(HANDOFF)/raritan_dmr.spef STAGE_OUTPUT=$(HANDOFF)/raritan_dmr_$$corner.lib \
-	    openroad -no_init -threads $(THREADS) -exit flow/timing_model.tcl > $(LOGS)/handoff_$$corner.log 2>&1
-	done
+HANDOFF_SRAM_LIB := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := raritan_dmr.gds raritan_dmr.lef raritan_dmr.v raritan_dmr_pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),raritan_dmr_$(corner).spef raritan_dmr_$(corner).lib) \
+  raritan_dmr_func.sdc raritan_dmr_shift.sdc
+
+# a session fails on an error or on a name in the constraints that matches nothing, and
+# its view takes its name only after the check, so a failed view is never taken as built
+define handoff_log_check
+	if grep -E '^\[ERROR|^Error|STA-03(49|5[0-9]|6[0-9]).* not found|STA-0473' $(LOGS)/handoff_$(notdir $@).log; then exit 1; fi
+endef
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --flow $(FLOW_DIR) --clock-report runs/clock-report.rst
 	ls -l $(HANDOFF)
+
+$(HANDOFF)/raritan_dmr.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/raritan_dmr.v: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.v $@
+
+$(HANDOFF)/raritan_dmr_pg.v: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final_pg.v $@
+
+$(HANDOFF)/raritan_dmr.lef: $(FLOW_DIR)/6_final.odb scripts/handoff_lef.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/handoff_lef.py $(FLOW_DIR)/6_final.lef $@
+
+$(HANDOFF)/raritan_dmr_%.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
+	mkdir -p $(@D) $(LOGS)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_$*).calibre \
+	  openroad -no_init -threads 1 -exit flow/extract.tcl > $(LOGS)/handoff_$(notdir $@).log 2>&1
+	$(handoff_log_check)
+	mv $@.tmp $@
+
+$(HANDOFF)/raritan_dmr_%.sdc: $(FLOW_DIR)/6_final.odb flow/handoff_sdc.tcl constraints/%.sdc constraints/crossings.sdc \
+  $(HANDOFF)/raritan_dmr_ss_100C_1v60.spef $(HANDOFF)/raritan_dmr_ff_n40C_1v95.spef
+	mkdir -p $(@D) $(LOGS)
+	SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF_SRAM_LIB)" \
+	FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(HANDOFF_SRAM_LIB)" \
+	SLOW_SPEF=$(HANDOFF)/raritan_dmr_ss_100C_1v60.spef FAST_SPEF=$(HANDOFF)/raritan_dmr_ff_n40C_1v95.spef \
+	MODE_SDC="constraints/$*.sdc constraints/crossings.sdc" FULL_SDC=$(LOGS)/handoff_$*_full.sdc \
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
+	  openroad -no_init -threads 1 -exit flow/handoff_sdc.tcl > $(LOGS)/handoff_$(notdir $@).log 2>&1
+	$(handoff_log_check)
+	mv $@.tmp $@
+
+$(HANDOFF)/raritan_dmr_%.lib: $(FLOW_DIR)/6_final.odb flow/timing_model.tcl $(HANDOFF)/raritan_dmr_%.spef $(HANDOFF)/raritan_dmr_func.sdc
+	mkdir -p $(@D) $(LOGS)
+	CORNER=$* CORNER_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib $(HANDOFF_SRAM_LIB)" \
+	SPEF=$(HANDOFF)/raritan_dmr_$*.spef MODEL_SDC=$(HANDOFF)/raritan_dmr_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
+	  openroad -no_init -threads 1 -exit flow/timing_model.tcl > $(LOGS)/handoff_$(notdir $@).log 2>&1
+	$(handoff_log_check)
+	mv $@.tmp $@
 
 # sign-off
 # the command judges the layout, then the project's own checks run on the same files;

@@ -5,8 +5,10 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(STAGE_INPUT)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-  read_sdc $sdc
-}
+
+# the hand-off constraints set no driving cell, which the model would count into every
+# arc of a clock port
+read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name raritan_dmr_$::env(CORNER) $::env(STAGE_OUTPUT)
+report_clock_min_period
+write_timing_model -library_name raritan_dmr_$::env(CORNER) -cell_name raritan_dmr $::env(STAGE_OUTPUT)
