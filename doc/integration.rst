@@ -7,33 +7,118 @@ lane PHYs on its west edge, and has its clocks, resets, register port and test
 pins on its south edge. The function at the ports and the register map are
 given in the Interface document, and the floorplan and clock tree in the Plan.
 
+The block is not signed off. Its latest routed layout (run route-5) overflows
+the global router, and sign-off ends SIGNOFF OPEN with routing, DRC, LVS,
+antennas, timing, the clock targets and the electrical limits open (section
+Open items). Every view that this document describes is built from that
+layout, so it shows the block's outline, pins and power as they will stay,
+while its timing and its clock figures will change when the layout routes.
+
+Outline and pins
+----------------
+
+The outline is fixed at 2,437.08 x 1,740.80 um (4.242 mm2), with the origin at
+the south-west corner. Signals use met1 to met4 and the block obstructs met1 to
+met4 over its whole area. Every signal pin lies on the outline, on met3 on the
+west and east edges and on met2 on the south edge. Positions are pin centres
+along the edge, in um from the south-west corner, as built in route-5.
+
+=====  ======================================  ====  =====  ======================
+Edge   Pins                                    Count Layer  Position (um)
+=====  ======================================  ====  =====  ======================
+west   lane_data3 to lane_data0                16    met3   y = 819.7 to 921.7
+east   llr_data                                192   met3   y = 392.7 to 1,042.1
+east   llr_modem, llr_count, llr_cw_last,      24    met3   y = 1,045.5 to 1,123.7
+       llr_cw_first, llr_valid, llr_ready
+east   grant_ready, grant_data, grant_valid    66    met3   y = 1,127.1 to 1,348.1
+south  lane_clk0 to lane_clk3 with             8     met2   x = 508.5 to 540.7
+       rst_lane0_n to rst_lane3_n
+south  register port (cfg_*)                   80    met2   x = 951.1 to 1,023.7
+south  scan_in, scan_out                       24    met2   x = 555.0 to 1,510.4
+south  scan_en, test_mode                      2     met2   x = 1,433.6, 1,438.2
+south  rst_core_n, core_clk, reg_clk,          4     met2   x = 1,445.1 to 1,461.2
+       rst_reg_n
+=====  ======================================  ====  =====  ======================
+
+The north edge has no pins. The LEF gives each pin's exact rectangle.
+
 Clocks
 ------
 
-==============  ==================================  =================  =========
-Clock pin       Source                              Frequency          Skew
-==============  ==================================  =================  =========
-core_clk        chip clock generator, also clocks   75 MHz             0.6 ns
+==============  ==================================  =================  =========  ========
+Clock pin       Source                              Frequency          Skew       Position
+==============  ==================================  =================  =========  ========
+core_clk        chip clock generator, also clocks   75 MHz             0.6 ns     x = 1,449.7
                 the LDPC decoder and grant block
-lane_clk0..3    recovered by lane PHY 0 to 3        16 MHz, 100 ppm    0.5 ns
-reg_clk         control processor                   40 MHz             none set
-==============  ==================================  =================  =========
+lane_clk0..3    recovered by lane PHY 0 to 3        16 MHz, 100 ppm    0.5 ns     x = 508.5 to 536.1
+reg_clk         control processor                   40 MHz             none set   x = 1,456.6
+==============  ==================================  =================  =========  ========
 
 The six clocks are asynchronous to each other, and the block contains every
 synchronizer between them. The lane clocks may differ from each other by up to
 200 ppm. In shift mode the tester drives all six pins at 20 MHz.
 
-Insertion delay on core_clk
----------------------------
+The specification limits the insertion delay of core_clk to 3.0 ns from the
+pin to every flop and macro clock pin, at ss_100C_1v60 with OCV, because the
+decoder and the grant block balance their trees to the same figure. The
+core_clk and register-port budgets below count from the mean clock arrival at
+the block's registers rather than from the pin, so the chip's tree must deliver
+core_clk to the three blocks with equal mean arrivals, and reg_clk to the
+block and the control processor likewise. Any difference comes out of the port
+budgets. The figures to balance to are the means of the Clock report on
+route-5, in functional mode:
 
-The insertion delay of core_clk is at most 3.0 ns from the pin to every flop
-and macro clock pin, at the slow corner (ss, 1.60 V, 100 C) with OCV. The
-decoder and the grant block balance their trees to the same figure, and
-the core_clk port budgets below count from the mean clock arrival at the
-block's registers rather than from the pin. The clock report gives the block's
-mean arrival at each corner, and the chip's tree must deliver core_clk to the
-three blocks so that their mean arrivals agree. Any difference comes out of the
-grant and LLR budgets.
+=============  ============  ============  ============
+Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=============  ============  ============  ============
+core_clk       4.966 ns      2.766 ns      1.779 ns
+reg_clk        3.855 ns      2.166 ns      1.390 ns
+=============  ============  ============  ============
+
+These means belong to a tree that misses its limits (6.997 ns of insertion
+delay and 3.141 ns of skew on core_clk at ss), so they will fall when the tree
+is rebuilt, and the chip must take the figures of the signed-off report. The
+lane budgets count from the lane clock at its pin and need no balancing.
+
+Port budgets
+------------
+
+Every port is timed with a sky130_fd_sc_hd__buf_2 driving it and a 20 fF load.
+Delays are in ns, outside the block, as minimum and maximum. A reference of
+"mean" counts from the mean arrival of the clock at the block's registers, and
+"pin" from the clock at the block's clock pin.
+
+===============================  ==============  =============  ==========  ============  ==========
+Ports                            Clock           Func, in/out   Reference   Shift         Reference
+===============================  ==============  =============  ==========  ============  ==========
+lane_data0..3                    lane_clkN       in 2.0, 28.0   pin         in 2.0, 28.0  mean
+grant_valid, grant_data          core_clk        in 0.0, 7.3    mean        in 0.0, 7.3   mean
+grant_ready                      core_clk        out 0.0, 7.3   mean        out 0.0, 7.3  mean
+llr_ready                        core_clk        in 0.0, 5.3    mean        in 0.0, 7.3   mean
+llr_valid, llr_data, llr_count,  core_clk        out 0.0, 5.3   mean        out 0.0, 7.3  mean
+llr_modem, llr_cw_first,
+llr_cw_last
+cfg_req, cfg_write, cfg_addr,    reg_clk         in 0.0, 12.5   mean        in 0.0, 12.5  mean
+cfg_wdata
+cfg_ack, cfg_rdata, cfg_irq      reg_clk         out 0.0, 12.5  mean        out 0.0, 12.5 mean
+scan_in                          chain's clock   in 0.0, 5.0    mean        in 0.0, 20.0  pin
+scan_out                         chain's clock   out 0.0, 5.0   mean        out 0.0, 20.0 pin
+===============================  ==============  =============  ==========  ============  ==========
+
+The lane words are valid 28 ns after the rising edge of the lane clock at the
+pin and held 2 ns past the next rising edge. The reset pins are asynchronous,
+and ``scan_en`` and ``test_mode`` are static within a mode (both 0 in ``func``
+and both 1 in ``shift``).
+
+The hand-off constraints (raritan_dmr_func.sdc and raritan_dmr_shift.sdc)
+state the same budgets at the ports alone, against the clock at its pin. A
+budget that counts from the mean arrival carries that mean as a number: the
+slow corner's in every ``-max`` delay and the fast corner's in every ``-min``
+delay, so each is exact at the corner where it is signed off (setup at
+ss_100C_1v60, hold at ff_n40C_1v95) and pessimistic for inputs elsewhere. For
+example, the maximum grant input delay of 7.3 ns becomes 12.27 ns after the
+core_clk edge at the pin. The files set no driving cell, load, derate or
+slew limit, which are the chip's own.
 
 Resets
 ------
@@ -53,37 +138,6 @@ not delay its first access. The first grant or register access is taken two
 cycles after the reset pin rises at the earliest, and one presented earlier
 waits. What each reset clears is given in the Interface document (section
 Resets).
-
-Port timing
------------
-
-Every port is timed with a sky130_fd_sc_hd__buf_2 driving it and a 20 fF load.
-Delays are in ns, outside the block, as minimum and maximum.
-
-===============================  =============  ============  ============  ==========
-Ports                            Clock          Input delay   Output delay  Reference
-===============================  =============  ============  ============  ==========
-lane_data0..3                    lane_clkN      2.0, 28.0                   pin
-grant_valid, grant_data          core_clk       0.0, 7.3                    mean
-grant_ready                      core_clk                     0.0, 7.3      mean
-llr_ready                        core_clk       0.0, 5.3                    mean
-llr_valid, llr_data, llr_count,  core_clk                     0.0, 5.3      mean
-llr_modem, llr_cw_first,
-llr_cw_last
-cfg_req, cfg_write, cfg_addr,    reg_clk        0.0, 12.5                   mean
-cfg_wdata
-cfg_ack, cfg_rdata, cfg_irq      reg_clk                      0.0, 12.5     mean
-scan_in                          chain's clock  0.0, 20.0                   pin
-                                 (shift)
-scan_out                         chain's clock                0.0, 20.0     pin
-                                 (shift)
-===============================  =============  ============  ============  ==========
-
-A reference of "mean" counts from the mean arrival of the clock at the block's
-registers, and "pin" from the clock at the block's clock pin. The lane words
-are valid 28 ns after the rising edge of the lane clock at the pin and held
-2 ns past the next rising edge. The reset pins are asynchronous. ``scan_en``
-and ``test_mode`` are static within a mode.
 
 Scan
 ----
@@ -106,45 +160,121 @@ directly, and holds off the SRAM write enables. The SRAMs are therefore not
 written in test mode and are not tested by the chains. In functional use both
 pins must be 0.
 
-Hand-off views
---------------
-
-The Makefile is to build every view from a clean checkout. None of them has
-been built yet.
-
-===============  ==================================================================
-View             Contents
-===============  ==================================================================
-GDS              layout, met1 to met5
-LEF              outline, pins, routing obstructions on met1 to met4, and the met5
-                 supply straps as pins
-Liberty          timing model of the block at ss_100C_1v60, tt_025C_1v80 and
-                 ff_n40C_1v95
-netlist          final Verilog netlist with scan
-SPEF             parasitics at max RC (slow), nominal (typical) and min RC (fast)
-SDC              one for ``func`` and one for ``shift``
-clock report     insertion delay and skew per clock and corner, mean core_clk
-                 arrival, delay and bit spread of each of the eight Gray buses,
-                 and the capture-register check against each macro's clk1
-===============  ==================================================================
-
-The SRAM macros have a typical timing view only. Their paths are timed from it
-with 10% OCV at every corner, and the figures of the Liberty and clock report
-that involve the SRAMs are estimates.
-
 Power
 -----
 
-The block has one power net and one ground net. Inside, they also supply the
-macros' vccd1 and vssd1 pins through met5 straps aligned over the macros' met4
-ring bars. The grid uses met4 and met5, and the met5 straps (1.6 um every
-27.2 um, horizontal) are the block's supply pins. The static drop inside the
-block is within 3% per rail, counting each macro at 5 mW. This 3% is the
-block's own share and counts from the ends of its met5 straps, so the chip's
-drop up to those points adds to it. The block's drop estimate assumes that
-every strap is fed at both its east and west ends, and the chip must join the
-straps there. The power of the logic comes from the workload's activity and is
-not yet measured.
+The block has one power net (VPWR) and one ground net (VGND), which also
+supply the macros' vccd1 and vssd1 pins. The grid uses met4 and met5. Its
+supply pins are 26 horizontal met5 straps, 13 of each net, 1.6 um wide and
+running from x = 20.24 um to x = 2,416.84 um. Twelve of each net lie over the
+band between the macro rows (y = 698.43 to 1,038.97 um), eleven of them at a
+pitch of 27.2 um with the two nets 13.6 um apart, and one VGND strap at
+y = 23.19 um and one VPWR strap at y = 1,712.61 um lie along the south and
+north edges. The LEF
+obstructs met5 between the straps, so the chip can reach them only at their
+ends or from above.
+
+The static drop inside the block must stay within 3% per rail, counting each
+macro at 5 mW. This 3% is the block's own share and counts from the ends of its
+met5 straps, so the chip's drop up to those points adds to it. Sign-off on
+route-5 gives 0.52% (8.3 mV) at 112.07 mW, of which 91.60 mW is in the macros,
+with every strap fed at its ends. This figure is an estimate, because the
+macros' power is the specification's 5 mW each and their timing rests on a
+typical-only view, and the logic's power comes from the parasitics of a
+layout routed over its overflow. The chip must join every strap at both its east and west ends.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into
+build/handoff, and checks them (scripts/check_handoff.py). None is committed.
+
+============================  ================================================================
+File                          Contents
+============================  ================================================================
+raritan_dmr.gds               layout, with the SRAM macros' own layouts merged in
+raritan_dmr.lef               outline, signal pins, the met5 supply straps as VPWR and VGND pins,
+                              obstructions over the whole block on met1 to met4 and between the
+                              straps on met5
+raritan_dmr_CORNER.lib        timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, in
+                              functional mode, with each clock pin's insertion delay (min and
+                              max clock tree paths), the port arcs and checks, and no OCV
+raritan_dmr.v                 final netlist with scan, without supply pins
+raritan_dmr_pg.v              final netlist with VPWR and VGND, fill cells left out
+raritan_dmr_CORNER.spef       parasitics at max RC (ss), nominal (tt) and min RC (ff), from the
+                              kit's OpenRCX rules
+raritan_dmr_func.sdc,         constraints of each mode at the ports, as above
+raritan_dmr_shift.sdc
+runs/clock-report.rst         insertion delay, skew and clock-path slew per clock, mode and corner,
+                              the delay and spread of the eight Gray buses, and each bank's
+                              capture-register lead on clk1 (``make clock-report``, committed)
+============================  ================================================================
+
+Each timing model is written in an OpenROAD session with only its own corner
+loaded, from the functional hand-off constraints, which set no driving cell on
+the clock pins, so that no clock arc includes a driver's delay. The models
+carry no derate, and the chip applies its own OCV. Their clock insertion delays
+therefore lie below the clock report's by the derate and by the delay of the
+buf_2 that drives each clock pin in the block's constraints (0.12 to 0.15 ns at
+ss_100C_1v60, 0.04 to 0.05 ns at ff_n40C_1v95 on route-5).
+
+The GDS is byte for byte the file that sign-off's DRC and LVS judge.
+``make handoff`` checks the other views against each other and fails when:
+
+- a LEF pin has no label of its name on its layer in the GDS, lies off its
+  interface's edge or on a layer of the wrong direction, or is missing from a
+  netlist,
+- the SRAM layout is not merged into the GDS at the size of its LEF,
+- the SPEF files hold different nets, or the most capacitance is not at max RC,
+- the constraints name anything but ports and clocks,
+- a timing model is written at another corner's conditions, its
+  clock-to-output delays do not fall from ss to tt to ff, or its insertion
+  delays do not lie below the committed clock report's by one driver delay,
+  alike on every clock.
+
+The SRAM macros have a typical timing view only. Their paths are timed from it
+with 10% OCV at every corner, so every figure that involves an SRAM is an
+estimate: the model arcs of paths through a macro, the core_clk figures of the
+clock report (which include the twenty macro clock pins), the capture-register
+leads, the power and the IR drop.
+
+Open items
+----------
+
+The block is not signed off. Each item below is open on route-5 and stands in
+signoff/pending with its figure.
+
+======================  =======================================================================
+Item                    Figure on route-5
+======================  =======================================================================
+routing                 global overflow 73,314; 260,954 markers after one detailed routing
+                        iteration; the band lacks horizontal tracks
+DRC                     78,240 violations, most of them met1 (41,405) and met2 (17,540) spacing
+LVS                     1,083 shorts and 79,180 wires touching the SRAMs' inner met1
+antenna                 758 nets
+setup                   -4.774 ns in func at ss_100C_1v60 (594 endpoints); recovery -3.057 ns
+                        in shift
+hold                    -3.032 ns (func) and -4.757 ns (shift) at ss_100C_1v60, -1.160 ns and
+                        -1.717 ns at ff_n40C_1v95
+core_clk tree           insertion 6.997 ns against 3.0 ns and skew 3.141 ns against 0.6 ns at
+                        ss_100C_1v60; clock-path slew 2.587 ns against 0.75 ns
+lane and reg_clk trees  lane_clk1 and lane_clk2 skew 0.785 and 0.544 ns against 0.5 ns;
+                        reg_clk clock-path slew 3.269 ns against 0.75 ns
+capture registers       lead on clk1 of 0.002 to 0.008 ns against 0.05 ns in every bank
+port registers          core_clk port-register skew 1.379 ns and reg_clk 3.249 ns at
+                        ss_100C_1v60 against 0.5 and 0.75 ns
+electrical              4,884 pins over the slew limit and 127 over the capacitance limit at
+                        ss_100C_1v60
+structure               28 unread inputs on the final netlist not yet listed with a reason
+RTL against netlist     336 of 10,382 registers' next states differ from the RTL over random
+                        cycles, while the final and synthesized netlists are equal
+latency                 13 cycles from read to port with DEMAPPERS = 6 against 12; the block
+                        is built with four
+size                    47,934 cells after synthesis against the specification's 38,000
+======================  =======================================================================
+
+The Gray buses meet their limits on route-5: at most 1.088 ns of delay against
+5.0 ns and 0.793 ns of spread against 1.5 ns over the eight buses.
 
 Software notes
 --------------

@@ -404,11 +404,11 @@ padding most of them would arrive at about 1.95 ns, up to 0.85 ns ahead of the
 flops (about 2.6 to 2.8 ns) and outside the 0.6 ns skew. The farthest, clk0 of
 the north-west bank, would arrive at about 2.25 ns. The pins are delayed as
 needed to arrive within the flops' window, and the clock report counts them in
-the skew. Each capture register must be clocked no later than its macro's clk1,
-because the read data changes after the next rising edge of clk1 and the
-macro's Liberty has only the falling-edge arc, so hold analysis does not see
-the hazard. The clock report checks this at every corner, counting from the
-rising edge of clk1.
+the skew. Each capture register must be clocked at least 50 ps (the hold
+uncertainty) ahead of its macro's clk1, because the read data changes after the
+next rising edge of clk1 and the macro's Liberty has only the falling-edge arc,
+so hold analysis does not see the hazard. The clock report checks this at every
+corner, counting from the rising edge of clk1.
 
 The lane trees must keep a skew within 0.5 ns and stay short enough that hold
 at the lane registers is met by delay on the data, never by the clock. The lane

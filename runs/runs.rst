@@ -45,3 +45,6 @@ the clock trees and global routes of place-7 and place-8; their setup and hold
 figures are at the clock tree with estimated parasitics. place-8 uses ABC's
 speed script in synthesis (47,934 cells) and its overflow comes from a global
 route of its detailed placement (runs/route-2.rst).
+
+handoff-1 built the hand-off views and the clock report from route-5's final
+database (runs/handoff-1.rst). It changes no layout figure.

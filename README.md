@@ -113,13 +113,14 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, a database per stage under build/flow |
-| `make route`, `make gds`, `make handoff` | global and detailed route, fill, GDS and the hand-off views |
+| `make route`, `make gds` | global and detailed route, fill and GDS |
+| `make handoff` | the hand-off views of the final database under build/handoff (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and their checks; doc/integration.rst describes them |
 | `make signoff` | GDS, then `signoff run signoff/raritan_dmr.toml` and the own checks: clock report, scan shift, floorplan check, latency, four-state reset |
 | `make report` | timing per clock and mode, congestion and the layout picture of the placed database |
 | `tests/latency/run.sh`, `tests/read_side/run.sh` | read-to-port latency and the read side at two, four and six demappers |
 | `tests/reset_x/run.sh` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | flushes a pattern through all twelve scan chains of a netlist, the final one under `make signoff` (tests/scan_shift) |
-| `make clock-report` | insertion delay, skew, clock-path slew, Gray bus delay and spread, and capture registers against clk1, per mode and corner, from sign-off's extracted parasitics |
+| `make clock-report` | insertion delay, skew, clock-path slew, Gray bus delay and spread, and capture registers against clk1, per mode and corner, from sign-off's extracted parasitics; with `RUN=NAME` it also writes runs/clock-report.rst |
 | `python3 model/dmr_model.py cases` | regenerates the bench's stimulus and expected beats in tests/cases |
 
 Stages rerun when the content of their inputs changes. build/ may be a link
