@@ -259,13 +259,15 @@ clock-report: $(FLOW_DIR)/6_final.odb
 	      NETLIST=$(FLOW_DIR)/6_final.v SPEF=$(PARASITICS)/$$corner.spef \
 	      SDC="constraints/$$mode.sdc constraints/crossings.sdc" MODE=$$mode CORNER=$$corner \
 	      OUT=$(CLOCK_REPORT)/$${mode}_$$corner.txt \
-	        sta -no_init -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/$${mode}_$$corner.log 2>&1; \
-	      echo $$? > $(CLOCK_REPORT)/$${mode}_$$corner.status; } &
+	        sta -no_init -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/$${mode}_$$corner.log 2>&1 \
+	      && echo 0 > $(CLOCK_REPORT)/$${mode}_$$corner.status || echo 1 > $(CLOCK_REPORT)/$${mode}_$$corner.status; } &
 	  done
 	  wait
 	done
-	for file in $(CLOCK_REPORT)/*.status; do
-	  [ "$$(cat $$file)" = 0 ] || status=1
+	for mode in func shift; do
+	  for corner in $(CORNERS_ALL); do
+	    [ "$$(cat $(CLOCK_REPORT)/$${mode}_$$corner.status)" = 0 ] || status=1
+	  done
 	done
 	$(PYTHON_EXE) scripts/clock_report.py --run "$(RUN)" --output $(CLOCK_REPORT)/clock-report.rst \
 	  $(foreach mode,func shift,$(foreach corner,$(CORNERS_ALL),$(CLOCK_REPORT)/$(mode)_$(corner).txt)) || status=1

@@ -23,22 +23,22 @@ met4 over its whole area. Every signal pin lies on the outline, on met3 on the
 west and east edges and on met2 on the south edge. Positions are pin centres
 along the edge, in um from the south-west corner, as built in route-5.
 
-=====  ======================================  ====  =====  ======================
-Edge   Pins                                    Count Layer  Position (um)
-=====  ======================================  ====  =====  ======================
-west   lane_data3 to lane_data0                16    met3   y = 819.7 to 921.7
-east   llr_data                                192   met3   y = 392.7 to 1,042.1
-east   llr_modem, llr_count, llr_cw_last,      24    met3   y = 1,045.5 to 1,123.7
+=====  ======================================  =====  =====  ======================
+Edge   Pins                                    Count  Layer  Position (um)
+=====  ======================================  =====  =====  ======================
+west   lane_data3 to lane_data0                16     met3   y = 819.7 to 921.7
+east   llr_data                                192    met3   y = 392.7 to 1,042.1
+east   llr_modem, llr_count, llr_cw_last,      24     met3   y = 1,045.5 to 1,123.7
        llr_cw_first, llr_valid, llr_ready
-east   grant_ready, grant_data, grant_valid    66    met3   y = 1,127.1 to 1,348.1
-south  lane_clk0 to lane_clk3 with             8     met2   x = 508.5 to 540.7
+east   grant_ready, grant_data, grant_valid    66     met3   y = 1,127.1 to 1,348.1
+south  lane_clk0 to lane_clk3 with             8      met2   x = 508.5 to 540.7
        rst_lane0_n to rst_lane3_n
-south  register port (cfg_*)                   80    met2   x = 951.1 to 1,023.7
-south  scan_in, scan_out                       24    met2   x = 555.0 to 1,510.4
-south  scan_en, test_mode                      2     met2   x = 1,433.6, 1,438.2
-south  rst_core_n, core_clk, reg_clk,          4     met2   x = 1,445.1 to 1,461.2
+south  register port (cfg_*)                   80     met2   x = 951.1 to 1,023.7
+south  scan_in, scan_out                       24     met2   x = 555.0 to 1,510.4
+south  scan_en, test_mode                      2      met2   x = 1,433.6, 1,438.2
+south  rst_core_n, core_clk, reg_clk,          4      met2   x = 1,445.1 to 1,461.2
        rst_reg_n
-=====  ======================================  ====  =====  ======================
+=====  ======================================  =====  =====  ======================
 
 The north edge has no pins. The LEF gives each pin's exact rectangle.
 
@@ -88,22 +88,22 @@ Delays are in ns, outside the block, as minimum and maximum. A reference of
 "mean" counts from the mean arrival of the clock at the block's registers, and
 "pin" from the clock at the block's clock pin.
 
-===============================  ==============  =============  ==========  ============  ==========
-Ports                            Clock           Func, in/out   Reference   Shift         Reference
-===============================  ==============  =============  ==========  ============  ==========
-lane_data0..3                    lane_clkN       in 2.0, 28.0   pin         in 2.0, 28.0  mean
-grant_valid, grant_data          core_clk        in 0.0, 7.3    mean        in 0.0, 7.3   mean
-grant_ready                      core_clk        out 0.0, 7.3   mean        out 0.0, 7.3  mean
-llr_ready                        core_clk        in 0.0, 5.3    mean        in 0.0, 7.3   mean
-llr_valid, llr_data, llr_count,  core_clk        out 0.0, 5.3   mean        out 0.0, 7.3  mean
+===============================  =============  =============  =========  =============  =========
+Ports                            Clock          Func, in/out   Reference  Shift, in/out  Reference
+===============================  =============  =============  =========  =============  =========
+lane_data0..3                    lane_clkN      in 2.0, 28.0   pin        in 2.0, 28.0   mean
+grant_valid, grant_data          core_clk       in 0.0, 7.3    mean       in 0.0, 7.3    mean
+grant_ready                      core_clk       out 0.0, 7.3   mean       out 0.0, 7.3   mean
+llr_ready                        core_clk       in 0.0, 5.3    mean       in 0.0, 7.3    mean
+llr_valid, llr_data, llr_count,  core_clk       out 0.0, 5.3   mean       out 0.0, 7.3   mean
 llr_modem, llr_cw_first,
 llr_cw_last
-cfg_req, cfg_write, cfg_addr,    reg_clk         in 0.0, 12.5   mean        in 0.0, 12.5  mean
+cfg_req, cfg_write, cfg_addr,    reg_clk        in 0.0, 12.5   mean       in 0.0, 12.5   mean
 cfg_wdata
-cfg_ack, cfg_rdata, cfg_irq      reg_clk         out 0.0, 12.5  mean        out 0.0, 12.5 mean
-scan_in                          chain's clock   in 0.0, 5.0    mean        in 0.0, 20.0  pin
-scan_out                         chain's clock   out 0.0, 5.0   mean        out 0.0, 20.0 pin
-===============================  ==============  =============  ==========  ============  ==========
+cfg_ack, cfg_rdata, cfg_irq      reg_clk        out 0.0, 12.5  mean       out 0.0, 12.5  mean
+scan_in                          chain's clock  in 0.0, 5.0    mean       in 0.0, 20.0   pin
+scan_out                         chain's clock  out 0.0, 5.0   mean       out 0.0, 20.0  pin
+===============================  =============  =============  =========  =============  =========
 
 The lane words are valid 28 ns after the rising edge of the lane clock at the
 pin and held 2 ns past the next rising edge. The reset pins are asynchronous,

@@ -1,6 +1,3 @@
-# constraints of one mode at the block's ports, for use outside the block
-# the block's budgets count from the mean clock arrival at its registers, which only a
-# session with the layout knows; the written file carries that arrival as a number
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -17,6 +14,8 @@ foreach sdc $::env(MODE_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# the block's budgets count from the mean clock arrival at its registers, which only a
+# session with the layout knows, so the written constraints carry it as a number
 set written $::env(FULL_SDC)
 write_sdc -no_timestamp -digits 4 $written
 

@@ -1,13 +1,13 @@
 Clock report
 ============
 
-Written by scripts/clock_report.py under ``make clock-report`` on the layout of run route-5, from the final
-netlist with sign-off's extracted parasitics (max RC at ss, nominal at tt, min RC at ff)
-and the constraints of each mode. Times are in ns with 5% OCV, and 10% on the SRAMs,
-whose typical-only timing view makes every figure that involves a macro clock pin an
-estimate.
+Written by scripts/clock_report.py under ``make clock-report`` on the layout of
+run route-5, from the final netlist with sign-off's extracted parasitics (max RC
+at ss, nominal at tt, min RC at ff) and the constraints of each mode. Times are
+in ns with 5% OCV, and 10% on the SRAMs, whose typical-only timing view makes
+every figure that involves a macro clock pin an estimate.
 
-86 figures are outside their limits and 0 could not be read.
+86 figures are outside their limits, marked (fail) below. Every figure was read.
 
 Insertion delay and skew
 ------------------------

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Checks of the hand-off views that sign-off does not judge. Each finding is printed and
-# the script fails on any of them, or on a view that cannot be read.
 import argparse
 import filecmp
 import re

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+import textwrap
 from pathlib import Path
 
 CLOCKS = ["core_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3", "reg_clk"]
@@ -66,18 +67,17 @@ def main():
 
     layout = f"on the layout of run {arguments.run}" if arguments.run else "on a layout whose run is not named"
     text = ["Clock report", "============", ""]
-    text += [
-        f"Written by scripts/clock_report.py under ``make clock-report`` {layout}, from the final",
-        "netlist with sign-off's extracted parasitics (max RC at ss, nominal at tt, min RC at ff)",
-        "and the constraints of each mode. Times are in ns with 5% OCV, and 10% on the SRAMs,",
-        "whose typical-only timing view makes every figure that involves a macro clock pin an",
-        "estimate.",
-        "",
-    ]
-    if failed or unread or faults:
+    text += textwrap.wrap(
+        f"Written by scripts/clock_report.py under ``make clock-report`` {layout}, from the final netlist "
+        "with sign-off's extracted parasitics (max RC at ss, nominal at tt, min RC at ff) and the constraints "
+        "of each mode. Times are in ns with 5% OCV, and 10% on the SRAMs, whose typical-only timing view "
+        "makes every figure that involves a macro clock pin an estimate.", 80) + [""]
+    if unread or faults:
         text += [f"{len(failed)} figures are outside their limits and {len(unread) + len(faults)} could not be read.", ""]
+    elif failed:
+        text += [f"{len(failed)} figures are outside their limits, marked (fail) below. Every figure was read.", ""]
     else:
-        text += ["Every figure is within its limit.", ""]
+        text += ["Every figure was read and is within its limit.", ""]
 
     text += ["Insertion delay and skew", "------------------------", ""]
     text += [

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-# Generator of the hand-off LEF (build/handoff/raritan_dmr.lef) from the final stage's
-# abstract. The abstract is kept up to its obstructions, which are replaced: the whole
-# block on met1 to met4, and on met5 the gaps between the grid's straps, which stay
-# free as the supply pins.
 import re
 import sys
 from pathlib import Path
@@ -34,6 +30,9 @@ right = max(strap[2] for strap in straps)
 straps.sort(key=lambda strap: strap[1])
 gaps = [(left, lower[3], right, upper[1]) for lower, upper in zip(straps, straps[1:]) if upper[1] > lower[3]]
 
+# obstructions
+# the whole block on met1 to met4, and on met5 only the gaps between the straps, which
+# stay open as the supply pins
 obstruction = ["  OBS"]
 for layer in ("met1", "met2", "met3", "met4"):
     obstruction += [f"    LAYER {layer} ;", f"      RECT 0 0 {width:g} {height:g} ;"]
