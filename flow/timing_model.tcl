@@ -10,5 +10,4 @@ set ::clock_tree_built 1
 # arc of a clock port
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
-report_clock_min_period
 write_timing_model -library_name raritan_dmr_$::env(CORNER) -cell_name raritan_dmr $::env(STAGE_OUTPUT)

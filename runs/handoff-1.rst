@@ -6,7 +6,7 @@ database with the Makefile of the commit that adds this record. The clock
 report ran first, as ``make clock-report RUN=route-5`` on the parasitics of
 ``signoff run --only parasitics``, which extracts the three corners as a full
 sign-off run does. ``make -j3 handoff`` then rebuilt build/handoff from empty
-in 4 minutes 4 seconds on three threads.
+in 3 minutes 32 seconds on three threads and ended with exit 0.
 
 Clock report
 ------------
@@ -27,6 +27,12 @@ arrival was set against a late capture arrival, and both run down the same
 early with early, which gives 0.002 to 0.008 ns in every bank at every
 corner: the capture registers lead clk1, but by less than the hold
 uncertainty.
+
+The target fails on these figures (exit 2). Each session's exit status was at
+first lost, because the shell's errexit stopped the background job before it
+wrote the status, so the target failed on the missing status files instead.
+It now records the status of every session. Pointed at a folder without
+parasitics, the target also fails, and the report lists 342 unread figures.
 
 ====================================  ============  ============  ============
 Figure (func)                         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
@@ -116,6 +122,22 @@ fast model written with both corners loaded         FAIL raritan_dmr_ff_n40C_1v9
 clock report with core_clk's latest at ss edited    FAIL raritan_dmr_ss_100C_1v60.lib: core_clk late
 from 6.997 to 6.497 ns                              insertion lies -0.363 ns from the clock report
 ==================================================  =====================================================
+
+Sign-off on the GDS
+-------------------
+
+Sign-off's DRC and LVS read the GDS that the hand-off copies byte for byte.
+``signoff run signoff/raritan_dmr.toml --only drc,lvs -j 4`` ran on it for
+25 minutes and printed::
+
+   OPEN  lvs          8 of 10 items passed, 827 s
+   OPEN  drc          3 of 22 items passed, 1524 s
+
+The GDS holds every wire and cell of the database and each SRAM as its own
+GDS file (items gds/wires, gds/cells and gds/macros), and every port is on its
+net (item ports). The 78,240 DRC violations, the 1,083 shorts and the 79,180
+wires touching the SRAMs' inner met1 are those of route-5. ``--only rebuilt``
+prints N/A, because no view is listed under [[rebuilt]].
 
 Not checked
 -----------
