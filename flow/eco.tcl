@@ -4,6 +4,15 @@ set_propagated_clock [all_clocks]
 source flow/route_layers.tcl
 set block [ord::get_db_block]
 
+# the ECO waits for a route without overflow, as repair at global route does, since
+# repairs on detoured wires chase the detours (runs/route-5.rst)
+set congestion_report $::env(FLOW_DIR)/logs/5_1_congestion.rpt
+if { [file exists $congestion_report] && [file size $congestion_report] > 0 } {
+  puts "ECO skipped: the global route overflows ($congestion_report)"
+  write_db $::env(STAGE_OUTPUT)
+  exit
+}
+
 # parasitics of the routed layout
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max -digits 3
