@@ -287,7 +287,7 @@ clock-report: $(FLOW_DIR)/6_final.odb
 signoff: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(LOGS)
 	status=0
-	signoff run $(SIGNOFF) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=1
+	signoff run $(SIGNOFF) --record -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=1
 	$(MAKE) clock-report || status=1
 	$(MAKE) scan-shift PLACED=$(FLOW_DIR)/6_final.odb || status=1
 	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb || status=1
