@@ -208,7 +208,7 @@ set core_x [dict get $pin_x core_clk]
 result core_clk_pin [expr {$core_channel != "" && $core_x >= [lindex $core_channel 0] && $core_x <= [lindex $core_channel 1]}] \
   [format "core_clk at x %.2f, channel east of the centre %s" $core_x $core_channel]
 # the register port and reg_clk under the west row end
-set row_end_east [expr {[um [[lindex $south_row 0 1] getBBox] xMin]]}]
+set row_end_east [um [[[lindex $south_row 0 1] getBBox] xMin]]
 set register_far 0.0
 dict for {name x} $pin_x {
   if { [string match cfg_* $name] } {
