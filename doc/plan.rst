@@ -341,11 +341,19 @@ cells deeper in a channel, and the capture registers stay fixed there beside
 their pins. place-7 measured 58.9% in the band at global placement and 0.671
 mm2 of cells after repair, 61% of the open area.
 
-The band carries the data flow from west to east: the lane receivers and
-elastic buffers at the west end, deskew and ring write, then the walker and
-register port near the middle, with each read column at its channel's mouth,
-then the demappers, packer and grant queue, with the output stage at the east
-end. Band density is reported at floorplan and at global placement.
+The band carries the data flow from west to east. The global placement stage
+gives each unit a slab of the band, with the open channel ends and row ends in
+its x range, sized from the unit's cell area at 60%, in this order: the
+register file in the west row end, the lane receivers and elastic buffers,
+deskew and ring write, the table sets, the walker, and from x = 1,100 um the
+demappers, packer and grant queue. Each read column stands at its channel's
+mouth, and the third at the east row end. The placer's regions diverge on
+this floorplan (GPL-0305), so the slabs steer placement by where each unit's
+cells start (runs/place-16.rst). Band density is reported at floorplan and at
+global placement, and the nets across each vertical line of the band are
+counted at detailed placement and global route against the free horizontal
+tracks that the global router gives that line with the grid in place (1,042
+to 1,099 in a macro column).
 
 The macros of each row are mirrored so that channels alternate between read
 channels, which face two dout1 edges and hold the capture registers, and write
@@ -366,8 +374,10 @@ On every met3 track (0.68 um) the 282 east pins would take 192 um of the band's
 331 um, and on every second track 384 um. They are therefore spread beyond the
 band beside the east macros, at a pitch of four met3 tracks (2.72 um) or more,
 which takes at least 767 um. The south pins sit in front of channels and row
-ends, with core_clk and reg_clk in front of channel 3, the register port in
-front of channel 2, and the lane clocks and resets in front of channel 1.
+ends, with core_clk in front of channel 3, the register port, reg_clk, its
+reset and scan chain 4 under the west row end, where the port's 80 nets run up
+beside banks 0 and 5's write nets, and the lane clocks and resets in front of
+channel 1.
 Signals route on met1 to met4 and the power grid uses met4 and met5.
 
 Clock tree
@@ -378,61 +388,59 @@ clk1 of each bank) within 3.0 ns at the slow corner with OCV, with a skew of at
 most 0.6 ns. The figure is shared with the decoder and the grant block, which
 balance their trees to it.
 
-The trunk delay per millimetre is estimated from the slow-corner Liberty
-(ss, 100 C, 1.60 V) and the flow's met3 RC (0.157 ohm/um, 0.215 fF/um). A
-clkbuf_16 every 800 um on met3 gives 0.62 ns/mm at a slew of 0.25 ns, and one
-every 1,000 um gives 0.56 ns/mm at 0.30 ns. The plan uses 0.63 ns/mm.
+core_clk enters in front of the south row's channel 3, at x = 1,450 um, the
+channel nearest the clock load's centre once the demappers and packer stand at
+the east end. The tree is a spine with ribs, built by hand in the clock tree
+stage and finished by the tree builder only below clock gates whose registers
+spread over more than 120 um.
 
-core_clk enters in front of channel 3 of the south row, at x = 1,424 um, which
-is 231 um east of the centre. A hand-placed trunk of large clock buffers on met3
-and met4 with a non-default rule runs up channel 3 to the band, along the band
-and up and down every channel, and the tree builder builds only the leaf nets
-below it. The trunk is balanced, and every tap point sees about the delay of the
-farthest. Distances below are along the trunk's route.
+#. A clkbuf_16 root beside the pin drives the feed up the channel and along
+   the band to one clkbuf_16 at the middle of each half of the band.
+#. Each half driver drives one clkbuf_16 at the middle of each quarter.
+#. Each quarter driver drives the rib drivers at four rib points, one
+   clkbuf_16 for the north half of the band height and one for the south
+   half, 32 ribs at 150 um spacing.
+#. Each rib carries its leaf cells: the RTL's clock gates (sdlclkp_4), a
+   clkbuf_8 for each group of up to 24 ungated registers, a clkbuf_16 for each
+   bank's capture registers with clk1 behind a clkbuf_1 beside the pin, and a
+   clkbuf_16 for the clk0 pins of each write channel, or of the west row end
+   for banks 0 and 5.
 
-=====================================================  ========  ===========
-Sink                                                   Distance  Trunk delay
-=====================================================  ========  ===========
-flops at the band's west end                           2.25 mm   1.42 ns
-flops at the band's east end                           1.78 mm   1.12 ns
-write registers of the north-west bank, beside din0    2.87 mm   1.81 ns
-clk1 of the north-west bank, in channel 1              1.98 mm   1.25 ns
-clk0 of the north-west bank, at the west end           3.01 mm   1.89 ns
-=====================================================  ========  ===========
+Every register thus sees five cells from the pin, and clkbuf_2 stages in
+front of early leaves balance each leaf's latest register to the clock's
+latest. The budget below takes 0.40 ns for a clkbuf_16 stage on a short net,
+the Liberty's slow-corner figure at 0.1 pF and 0.3 ns of input slew, and 0.2
+ns for each millimetre of feed. The measured column is the tree stage's
+arrival at the end of each segment on place-16, with estimated parasitics
+(runs/cts-fishbone.rst).
 
-The budget for a flop is 1.6 ns for the trunk from the pin to the tap point,
-1.2 ns from the tap point through the gate and leaf buffers to the flop, and
-0.2 ns for OCV. A trunk of 1.6 ns reaches 1.6 / 0.63 = 2.54 mm, and core_clk
-flops must lie within 2.54 mm of the pin along the trunk. In the west-end
-strips this keeps them within about 150 um of the band. The write registers of
-the north-west bank lie beyond that, beside its din0 pins, but being ungated
-they take about 0.75 ns below the tap, 2.56 ns in all. A 5% derate on a path
-of 2.8 ns is 0.14 ns, within the 0.2 ns allowed.
+=========================================  ========  ===========  ============
+Segment                                    Cells     Budget       Measured
+=========================================  ========  ===========  ============
+root and feed, 0.7 mm up the channel and   1         0.55 ns      0.79 ns
+1.2 mm along the band
+half driver to the quarter points          1         0.45 ns      0.72 ns
+quarter driver to four rib points          1         0.45 ns      0.63 ns
+rib across half the band                   1         0.45 ns      0.53 ns
+leaf gate or buffer and stub               1         0.50 ns      0.45 to 1.9 ns
+5% derate                                            0.12 ns      included
+total                                      5         2.52 ns      4.59 ns
+=========================================  ========  ===========  ============
 
-The leaf level was estimated with the same Liberty tables. A tap clkbuf_16
-driving clkbuf_8 leaf buffers, each driving eight sdlclkp_4 gates, gives
-1.18 ns to the flops for groups of 16 flops and 1.29 ns for groups of 32. The
-1.2 ns budget therefore holds for groups of up to about 20 flops, or for larger
-groups where the tap drives the gates directly (about 0.94 ns). The groups are
-sized after the first placement with the clock report.
+Each clkbuf_16 stage took 0.5 to 0.8 ns, because its net runs 0.6 to 1.9 mm
+with up to 16 loads. Below the ribs the clock gates of the packer and the
+demappers drive 16 to 32 registers spread over more than 120 um, so the tree
+builder adds buffer levels below 181 of the 205 gates, and the latest leaves
+(the packer's output register and skid, 4.71 ns) set the balance for every
+other leaf. The 3.0 ns limit is therefore missed at the tree stage by 1.6 ns.
 
-Gating at stage level fails. A gate for a whole stage of about 500 flops,
-followed by a clkbuf_16 and two buffer levels spread over the east end of the
-band, gives 2.09 ns below the tap. With the 1.12 ns trunk to the east end of
-the band that is 3.21 ns before OCV and 3.37 ns with a 5% derate, above the
-3.0 ns limit. The plan therefore gates at the leaves.
-
-The macro clock pins are driven from the trunk in their channel with no gate. A
-clkbuf_16 driving two clock pins (6.89 fF each) adds about 0.36 ns, so without
-padding most of them would arrive at about 1.95 ns, up to 0.85 ns ahead of the
-flops (about 2.6 to 2.8 ns) and outside the 0.6 ns skew. The farthest, clk0 of
-the north-west bank, would arrive at about 2.25 ns. The pins are delayed as
-needed to arrive within the flops' window, and the clock report counts them in
-the skew. Each capture register must be clocked at least 50 ps (the hold
-uncertainty) ahead of its macro's clk1, because the read data changes after the
-next rising edge of clk1 and the macro's Liberty has only the falling-edge arc,
-so hold analysis does not see the hazard. The clock report checks this at every
-corner, counting from the rising edge of clk1.
+Each capture register must be clocked at least 50 ps (the hold uncertainty)
+ahead of its macro's clk1, because the read data changes after the next rising
+edge of clk1 and the macro's Liberty has only the falling-edge arc, so hold
+analysis does not see the hazard. Feeding clk1 from the far end of the capture
+net gives only the wire's few tens of picoseconds, so clk1 is fed through a
+clkbuf_1, about 0.10 ns at ff and 0.31 ns at ss. The clock report checks the
+lead at every corner, counting from the rising edge of clk1.
 
 The lane trees must keep a skew within 0.5 ns and stay short enough that hold
 at the lane registers is met by delay on the data, never by the clock. The lane
