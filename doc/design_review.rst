@@ -207,18 +207,19 @@ runs, and a run marked as not built or not run has no result yet.
        of them from the packer's shifting network and the buffered nets
        around it, and no global route of the design has closed.
      - high
-     - Open. The east-west traffic must fall, by a smaller shifting network
-       in the packer and by placing the demappers beside the packer, whose
-       288 output bits now cross the middle of the band. Density settings do
-       not help, since overflow follows wire length (runs/route-3.rst).
-       Nor do the channel openings. Three quarters of the overflow lies over
-       the macros, from nets that leave the full band over them, and closing
-       the channels lowers it only by pushing the band above 60%
-       (runs/route-4.rst).
-     - runs/route-1.rst (net counts per vertical line, global route),
-       runs/route-3.rst (global route after the clock tree, placement
-       comparison), runs/route-4.rst (overflow by region, channel and
-       capture register placements)
+     - Partly fixed, still open. Read data is selected in three read columns
+       and merged by OR along the band (64 bits cross the band instead of
+       320, and 28 address nets instead of 100), the packer steers whole
+       samples through one rotator (7% fewer cells), and the units are laid
+       along the band in data-flow order with the demappers, packer and grant
+       queue east of x = 1,100 um. The worst vertical line fell from 108.8%
+       to 95.5% of the router's free tracks and the global overflow from
+       73,314 to 61,372, 87% of it over the macros. Density settings do not
+       help, since overflow follows wire length (runs/route-3.rst), nor do
+       the channel openings (runs/route-4.rst).
+     - runs/route-1.rst, runs/route-3.rst, runs/route-4.rst,
+       runs/place-16.rst and runs/route-6.rst (band lines at detailed
+       placement and global route, overflow by region)
    * - D5
      - A bank's clk0 and clk1 lie on opposite edges of the macro, and banks 4
        and 9 read from the east row end, so both clock pins of a bank cannot
@@ -234,10 +235,11 @@ runs, and a run marked as not built or not run has no result yet.
        a full round of rip-up, a few nets at a time (GRT-0273). With the
        trunk's 18 rule nets this restarted rip-up about every ten minutes.
      - medium
-     - Open. The global route stage takes every spacing rule off, the trunk's
-       too, so the trunk is routed at default width and spacing until the
-       band routes without overflow.
-     - runs/route-5.rst
+     - Open. The global route stage takes every spacing rule off, so the
+       spine is routed at default width and spacing until the band routes
+       without overflow. Keeping the rule on the spine's seven nets in
+       route-6 restarted the router's 30 rounds after each drop.
+     - runs/route-5.rst, runs/route-6.rst
    * - V1
      - The walker, grant queue, table sets, demappers and packer are about 62%
        of the cells. At 60% they need about 0.52 mm2, while the band east of
