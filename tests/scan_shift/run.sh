@@ -38,7 +38,7 @@ sed -E '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[^ ]+ *\( *\);$/d' "$netlist" > "$out/n
 yosys -q -p "read_liberty -ignore_miss_func $library/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib; write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
   "$library/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" > "$out/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-models="$out/cells.v $root/tests/models/sky130_fd_sc_hd__sdlclkp_2.v $out/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+models="$out/cells.v $root/tests/models/sky130_fd_sc_hd__sdlclkp_2.v $root/tests/models/sky130_fd_sc_hd__sdlclkp_4.v $out/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 # chain trace
 python3 "$root/tests/scan_shift/chains.py" "$out/netlist.v" "$stitch_log" "$out/chains.args" $models
