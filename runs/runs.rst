@@ -33,6 +33,9 @@ place-15   381718a   detail place  +0.503 / 0 ns          +0.011 ns  proxy     3
 route-4    381718a   global route  stopped in repair      n/a        101,093   n/a    n/a     route-4.rst
 route-5    381718a   sign-off      -4.774 / -646.6 ns     -1.159 ns  73,314    3.572  78,240  route-5.rst
 synth-fsm  381718a   synthesis     n/a                    n/a        not run   n/a    n/a     synth-fsm.rst
+place-16   d8ed6a4   detail place  +0.743 / 0 ns          +0.007 ns  see r-6   3.503  n/a     place-16.rst
+cts-fish   d8ed6a4   clock tree    +0.156 / 0 ns (CTS)    +0.033 ns  n/a       3.539  n/a     cts-fishbone.rst
+route-6    d8ed6a4   sign-off      -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  route-6.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -46,6 +49,12 @@ the clock trees and global routes of place-7 and place-8; their setup and hold
 figures are at the clock tree with estimated parasitics. place-8 uses ABC's
 speed script in synthesis (47,934 cells) and its overflow comes from a global
 route of its detailed placement (runs/route-2.rst).
+
+place-16, cts-fish and route-6 use the RTL with the read columns and the new
+packer, synthesized without FSM recoding, whose last RTL change is d8ed6a4,
+and the flow of 25dedcb; route-6's hold is at ff_n40C_1v95, its setup TNS is
+sign-off's sum of the missing endpoints' slack, and its area is the design
+area at the clock tree.
 
 handoff-1 built the hand-off views and the clock report from route-5's final
 database (runs/handoff-1.rst). It changes no layout figure.

@@ -9,98 +9,84 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![routed layout](runs/routed.png)
 
-The design is placed, its clock trees are built from the plan's hand-placed
-core_clk trunk, and it is routed, streamed to GDS and run through sign-off
-for the first time. The layout does not route cleanly: the band between the
-macro rows lacks horizontal tracks, and sign-off fails on routing, DRC, LVS,
-timing and the clock targets. Figures below come from the RTL of commit
-381718a, which later commits leave unchanged, and the flow of commit f45e41f
-(run route-5), except where a row names an earlier run.
+**The block is not signed off.** Release 1.0 hands over the best routed
+layout, run route-6, whose sign-off run gives SIGNOFF OPEN: the band between
+the macro rows lacks tracks for the west-east traffic, so the route
+overflows, and routing, DRC, LVS, antennas, timing, slew and the clock
+targets stay open. Figures below come from route-6, built under make from
+the RTL of commit d8ed6a4 and the flow of commit 25dedcb, except where a row
+names a test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -4.774 ns (func), -3.057 ns (shift, recovery), extracted | route-5 |
-| Hold at every corner | met | WNS -3.032 ns (func) and -4.757 ns (shift) at ss, -1.159 ns and -1.717 ns at ff, extracted | route-5 |
+| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -8.407 ns (func), -2.016 ns (shift, recovery); +0.937 and +3.146 ns at tt and ff | route-6 |
+| Hold at every corner | met | WNS -1.533 / -0.106 / -0.094 ns (func) and -3.984 / -2.217 / -1.418 ns (shift) at ss / tt / ff | route-6 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
-| Read to LLR port | 12 cycles | 12 cycles (DEMAPPERS = 4) | tests/latency |
-| Starting utilization | 45% | 46.3% | floorplan check, place-8 |
-| Band density at the start of placement | below 60% | 59.5% | place-8 |
-| Outline | 1.4:1 | 2,437.08 x 1,740.80 um (1.400:1), frozen | place-8 |
-| Cells | about 38,000 | 47,934 after synthesis (0.501 mm2 of cells) | synthesis |
-| Core insertion delay and skew | 3.0 ns, 0.6 ns | 6.997 ns, 3.141 ns at ss, extracted | route-5 |
-| Lane clock skew | 0.5 ns | 0.361, 0.785, 0.544 and 0.460 ns at ss, extracted | route-5 |
-| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.088 ns and 0.793 ns over the eight buses at ss, extracted | route-5 |
-| Routing on met1 to met4 | no overflow, no violation | global overflow 73,314; 36,363 router markers; 78,240 DRC violations | route-5 |
-| LVS | clean | 1,083 shorts, 79,180 wires on the SRAMs' inner met1 | route-5 |
-| Static IR drop | 3% per rail | 0.52% (8.3 mV) at 112.07 mW, fed at the met5 block pins (estimate) | route-5 |
+| Read to LLR port | 12 cycles | 12 cycles at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
+| Starting utilization | 45% | 44.4% | floorplan check, place-16 |
+| Band density at the start of placement | below 60% | 58.2% | floorplan check, place-16 |
+| Outline | 1.4:1, frozen | 2,437.08 x 1,740.80 um (4.242 mm2), 1.400:1 | place-16 |
+| Cells | about 38,000 | 44,956 after synthesis (0.482 mm2 of cells) | synthesis |
+| Core insertion delay and skew | 3.0 ns, 0.6 ns | 7.067 ns, 2.157 ns at ss (4.59 ns at the tree stage) | route-6, cts-fishbone |
+| Lane clock skew | 0.5 ns | 0.599, 0.247, 0.459 and 0.487 ns at ss | route-6 |
+| Clock-path slew | 0.75 ns (SDC) | up to 4.002 ns (core_clk) at ss | route-6 |
+| Capture register lead on clk1 | 50 ps | at least 0.281 ns at ss and 0.087 ns at ff | route-6 |
+| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.283 ns and 0.905 ns over the eight buses at ss | route-6 |
+| Routing on met1 to met4 | no overflow, no violation | global overflow 61,372; 36,260 router markers; 65,280 DRC violations | route-6 |
+| LVS | clean | 1,339 shorts, 75,843 wires on the SRAMs' inner met1 | route-6 |
+| Antennas | none | 766 nets | route-6 |
+| Static IR drop | 3% per rail | 0.47% (7.6 mV) at 110.54 mW, fed at the met5 block pins (estimate) | route-6 |
 
 The cell count is above the specification's figure while the cell area
-matches the plan. Synthesis uses ABC's speed script, which gives 47,934 cells
-where the area script gave 62,455. Two demappers would come nearer 38,000
-cells but miss the drain goal (4,614 cycles), so four are built. The plan
-gives the derivation (doc/plan.rst, Estimates and measured figures). Power
-and IR drop rest on the SRAM's typical-only model and are estimates.
+matches the plan. Two demappers would come nearer 38,000 cells but miss the
+drain goal (4,614 cycles), so four are built. Power, IR drop and every figure
+that involves a macro clock pin rest on the SRAM's typical-only model and are
+estimates. runs/clock-report.rst gives the clock figures per clock, mode and
+corner, and the mean core_clk insertion delay to balance to.
 
 ## Status
 
 Closed: the full-size RTL, its reference model and the self-checking bench
-(twelve runs, all passing in sign-off's bench check, and on the synthesized
-and final netlists in its gatesim check), mutants (29 of 30 and 19 of 20) and
-coverage (lines and branches above 90%, run in CI), the read-side checks at
-two, four and six demappers, the four-state reset check, constraints for both
-modes, and the equivalence of the final and synthesized netlists. Sign-off
-also passes crossings, placement, macros, grid, power and IR drop on the
-routed layout. The flow's own stages run under make from synthesis to GDS
-and sign-off (`make signoff`, whose sign-off run gives SIGNOFF OPEN with every
-miss on the pending list), and the layout picture of the routed design is
-runs/routed.png.
+(twelve runs, all passing in sign-off's bench check and on the synthesized
+and final netlists in its gatesim check), mutants (29 of 30, control logic 20
+of 20) and coverage (lines 99.2%, branches 98.1%), the latency and read-side
+checks at two, four and six demappers, the four-state reset check, the scan
+shift through all twelve chains of the final netlist, constraints for both
+modes, the equivalence of the final and synthesized netlists, and sign-off's
+rtl, structure, crossings, placement, macros, grid, power and IR checks. The
+flow runs under make from synthesis through an ECO stage to GDS and sign-off,
+and `make handoff` builds every hand-off view with its own check.
 
-The RTL is frozen at commit 381718a, with the outline fixed at a die of
-2,437.08 x 1,740.80 um (4.242 mm2) and a core of 2,396.60 x 1,697.28 um
-(4.068 mm2), 20.24 um and 21.76 um inside the die. Later RTL changes need a
-reason from a report, a review or a failing test. The change that design
-review row D4 calls for, a packer with a smaller shifting network, is such a
-change and has not been made.
-
-`make signoff` was run from clean checkouts with an empty HOME. On commit
-6ba5546 it rebuilt synthesis, placement and the stock clock tree with the
-project's figures and stopped in global routing (GRT-0228, runs/route-3.rst).
-On commit ef50cd1 it rebuilt synthesis, placement and the trunk with the same
-figures as the project's build to the last digit (setup -0.056 ns, hold
-+0.043 ns, design area 3,571,963 um2) and was stopped in global routing to
-give its cores to the project's own run. The routed figures above come from
-the project's build under make, which ran the global route, detailed route,
-GDS and `make signoff` on the later commits.
-
-Synthesis has kept the RTL's state encoding since run synth-fsm, because
-sign-off's rtl check did not pair the walker's one-hot state register with
-the RTL and failed 336 registers. The rtl check passes on the new netlist
-(runs/synth-fsm.rst). The route-5 layout was built from the one-hot netlist,
-and no layout has been built from the new one yet.
+The RTL was frozen at 381718a with the outline, and the freeze moved to
+d8ed6a4 for one reasoned change, whose reason is route-5's global overflow of
+73,314 and design review row D4: read data is selected in three read columns
+beside their banks and merged by OR along the band (64 bits cross it instead
+of 320), the read addresses are decoded beside each column (28 nets instead
+of 100), and the packer steers whole samples through one rotator. Its design
+review stands in doc/design_review.rst (rows V1 to V5 and W1 to W9). The
+outline is unchanged: a die of 2,437.08 x 1,740.80 um and a core of 2,396.60 x
+1,697.28 um.
 
 Open, each with its figure in signoff/pending:
 
-- Routing. The band between the macro rows is 331 um tall, and east of
-  x = 1,800 um, where the packer stands, more nets cross it than it has
-  horizontal tracks. Three quarters of the global overflow lies over the
-  macros, from nets that leave the full band over them (runs/route-4.rst).
-  Repair and antenna repair wait for a route without overflow, so the routed
-  layout carries detoured nets with 8 ns of slew, 758 antenna violations,
-  shorts and spacing faults (runs/route-5.rst). No placement or channel
-  setting tried removes the overflow while the band stays below 60%. The
-  remedy is the west-east traffic of design review row D4.
-- Timing. Setup and hold miss at every corner in both modes on the extracted
-  layout, through the detours above and reg_clk's tree, whose port registers
-  spread by 3.25 ns.
-- Clock trees. The trunk gives core_clk 4.76 ns of insertion delay at the
-  clock tree (estimate, runs/cts-trunk.rst) and 6.997 ns with 3.141 ns of skew
-  once routed through the overflowing band without its spacing rule (design
-  review row D6), against 3.0 ns and 0.6 ns.
+- Routing. Three attempts are recorded (runs/route-4.rst, runs/route-5.rst,
+  runs/route-6.rst). The last one lowered the global overflow from 73,314 to
+  61,372, and the worst vertical line of the band from 108.8% to 95.5% of the
+  router's free tracks, but 87% of the overflow still lies over the macros,
+  from nets that the full band pushes out. Repair, antenna repair and the ECO
+  wait for a route without overflow, so the layout carries detoured nets with
+  up to 9.8 ns of slew, 766 antenna nets, shorts and spacing faults.
+- Timing. Setup misses at ss in func (-8.407 ns in the walker) and in shift
+  (reset recovery), and hold misses at every corner, all on detoured nets.
+- Clock trees. The spine with ribs and leaf cells gives 4.59 ns at the tree
+  stage (runs/cts-fishbone.rst) and 7.067 ns with 2.157 ns of skew once routed
+  through the overflow without its spacing rule (design review row D6),
+  against 3.0 ns and 0.6 ns. Its clock-path slew reaches 4.002 ns.
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
-- Two mutants survive. One inverts the clock of a staging register, which
-  changes nothing at the ports; the other shortens the three-cycle apply window
-  of a table hand-over, whose start is not visible at the ports.
+- One mutant survives. It inverts the clock of one profile staging register,
+  whose enable and data change only on the rising edge of reg_clk, so no port
+  can see the half-cycle difference.
 
 ## Using it
 
