@@ -7,7 +7,7 @@ lane PHYs on its west edge, and has its clocks, resets, register port and test
 pins on its south edge. The function at the ports and the register map are
 given in the Interface document, and the floorplan and clock tree in the Plan.
 
-The block is not signed off. Its latest routed layout (run route-5) overflows
+The block is not signed off. Its latest routed layout (run route-6) overflows
 the global router, and sign-off ends SIGNOFF OPEN with routing, DRC, LVS,
 antennas, timing, the clock targets and the electrical limits open (section
 Open items). Every view that this document describes is built from that
@@ -21,7 +21,7 @@ The outline is fixed at 2,437.08 x 1,740.80 um (4.242 mm2), with the origin at
 the south-west corner. Signals use met1 to met4 and the block obstructs met1 to
 met4 over its whole area. Every signal pin lies on the outline, on met3 on the
 west and east edges and on met2 on the south edge. Positions are pin centres
-along the edge, in um from the south-west corner, as built in route-5.
+along the edge, in um from the south-west corner, as built in route-6.
 
 =====  ======================================  =====  =====  ======================
 Edge   Pins                                    Count  Layer  Position (um)
@@ -33,11 +33,11 @@ east   llr_modem, llr_count, llr_cw_last,      24     met3   y = 1,045.5 to 1,12
 east   grant_ready, grant_data, grant_valid    66     met3   y = 1,127.1 to 1,348.1
 south  lane_clk0 to lane_clk3 with             8      met2   x = 508.5 to 540.7
        rst_lane0_n to rst_lane3_n
-south  register port (cfg_*)                   80     met2   x = 951.1 to 1,023.7
-south  scan_in, scan_out                       24     met2   x = 555.0 to 1,510.4
+south  register port (cfg_*)                   80     met2   x = 25.5 to 79.8
+south  reg_clk, rst_reg_n                      2      met2   x = 84.0, 86.7
+south  scan_in, scan_out                       24     met2   x = 89.5 to 1,507.7
 south  scan_en, test_mode                      2      met2   x = 1,433.6, 1,438.2
-south  rst_core_n, core_clk, reg_clk,          4      met2   x = 1,445.1 to 1,461.2
-       rst_reg_n
+south  rst_core_n, core_clk                    2      met2   x = 1,445.1, 1,449.7
 =====  ======================================  =====  =====  ======================
 
 The north edge has no pins. The LEF gives each pin's exact rectangle.
@@ -51,7 +51,7 @@ Clock pin       Source                              Frequency          Skew     
 core_clk        chip clock generator, also clocks   75 MHz             0.6 ns     x = 1,449.7
                 the LDPC decoder and grant block
 lane_clk0..3    recovered by lane PHY 0 to 3        16 MHz, 100 ppm    0.5 ns     x = 508.5 to 536.1
-reg_clk         control processor                   40 MHz             none set   x = 1,456.6
+reg_clk         control processor                   40 MHz             none set   x = 84.0
 ==============  ==================================  =================  =========  ========
 
 The six clocks are asynchronous to each other, and the block contains every
@@ -66,17 +66,17 @@ the block's registers rather than from the pin, so the chip's tree must deliver
 core_clk to the three blocks with equal mean arrivals, and reg_clk to the
 block and the control processor likewise. Any difference comes out of the port
 budgets. The figures to balance to are the means of the Clock report on
-route-5, in functional mode:
+route-6, in functional mode:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-core_clk       4.966 ns      2.766 ns      1.779 ns
-reg_clk        3.855 ns      2.166 ns      1.390 ns
+core_clk       5.141 ns      2.843 ns      1.825 ns
+reg_clk        3.213 ns      1.799 ns      1.181 ns
 =============  ============  ============  ============
 
-These means belong to a tree that misses its limits (6.997 ns of insertion
-delay and 3.141 ns of skew on core_clk at ss), so they will fall when the tree
+These means belong to a tree that misses its limits (7.067 ns of insertion
+delay and 2.157 ns of skew on core_clk at ss), so they will fall when the tree
 is rebuilt, and the chip must take the figures of the signed-off report. The
 lane budgets count from the lane clock at its pin and need no balancing.
 
@@ -177,7 +177,7 @@ ends or from above.
 The static drop inside the block must stay within 3% per rail, counting each
 macro at 5 mW. This 3% is the block's own share and counts from the ends of its
 met5 straps, so the chip's drop up to those points adds to it. Sign-off on
-route-5 gives 0.52% (8.3 mV) at 112.07 mW, of which 91.60 mW is in the macros,
+route-6 gives 0.47% (7.6 mV) at 110.54 mW, of which 91.60 mW is in the macros,
 with every strap fed at its ends. This figure is an estimate, because the
 macros' power is the specification's 5 mW each and their timing rests on a
 typical-only view, and the logic's power comes from the parasitics of a
@@ -216,7 +216,8 @@ the clock pins, so that no clock arc includes a driver's delay. The models
 carry no derate, and the chip applies its own OCV. Their clock insertion delays
 therefore lie below the clock report's by the derate and by the delay of the
 buf_2 that drives each clock pin in the block's constraints (0.12 to 0.15 ns at
-ss_100C_1v60, 0.04 to 0.05 ns at ff_n40C_1v95 on route-5).
+ss_100C_1v60, 0.04 to 0.05 ns at ff_n40C_1v95 on route-5, the run on which
+these checks were first made).
 
 The GDS is byte for byte the file that sign-off's DRC and LVS judge.
 ``make handoff`` checks the other views against each other and fails when:
@@ -241,40 +242,35 @@ leads, the power and the IR drop.
 Open items
 ----------
 
-The block is not signed off. Each item below is open on route-5 and stands in
+The block is not signed off. Each item below is open on route-6 and stands in
 signoff/pending with its figure.
 
 ======================  =======================================================================
-Item                    Figure on route-5
+Item                    Figure on route-6
 ======================  =======================================================================
-routing                 global overflow 73,314; 260,954 markers after one detailed routing
-                        iteration; the band lacks horizontal tracks
-DRC                     78,240 violations, most of them met1 (41,405) and met2 (17,540) spacing
-LVS                     1,083 shorts and 79,180 wires touching the SRAMs' inner met1
-antenna                 758 nets
-setup                   -4.774 ns in func at ss_100C_1v60 (594 endpoints); recovery -3.057 ns
+routing                 global overflow 61,372; 198,801 markers after one detailed routing
+                        iteration; the band lacks tracks for the west-east traffic
+DRC                     65,280 violations, most of them met1 (31,724) and met2 (15,639) spacing
+LVS                     1,339 shorts and 75,843 wires touching the SRAMs' inner met1
+antenna                 766 nets
+setup                   -8.407 ns in func at ss_100C_1v60 (532 endpoints); recovery -2.016 ns
                         in shift
-hold                    -3.032 ns (func) and -4.757 ns (shift) at ss_100C_1v60, -1.160 ns and
-                        -1.717 ns at ff_n40C_1v95
-core_clk tree           insertion 6.997 ns against 3.0 ns and skew 3.141 ns against 0.6 ns at
-                        ss_100C_1v60; clock-path slew 2.587 ns against 0.75 ns
-lane and reg_clk trees  lane_clk1 and lane_clk2 skew 0.785 and 0.544 ns against 0.5 ns;
-                        reg_clk clock-path slew 3.269 ns against 0.75 ns
-capture registers       lead on clk1 of 0.002 to 0.008 ns against 0.05 ns in every bank
-port registers          core_clk port-register skew 1.379 ns and reg_clk 3.249 ns at
-                        ss_100C_1v60 against 0.5 and 0.75 ns
-electrical              4,884 pins over the slew limit and 127 over the capacitance limit at
+hold                    -1.533 ns (func) and -3.984 ns (shift) at ss_100C_1v60, -0.094 ns and
+                        -1.418 ns at ff_n40C_1v95
+core_clk tree           insertion 7.067 ns against 3.0 ns and skew 2.157 ns against 0.6 ns at
+                        ss_100C_1v60; clock-path slew 4.002 ns against 0.75 ns
+lane and reg_clk trees  lane_clk0 skew 0.599 ns against 0.5 ns; clock-path slew up to 2.790 ns
+                        (lane_clk1) and 0.814 ns (reg_clk) against 0.75 ns at ss_100C_1v60
+port registers          core_clk port-register skew 0.611 ns at ss_100C_1v60 against 0.5 ns
+electrical              3,624 pins over the slew limit and 66 over the capacitance limit at
                         ss_100C_1v60
-structure               28 unread inputs on the final netlist not yet listed with a reason
-RTL against netlist     336 of 10,382 registers' next states differ from the RTL over random
-                        cycles, while the final and synthesized netlists are equal
-latency                 13 cycles from read to port with DEMAPPERS = 6 against 12; the block
-                        is built with four
-size                    47,934 cells after synthesis against the specification's 38,000
+size                    44,956 cells after synthesis against the specification's 38,000
 ======================  =======================================================================
 
-The Gray buses meet their limits on route-5: at most 1.088 ns of delay against
-5.0 ns and 0.793 ns of spread against 1.5 ns over the eight buses.
+The Gray buses meet their limits on route-6, with at most 1.283 ns of delay
+against 5.0 ns and 0.905 ns of spread against 1.5 ns over the eight buses, and
+every bank's capture registers lead clk1 by at least 0.281 ns at ss_100C_1v60
+and 0.087 ns at ff_n40C_1v95, against 0.05 ns.
 
 Software notes
 --------------
