@@ -36,6 +36,7 @@ synth-fsm  381718a   synthesis     n/a                    n/a        not run   n
 place-16   d8ed6a4   detail place  +0.743 / 0 ns          +0.007 ns  see r-6   3.503  n/a     place-16.rst
 cts-fish   d8ed6a4   clock tree    +0.156 / 0 ns (CTS)    +0.033 ns  n/a       3.539  n/a     cts-fishbone.rst
 route-6    d8ed6a4   sign-off      -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  route-6.rst
+release    d8ed6a4   --release     -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  release-1.0.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global

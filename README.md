@@ -67,6 +67,28 @@ review stands in doc/design_review.rst (rows V1 to V5 and W1 to W9). The
 outline is unchanged: a die of 2,437.08 x 1,740.80 um and a core of 2,396.60 x
 1,697.28 um.
 
+`make signoff` was run from a clean clone with an empty HOME and 6 threads.
+It started empty on commit 35df827. When the global route script changed
+(91af254) it went on from the stages that content hashes left valid, and it
+was brought to commit 25dedcb before detailed routing, so that the ECO
+stage's pass-through and a fix of the floorplan check applied. Its sign-off
+run gave SIGNOFF OPEN with every figure equal to the project's build of
+route-6 (sign-off's report.json differs only in the bench's run time). Its
+scan shift failed on a missing simulation model of sdlclkp_4, which the clock
+tree now uses, and passed on the same netlist once the model was added
+(b4c8461). Its latency, four-state reset and floorplan checks passed, and its
+clock report failed on the figures above.
+
+Release 1.0 is commit 0e9b721, the route-6 layout with its records; later
+commits add only the release record and this text. `signoff run
+signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23 checks
+passed: under the release bars the seven open checks (routing, antenna, DRC,
+LVS, slack, clocks, electrical) fail with the figures below, and the record
+check passed against runs/signoff.csv (runs/release-1.0.rst). The clean
+clone's commit 25dedcb has the same RTL, constraints and flow as the release
+commit. `make handoff` on the project's build of that layout gave
+"hand-off check: 0 findings".
+
 Open, each with its figure in signoff/pending:
 
 - Routing. Three attempts are recorded (runs/route-4.rst, runs/route-5.rst,
