@@ -104,6 +104,10 @@ Open, each with its figure in signoff/pending:
   stage (runs/cts-fishbone.rst) and 7.067 ns with 2.157 ns of skew once routed
   through the overflow without its spacing rule (design review row D6),
   against 3.0 ns and 0.6 ns. Its clock-path slew reaches 4.002 ns.
+- Unit fences. The placer's regions diverge on this floorplan (GPL-0305), so
+  the units' slabs steer placement by where their cells start rather than
+  fencing them. The band holds 58.2%, but the small west slabs reach 65% to
+  68% (runs/place-16.rst).
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
 - One mutant survives. It inverts the clock of one profile staging register,
