@@ -22,8 +22,8 @@ the later commits add the scan shift's sdlclkp_4 model, records and
 documents. It gave SIGNOFF OPEN with every figure equal to the project's
 build, and its scan shift, which failed on the missing model, passed once the
 model was added (README, Status). `make handoff` built every view from the
-project's build of the same layout and its check gave "hand-off check: 0
-findings".
+project's build of the same layout, and again in the clean clone brought to
+c0e9b31, and its check gave "hand-off check: 0 findings" both times.
 
 What the release bars found open is the list of signoff/pending: routing
 (61,372 of global overflow), DRC (65,280), LVS (1,339 shorts), antennas (766

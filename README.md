@@ -86,8 +86,9 @@ passed: under the release bars the seven open checks (routing, antenna, DRC,
 LVS, slack, clocks, electrical) fail with the figures below, and the record
 check passed against runs/signoff.csv (runs/release-1.0.rst). The clean
 clone's commit 25dedcb has the same RTL, constraints and flow as the release
-commit. `make handoff` on the project's build of that layout gave
-"hand-off check: 0 findings".
+commit. `make handoff` gave "hand-off check: 0 findings" on the project's
+build of that layout and again in the clean clone, brought to c0e9b31, whose
+RTL, constraints and flow are the release commit's.
 
 Open, each with its figure in signoff/pending:
 
