@@ -37,6 +37,7 @@ place-16   d8ed6a4   detail place  +0.743 / 0 ns          +0.007 ns  see r-6   3
 cts-fish   d8ed6a4   clock tree    +0.156 / 0 ns (CTS)    +0.033 ns  n/a       3.539  n/a     cts-fishbone.rst
 route-6    d8ed6a4   sign-off      -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  route-6.rst
 release    d8ed6a4   --release     -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  release-1.0.rst
+place-17   d8ed6a4   detail place  -6.712 / -257.6 ns     +0.073 ns  not run   3.582  n/a     place-17.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -56,6 +57,10 @@ packer, synthesized without FSM recoding, whose last RTL change is d8ed6a4,
 and the flow of 25dedcb; route-6's hold is at ff_n40C_1v95, its setup TNS is
 sign-off's sum of the missing endpoints' slack, and its area is the design
 area at the clock tree.
+
+place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
+placement passes not kept, cells on nets across a macro moved into the band),
+stopped before the clock tree; its changes are not part of the flow.
 
 handoff-1 built the hand-off views and the clock report from route-5's final
 database (runs/handoff-1.rst). It changes no layout figure.
