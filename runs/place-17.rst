@@ -91,5 +91,14 @@ over 500 um        79
 Nearly half of them are the packer's and demappers' own nets of 200 to 500 um,
 so the traffic is internal to the east units and not a placement artefact.
 Moving cells between the band and its side areas trades nets over the macros
-for nets across the band, one for one. This is the fourth attempt at routing
+for nets across the band, one for one.
+
+The band's horizontal tracks are on met1 and met3 only. Across its 331 um,
+met3 has 487 tracks, and the router's 1,042 to 1,099 free tracks per line
+count the rest on met1, where the cells' pins and rails lie. route-6's
+detailed route put 1.60 m of wire on met1 against 0.93 m on met3, and the kit
+deck found 31,724 met1 spacing violations. With 745 to 1,053 placed nets
+across the lines sampled from x = 1,200 to 2,100 um, the band needs about
+twice met3's tracks,
+so it routes only with less west-east wire or a taller band. This is the fourth attempt at routing
 capacity, after runs/route-4.rst, runs/route-5.rst and runs/route-6.rst.
