@@ -95,7 +95,16 @@ dict for {name net} $changed {
 global_route -end_incremental -allow_congestion
 puts "cells added by the ECO: [expr {[llength [$block getInsts]] - $before}], nets routed again: [dict size $changed]"
 
-# detailed route of the changed nets, antennas and fill
+# the router reads some of the routing stage's wires back as non-orthogonal and stops
+# (DRT-1010, runs/eco-1.rst), so every signal and clock net is routed again from
+# the global route
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# detailed route, antennas and fill
 detailed_route -output_drc $::env(FLOW_DIR)/logs/5_3_eco_drc.rpt -verbose 1 {*}$route_bound
 check_antennas -report_file $::env(FLOW_DIR)/logs/5_3_antennas.rpt
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
