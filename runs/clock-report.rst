@@ -2,7 +2,7 @@ Clock report
 ============
 
 Written by scripts/clock_report.py under ``make clock-report`` on the layout of
-run route-6, from the final netlist with sign-off's extracted parasitics (max RC
+run eco-1, from the final netlist with sign-off's extracted parasitics (max RC
 at ss, nominal at tt, min RC at ff) and the constraints of each mode. Times are
 in ns with 5% OCV, and 10% on the SRAMs, whose typical-only timing view makes
 every figure that involves a macro clock pin an estimate.
@@ -22,42 +22,42 @@ slew on every clock.
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 Clock      Mode   Corner        Sinks  Earliest  Latest        Mean   Skew          Slew
 =========  =====  ============  =====  ========  ============  =====  ============  ============
-core_clk   func   ss_100C_1v60  7358   4.442     7.067 (fail)  5.141  2.157 (fail)  4.002 (fail)
-core_clk   func   tt_025C_1v80  7358   2.486     4.179 (fail)  2.843  1.432 (fail)  2.850 (fail)
-core_clk   func   ff_n40C_1v95  7358   1.606     2.760         1.825  0.984 (fail)  2.023 (fail)
-core_clk   shift  ss_100C_1v60  7358   4.442     7.067 (fail)  5.141  2.157 (fail)  4.002 (fail)
-core_clk   shift  tt_025C_1v80  7358   2.486     4.179 (fail)  2.843  1.432 (fail)  2.850 (fail)
-core_clk   shift  ff_n40C_1v95  7358   1.606     2.760         1.825  0.984 (fail)  2.023 (fail)
-lane_clk0  func   ss_100C_1v60  230    2.831     3.729         3.327  0.599 (fail)  1.687 (fail)
-lane_clk0  func   tt_025C_1v80  230    1.600     2.082         1.865  0.313         1.185 (fail)
-lane_clk0  func   ff_n40C_1v95  230    1.030     1.336         1.198  0.197         0.843 (fail)
-lane_clk0  shift  ss_100C_1v60  230    2.831     3.729         3.327  0.599 (fail)  1.687 (fail)
-lane_clk0  shift  tt_025C_1v80  230    1.600     2.082         1.865  0.313         1.185 (fail)
-lane_clk0  shift  ff_n40C_1v95  230    1.030     1.336         1.198  0.197         0.843 (fail)
-lane_clk1  func   ss_100C_1v60  230    3.815     4.464         4.160  0.247         2.790 (fail)
-lane_clk1  func   tt_025C_1v80  230    2.202     2.576         2.401  0.143         1.963 (fail)
-lane_clk1  func   ff_n40C_1v95  230    1.396     1.635         1.522  0.091         1.400 (fail)
-lane_clk1  shift  ss_100C_1v60  230    3.815     4.464         4.160  0.247         2.790 (fail)
-lane_clk1  shift  tt_025C_1v80  230    2.202     2.576         2.401  0.143         1.963 (fail)
-lane_clk1  shift  ff_n40C_1v95  230    1.396     1.635         1.522  0.091         1.400 (fail)
-lane_clk2  func   ss_100C_1v60  230    3.170     3.963         3.602  0.459         1.999 (fail)
-lane_clk2  func   tt_025C_1v80  230    1.794     2.240         2.036  0.258         1.385 (fail)
-lane_clk2  func   ff_n40C_1v95  230    1.146     1.436         1.303  0.170         0.979 (fail)
-lane_clk2  shift  ss_100C_1v60  230    3.170     3.963         3.602  0.459         1.999 (fail)
-lane_clk2  shift  tt_025C_1v80  230    1.794     2.240         2.036  0.258         1.385 (fail)
-lane_clk2  shift  ff_n40C_1v95  230    1.146     1.436         1.303  0.170         0.979 (fail)
-lane_clk3  func   ss_100C_1v60  230    3.489     4.343         3.973  0.487         2.362 (fail)
-lane_clk3  func   tt_025C_1v80  230    1.990     2.452         2.249  0.253         1.646 (fail)
-lane_clk3  func   ff_n40C_1v95  230    1.259     1.543         1.419  0.151         1.157 (fail)
-lane_clk3  shift  ss_100C_1v60  230    3.489     4.343         3.973  0.487         2.362 (fail)
-lane_clk3  shift  tt_025C_1v80  230    1.990     2.452         2.249  0.253         1.646 (fail)
-lane_clk3  shift  ff_n40C_1v95  230    1.259     1.543         1.419  0.151         1.157 (fail)
-reg_clk    func   ss_100C_1v60  1368   2.769     3.780         3.213  0.720         0.814 (fail)
-reg_clk    func   tt_025C_1v80  1368   1.554     2.111         1.799  0.393         0.533
-reg_clk    func   ff_n40C_1v95  1368   1.023     1.374         1.181  0.243         0.386
-reg_clk    shift  ss_100C_1v60  1368   2.769     3.780         3.213  0.720         0.814 (fail)
-reg_clk    shift  tt_025C_1v80  1368   1.554     2.111         1.799  0.393         0.533
-reg_clk    shift  ff_n40C_1v95  1368   1.023     1.374         1.181  0.243         0.386
+core_clk   func   ss_100C_1v60  7358   4.429     6.967 (fail)  5.140  2.072 (fail)  3.735 (fail)
+core_clk   func   tt_025C_1v80  7358   2.482     4.104 (fail)  2.840  1.361 (fail)  2.659 (fail)
+core_clk   func   ff_n40C_1v95  7358   1.596     2.708         1.822  0.944 (fail)  1.895 (fail)
+core_clk   shift  ss_100C_1v60  7358   4.429     6.967 (fail)  5.140  2.072 (fail)  3.735 (fail)
+core_clk   shift  tt_025C_1v80  7358   2.482     4.104 (fail)  2.840  1.361 (fail)  2.659 (fail)
+core_clk   shift  ff_n40C_1v95  7358   1.596     2.708         1.822  0.944 (fail)  1.895 (fail)
+lane_clk0  func   ss_100C_1v60  230    2.824     3.721         3.318  0.600 (fail)  1.674 (fail)
+lane_clk0  func   tt_025C_1v80  230    1.592     2.072         1.855  0.313         1.168 (fail)
+lane_clk0  func   ff_n40C_1v95  230    1.024     1.328         1.190  0.196         0.826 (fail)
+lane_clk0  shift  ss_100C_1v60  230    2.824     3.721         3.318  0.600 (fail)  1.674 (fail)
+lane_clk0  shift  tt_025C_1v80  230    1.592     2.072         1.855  0.313         1.168 (fail)
+lane_clk0  shift  ff_n40C_1v95  230    1.024     1.328         1.190  0.196         0.826 (fail)
+lane_clk1  func   ss_100C_1v60  230    3.894     4.559         4.242  0.256         2.904 (fail)
+lane_clk1  func   tt_025C_1v80  230    2.244     2.629         2.445  0.148         2.033 (fail)
+lane_clk1  func   ff_n40C_1v95  230    1.421     1.664         1.547  0.094         1.450 (fail)
+lane_clk1  shift  ss_100C_1v60  230    3.894     4.559         4.242  0.256         2.904 (fail)
+lane_clk1  shift  tt_025C_1v80  230    2.244     2.629         2.445  0.148         2.033 (fail)
+lane_clk1  shift  ff_n40C_1v95  230    1.421     1.664         1.547  0.094         1.450 (fail)
+lane_clk2  func   ss_100C_1v60  230    3.113     3.889         3.538  0.448         1.923 (fail)
+lane_clk2  func   tt_025C_1v80  230    1.759     2.196         1.996  0.252         1.329 (fail)
+lane_clk2  func   ff_n40C_1v95  230    1.124     1.410         1.279  0.167         0.936 (fail)
+lane_clk2  shift  ss_100C_1v60  230    3.113     3.889         3.538  0.448         1.923 (fail)
+lane_clk2  shift  tt_025C_1v80  230    1.759     2.196         1.996  0.252         1.329 (fail)
+lane_clk2  shift  ff_n40C_1v95  230    1.124     1.410         1.279  0.167         0.936 (fail)
+lane_clk3  func   ss_100C_1v60  230    3.470     4.324         3.952  0.489         2.341 (fail)
+lane_clk3  func   tt_025C_1v80  230    1.976     2.437         2.234  0.254         1.625 (fail)
+lane_clk3  func   ff_n40C_1v95  230    1.250     1.534         1.410  0.152         1.140 (fail)
+lane_clk3  shift  ss_100C_1v60  230    3.470     4.324         3.952  0.489         2.341 (fail)
+lane_clk3  shift  tt_025C_1v80  230    1.976     2.437         2.234  0.254         1.625 (fail)
+lane_clk3  shift  ff_n40C_1v95  230    1.250     1.534         1.410  0.152         1.140 (fail)
+reg_clk    func   ss_100C_1v60  1368   2.788     3.845         3.247  0.763         0.823 (fail)
+reg_clk    func   tt_025C_1v80  1368   1.564     2.142         1.816  0.414         0.539
+reg_clk    func   ff_n40C_1v95  1368   1.031     1.394         1.193  0.254         0.390
+reg_clk    shift  ss_100C_1v60  1368   2.788     3.845         3.247  0.763         0.823 (fail)
+reg_clk    shift  tt_025C_1v80  1368   1.564     2.142         1.816  0.414         0.539
+reg_clk    shift  ff_n40C_1v95  1368   1.031     1.394         1.193  0.254         0.390
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 
 Balance figure
@@ -69,9 +69,9 @@ insertion delay in functional mode, and the core_clk port budgets count from it.
 ============  =============================
 Corner        Mean core_clk insertion delay
 ============  =============================
-ss_100C_1v60  5.141
-tt_025C_1v80  2.843
-ff_n40C_1v95  1.825
+ss_100C_1v60  5.140
+tt_025C_1v80  2.840
+ff_n40C_1v95  1.822
 ============  =============================
 
 Gray-coded pointers
@@ -85,22 +85,22 @@ core_clk and the read pointer into the lane clock.
 =================  =====  ========  ========  ========  =========  =========  =========
 Bus                Mode   Delay ss  Delay tt  Delay ff  Spread ss  Spread tt  Spread ff
 =================  =====  ========  ========  ========  =========  =========  =========
-lane0 wr_ptr_gray  func   0.909     0.465     0.304     0.497      0.273      0.180
-lane0 wr_ptr_gray  shift  0.909     0.465     0.304     0.497      0.273      0.180
-lane0 rd_ptr_gray  func   1.070     0.510     0.305     0.718      0.362      0.225
-lane0 rd_ptr_gray  shift  1.070     0.510     0.305     0.718      0.362      0.225
-lane1 wr_ptr_gray  func   0.913     0.464     0.301     0.609      0.337      0.218
-lane1 wr_ptr_gray  shift  0.913     0.464     0.301     0.609      0.337      0.218
-lane1 rd_ptr_gray  func   1.060     0.524     0.320     0.770      0.417      0.270
-lane1 rd_ptr_gray  shift  1.060     0.524     0.320     0.770      0.417      0.270
-lane2 wr_ptr_gray  func   0.932     0.481     0.314     0.537      0.300      0.198
-lane2 wr_ptr_gray  shift  0.932     0.481     0.314     0.537      0.300      0.198
-lane2 rd_ptr_gray  func   1.078     0.550     0.344     0.905      0.498      0.326
-lane2 rd_ptr_gray  shift  1.078     0.550     0.344     0.905      0.498      0.326
-lane3 wr_ptr_gray  func   0.933     0.480     0.314     0.586      0.327      0.213
-lane3 wr_ptr_gray  shift  0.933     0.480     0.314     0.586      0.327      0.213
-lane3 rd_ptr_gray  func   1.283     0.622     0.381     0.875      0.456      0.296
-lane3 rd_ptr_gray  shift  1.283     0.622     0.381     0.875      0.456      0.296
+lane0 wr_ptr_gray  func   0.913     0.468     0.306     0.496      0.273      0.180
+lane0 wr_ptr_gray  shift  0.913     0.468     0.306     0.496      0.273      0.180
+lane0 rd_ptr_gray  func   1.073     0.510     0.305     0.730      0.366      0.225
+lane0 rd_ptr_gray  shift  1.073     0.510     0.305     0.730      0.366      0.225
+lane1 wr_ptr_gray  func   0.919     0.468     0.304     0.627      0.349      0.225
+lane1 wr_ptr_gray  shift  0.919     0.468     0.304     0.627      0.349      0.225
+lane1 rd_ptr_gray  func   1.061     0.524     0.320     0.757      0.411      0.266
+lane1 rd_ptr_gray  shift  1.061     0.524     0.320     0.757      0.411      0.266
+lane2 wr_ptr_gray  func   0.934     0.482     0.315     0.534      0.298      0.197
+lane2 wr_ptr_gray  shift  0.934     0.482     0.315     0.534      0.298      0.197
+lane2 rd_ptr_gray  func   1.081     0.553     0.346     0.915      0.505      0.331
+lane2 rd_ptr_gray  shift  1.081     0.553     0.346     0.915      0.505      0.331
+lane3 wr_ptr_gray  func   0.930     0.478     0.312     0.582      0.324      0.211
+lane3 wr_ptr_gray  shift  0.930     0.478     0.312     0.582      0.324      0.211
+lane3 rd_ptr_gray  func   1.289     0.626     0.383     0.887      0.467      0.303
+lane3 rd_ptr_gray  shift  1.289     0.626     0.383     0.887      0.467      0.303
 =================  =====  ========  ========  ========  =========  =========  =========
 
 Capture registers against clk1
@@ -114,24 +114,24 @@ hold dout1.
 ====  =====  =======  =======  =======
 Bank  Mode   Lead ss  Lead tt  Lead ff
 ====  =====  =======  =======  =======
-0     func   0.293    0.148    0.088
-0     shift  0.293    0.148    0.088
-1     func   0.283    0.144    0.087
-1     shift  0.283    0.144    0.087
-2     func   0.289    0.146    0.087
-2     shift  0.289    0.146    0.087
-3     func   0.285    0.145    0.088
-3     shift  0.285    0.145    0.088
+0     func   0.291    0.147    0.087
+0     shift  0.291    0.147    0.087
+1     func   0.280    0.143    0.087
+1     shift  0.280    0.143    0.087
+2     func   0.288    0.145    0.087
+2     shift  0.288    0.145    0.087
+3     func   0.286    0.145    0.088
+3     shift  0.286    0.145    0.088
 4     func   0.281    0.144    0.088
 4     shift  0.281    0.144    0.088
-5     func   0.286    0.146    0.089
-5     shift  0.286    0.146    0.089
-6     func   0.290    0.148    0.090
-6     shift  0.290    0.148    0.090
-7     func   0.322    0.165    0.101
-7     shift  0.322    0.165    0.101
-8     func   0.290    0.147    0.090
-8     shift  0.290    0.147    0.090
-9     func   0.302    0.153    0.091
-9     shift  0.302    0.153    0.091
+5     func   0.280    0.143    0.087
+5     shift  0.280    0.143    0.087
+6     func   0.292    0.148    0.090
+6     shift  0.292    0.148    0.090
+7     func   0.317    0.163    0.100
+7     shift  0.317    0.163    0.100
+8     func   0.289    0.147    0.090
+8     shift  0.289    0.147    0.090
+9     func   0.304    0.153    0.092
+9     shift  0.304    0.153    0.092
 ====  =====  =======  =======  =======

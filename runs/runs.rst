@@ -38,6 +38,7 @@ cts-fish   d8ed6a4   clock tree    +0.156 / 0 ns (CTS)    +0.033 ns  n/a       3
 route-6    d8ed6a4   sign-off      -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  route-6.rst
 release    d8ed6a4   --release     -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  release-1.0.rst
 place-17   d8ed6a4   detail place  -6.712 / -257.6 ns     +0.073 ns  not run   3.582  n/a     place-17.rst
+eco-1      d8ed6a4   sign-off      -5.761 / -268.2 ns     -0.173 ns  61,372    3.527  80,394  eco-1.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -57,6 +58,9 @@ packer, synthesized without FSM recoding, whose last RTL change is d8ed6a4,
 and the flow of 25dedcb; route-6's hold is at ff_n40C_1v95, its setup TNS is
 sign-off's sum of the missing endpoints' slack, and its area is the design
 area at the clock tree.
+
+eco-1 is route-6's detailed route through the ECO stage, whose repairs now run
+under overflow; its area is sign-off's cell and macro area.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),
