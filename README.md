@@ -9,33 +9,34 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![routed layout](runs/routed.png)
 
-**The block is not signed off.** Release 1.0 hands over the best routed
-layout, run route-6, whose sign-off run gives SIGNOFF OPEN: the band between
-the macro rows lacks tracks for the west-east traffic, so the route
-overflows, and routing, DRC, LVS, antennas, timing, slew and the clock
-targets stay open. Figures below come from route-6, built under make from
-the RTL of commit d8ed6a4 and the flow of commit 25dedcb, except where a row
-names a test.
+**The block is not signed off.** The band between the macro rows lacks
+tracks for the west-east traffic, so the global route overflows, and
+routing, DRC, LVS, antennas, timing, slew and the clock targets stay open.
+Figures below come from run eco-1: route-6's layout, built under make from
+the RTL of commit d8ed6a4, through the ECO stage of commit e258446, which
+repairs the routed layout. Release 1.0 hands over route-6 itself. Rows that
+name a test come from that test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -8.407 ns (func), -2.016 ns (shift, recovery); +0.937 and +3.146 ns at tt and ff | route-6 |
-| Hold at every corner | met | WNS -1.533 / -0.106 / -0.094 ns (func) and -3.984 / -2.217 / -1.418 ns (shift) at ss / tt / ff | route-6 |
+| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -5.761 ns (func), -4.456 ns (shift, recovery); +2.595 and +3.615 ns at tt and ff | eco-1 |
+| Hold at every corner | met | WNS -1.590 / -0.164 / -0.173 ns (func) and -4.037 / -2.240 / -1.434 ns (shift) at ss / tt / ff | eco-1 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
 | Read to LLR port | 12 cycles | 12 cycles at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
 | Starting utilization | 45% | 44.4% | floorplan check, place-16 |
 | Band density at the start of placement | below 60% | 58.2% | floorplan check, place-16 |
 | Outline | 1.4:1, frozen | 2,437.08 x 1,740.80 um (4.242 mm2), 1.400:1 | place-16 |
 | Cells | about 38,000 | 44,956 after synthesis (0.482 mm2 of cells) | synthesis |
-| Core insertion delay and skew | 3.0 ns, 0.6 ns | 7.067 ns, 2.157 ns at ss (4.59 ns at the tree stage) | route-6, cts-fishbone |
-| Lane clock skew | 0.5 ns | 0.599, 0.247, 0.459 and 0.487 ns at ss | route-6 |
-| Clock-path slew | 0.75 ns (SDC) | up to 4.002 ns (core_clk) at ss | route-6 |
-| Capture register lead on clk1 | 50 ps | at least 0.281 ns at ss and 0.087 ns at ff | route-6 |
-| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.283 ns and 0.905 ns over the eight buses at ss | route-6 |
-| Routing on met1 to met4 | no overflow, no violation | global overflow 61,372; 36,260 router markers; 65,280 DRC violations | route-6 |
-| LVS | clean | 1,339 shorts, 75,843 wires on the SRAMs' inner met1 | route-6 |
-| Antennas | none | 766 nets | route-6 |
-| Static IR drop | 3% per rail | 0.47% (7.6 mV) at 110.54 mW, fed at the met5 block pins (estimate) | route-6 |
+| Core insertion delay and skew | 3.0 ns, 0.6 ns | 6.967 ns, 2.072 ns at ss (4.59 ns at the tree stage) | eco-1, cts-fishbone |
+| Lane clock skew | 0.5 ns | 0.600, 0.256, 0.448 and 0.489 ns at ss | eco-1 |
+| Clock-path slew | 0.75 ns (SDC) | up to 3.735 ns (core_clk) at ss | eco-1 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 1,686 slew and 88 capacitance misses at ss; 178 ports without a buffer | eco-1 |
+| Capture register lead on clk1 | 50 ps | at least 0.280 ns at ss and 0.087 ns at ff | eco-1 |
+| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.289 ns and 0.915 ns over the eight buses at ss | eco-1 |
+| Routing on met1 to met4 | no overflow, no violation | global overflow 61,372; 38,556 router faults; 80,394 DRC violations | eco-1 |
+| LVS | clean | 1,469 shorts, 89,049 wires on the SRAMs' inner met1 | eco-1 |
+| Antennas | none | 702 nets | eco-1 |
+| Static IR drop | 3% per rail | 0.47% (7.5 mV) at 110.49 mW, fed at the met5 block pins (estimate) | eco-1 |
 
 The cell count is above the specification's figure while the cell area
 matches the plan. Two demappers would come nearer 38,000 cells but miss the
@@ -54,8 +55,10 @@ checks at two, four and six demappers, the four-state reset check, the scan
 shift through all twelve chains of the final netlist, constraints for both
 modes, the equivalence of the final and synthesized netlists, and sign-off's
 rtl, structure, crossings, placement, macros, grid, power and IR checks. The
-flow runs under make from synthesis through an ECO stage to GDS and sign-off,
-and `make handoff` builds every hand-off view with its own check.
+flow runs under make from synthesis through an ECO stage, which repairs the
+routed layout on its extracted parasitics, to GDS and sign-off, and `make
+handoff` builds every hand-off view with its own check ("hand-off check: 0
+findings" on eco-1).
 
 The RTL was frozen at 381718a with the outline, and the freeze moved to
 d8ed6a4 for one reasoned change, whose reason is route-5's global overflow of
@@ -79,28 +82,40 @@ tree now uses, and passed on the same netlist once the model was added
 (b4c8461). Its latency, four-state reset and floorplan checks passed, and its
 clock report failed on the figures above.
 
-Release 1.0 is commit 0e9b721, the route-6 layout with its records; later
-commits add only the release record and this text. `signoff run
-signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23 checks
-passed: under the release bars the seven open checks (routing, antenna, DRC,
-LVS, slack, clocks, electrical) fail with the figures below, and the record
-check passed against runs/signoff.csv (runs/release-1.0.rst). The clean
-clone's commit 25dedcb has the same RTL, constraints and flow as the release
-commit. `make handoff` gave "hand-off check: 0 findings" on the project's
-build of that layout and again in the clean clone, brought to c0e9b31, whose
-RTL, constraints and flow are the release commit's.
+Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
+run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
+checks passed: under the release bars the seven open checks (routing,
+antenna, DRC, LVS, slack, clocks, electrical) failed with route-6's figures,
+and the record check passed against that commit's runs/signoff.csv
+(runs/release-1.0.rst). `make handoff` gave "hand-off check: 0 findings" on
+route-6 in the project's build and in the clean clone. The flow has since
+gained the ECO stage's repairs, so a build of the current commit gives eco-1,
+not the release's layout.
 
 Open, each with its figure in signoff/pending:
 
-- Routing. Three attempts are recorded (runs/route-4.rst, runs/route-5.rst,
-  runs/route-6.rst). The last one lowered the global overflow from 73,314 to
-  61,372, and the worst vertical line of the band from 108.8% to 95.5% of the
-  router's free tracks, but 87% of the overflow still lies over the macros,
-  from nets that the full band pushes out. Repair, antenna repair and the ECO
-  wait for a route without overflow, so the layout carries detoured nets with
-  up to 9.8 ns of slew, 766 antenna nets, shorts and spacing faults.
-- Timing. Setup misses at ss in func (-8.407 ns in the walker) and in shift
-  (reset recovery), and hold misses at every corner, all on detoured nets.
+- Routing. Four attempts are recorded (runs/route-4.rst, runs/route-5.rst,
+  runs/route-6.rst, runs/place-17.rst). route-6 lowered the global overflow
+  from 73,314 to 61,372, and the worst vertical line of the band from 108.8%
+  to 95.5% of the router's free tracks, but 87% of the overflow still lies
+  over the macros. place-17 moved the cells of the nets that cross a macro
+  into the band, which cut those nets from 604 to 100 and pushed the band's
+  worst line to 140%. The band's only horizontal layers are met1 and met3,
+  met3 has 487 tracks across it, and 745 to 1,053 placed nets cross each line
+  east of x = 1,200 um, most of them the east units' own nets. The band
+  therefore routes only with much less west-east wire or a taller band, and
+  the frozen outline allows no taller band. Antenna repair waits for a route
+  without overflow.
+- Timing. Three repair attempts are recorded: at global route on route-3 and
+  route-5, and the ECO stage on the routed layout (runs/eco-1.rst), which took
+  func setup at ss from -8.407 to -5.761 ns and its missing endpoints from 532
+  to 247. Every remaining miss lies on detoured nets. The ECO times func mode
+  only, so the reset recovery in shift (-4.456 ns) and the scan input holds
+  (-4.037 ns) were not repaired, and the lane input hold at ss (-1.590 ns) is
+  not seen in the flow's session.
+- Electrical. The ECO halved the slew misses to 1,686 at ss, with 88
+  capacitance misses on buffers of detoured nets. 178 ports meet logic with
+  no buffer between, since the flow inserted no port buffers.
 - Clock trees. The spine with ribs and leaf cells gives 4.59 ns at the tree
   stage (runs/cts-fishbone.rst) and 7.067 ns with 2.157 ns of skew once routed
   through the overflow without its spacing rule (design review row D6),
