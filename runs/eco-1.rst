@@ -104,9 +104,11 @@ three grew:
   the grant queue), whose net was routed again, fell from -2.016 to -4.456 ns,
   and the scan input holds in shift (scan_in[5], -4.037 ns) were not seen.
 * Hold at ss on the lane inputs (lane_data1[2], -1.590 ns) was not seen
-  either. The session's worst hold was -0.090 ns at the fast corner, so its
-  slow-corner input checks differ from sign-off's, and the cause was not
-  found in this run.
+  either. The session's worst hold was -0.090 ns. While reading its SPEF it
+  warned more than 1,000 times that a node of a clock net named like its
+  driving cell was not found (`STA-1652 ... pin core_clk_root_buffer:352 not
+  found`), so its clock arrivals are likely shorter than sign-off's. This was
+  not checked further in this run.
 * The write address into bank 1 misses hold by 0.173 ns at ff after it was
   routed again.
 * Capacitance misses rose from 66 to 88, on long-wire buffers that
