@@ -70,17 +70,16 @@ review stands in doc/design_review.rst (rows V1 to V5 and W1 to W9). The
 outline is unchanged: a die of 2,437.08 x 1,740.80 um and a core of 2,396.60 x
 1,697.28 um.
 
-`make signoff` was run from a clean clone with an empty HOME and 6 threads.
-It started empty on commit 35df827. When the global route script changed
-(91af254) it went on from the stages that content hashes left valid, and it
-was brought to commit 25dedcb before detailed routing, so that the ECO
-stage's pass-through and a fix of the floorplan check applied. Its sign-off
-run gave SIGNOFF OPEN with every figure equal to the project's build of
-route-6 (sign-off's report.json differs only in the bench's run time). Its
-scan shift failed on a missing simulation model of sdlclkp_4, which the clock
-tree now uses, and passed on the same netlist once the model was added
-(b4c8461). Its latency, four-state reset and floorplan checks passed, and its
-clock report failed on the figures above.
+`make signoff` was run from a clean clone with an empty HOME and 8 threads.
+It started empty on commit b787c08 and was brought to e258446 during its
+global route, before the ECO stage, whose script was the only change. It
+rebuilt eco-1 and gave SIGNOFF OPEN with 21 checks passed (its lock check had
+no lock folder beside the clone to compare). Its report.json equals the
+project build's except for the bench's run time and file paths, and its
+runs/signoff.csv and clock report are identical. Its scan shift through all
+twelve chains, latency, four-state reset and floorplan checks passed, and its
+clock report failed on the figures above. It took 2 h 45 min beside other
+runs. An earlier clean run reproduced route-6 (runs/release-1.0.rst).
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
