@@ -39,6 +39,7 @@ route-6    d8ed6a4   sign-off      -8.407 / -809 ns       -0.094 ns  61,372    3
 release    d8ed6a4   --release     -8.407 / -809 ns       -0.094 ns  61,372    3.539  65,280  release-1.0.rst
 place-17   d8ed6a4   detail place  -6.712 / -257.6 ns     +0.073 ns  not run   3.582  n/a     place-17.rst
 eco-1      d8ed6a4   sign-off      -5.761 / -268.2 ns     -0.173 ns  61,372    3.527  80,394  eco-1.rst
+eco-2      d8ed6a4   sign-off      -8.888 / -574.8 ns     -0.175 ns  61,372    n/a    n/a     eco-2.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -61,6 +62,9 @@ area at the clock tree.
 
 eco-1 is route-6's detailed route through the ECO stage, whose repairs now run
 under overflow; its area is sign-off's cell and macro area.
+
+eco-2 is eco-1 with port buffers, an experiment judged by sign-off's slack and
+electrical checks only; its change is not part of the flow.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),

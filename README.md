@@ -114,7 +114,10 @@ Open, each with its figure in signoff/pending:
   not seen in the flow's session.
 - Electrical. The ECO halved the slew misses to 1,686 at ss, with 88
   capacitance misses on buffers of detoured nets. 178 ports meet logic with
-  no buffer between, since the flow inserted no port buffers.
+  no buffer between, since the flow inserts no port buffers. Port buffers in
+  the ECO stage cleared that item (runs/eco-2.rst), but that run's new route
+  lost 3.1 ns of setup, so they are not in the flow yet. They belong in the
+  placement repair stage.
 - Clock trees. The spine with ribs and leaf cells gives 4.59 ns at the tree
   stage (runs/cts-fishbone.rst) and 7.067 ns with 2.157 ns of skew once routed
   through the overflow without its spacing rule (design review row D6),
