@@ -110,8 +110,9 @@ Open, each with its figure in signoff/pending:
   func setup at ss from -8.407 to -5.761 ns and its missing endpoints from 532
   to 247. Every remaining miss lies on detoured nets. The ECO times func mode
   only, so the reset recovery in shift (-4.456 ns) and the scan input holds
-  (-4.037 ns) were not repaired, and the lane input hold at ss (-1.590 ns) is
-  not seen in the flow's session.
+  (-4.037 ns) were not repaired. The lane input hold at ss (-1.590 ns) is not
+  seen in the ECO's session, probably because its SPEF lost nodes of clock
+  nets named like their drivers (runs/eco-1.rst).
 - Electrical. The ECO halved the slew misses to 1,686 at ss, with 88
   capacitance misses on buffers of detoured nets. 178 ports meet logic with
   no buffer between, since the flow inserts no port buffers. Port buffers in
@@ -119,9 +120,9 @@ Open, each with its figure in signoff/pending:
   lost 3.1 ns of setup, so they are not in the flow yet. They belong in the
   placement repair stage.
 - Clock trees. The spine with ribs and leaf cells gives 4.59 ns at the tree
-  stage (runs/cts-fishbone.rst) and 7.067 ns with 2.157 ns of skew once routed
+  stage (runs/cts-fishbone.rst) and 6.967 ns with 2.072 ns of skew once routed
   through the overflow without its spacing rule (design review row D6),
-  against 3.0 ns and 0.6 ns. Its clock-path slew reaches 4.002 ns.
+  against 3.0 ns and 0.6 ns. Its clock-path slew reaches 3.735 ns.
 - Unit fences. The placer's regions diverge on this floorplan (GPL-0305), so
   the units' slabs steer placement by where their cells start rather than
   fencing them. The band holds 58.2%, but the small west slabs reach 65% to
