@@ -216,10 +216,14 @@ runs, and a run marked as not built or not run has no result yet.
        to 95.5% of the router's free tracks and the global overflow from
        73,314 to 61,372, 87% of it over the macros. Density settings do not
        help, since overflow follows wire length (runs/route-3.rst), nor do
-       the channel openings (runs/route-4.rst).
+       the channel openings (runs/route-4.rst), nor moving the cells of nets
+       across a macro into the band, which raised the worst line to 140%
+       (runs/place-17.rst). met3 has 487 tracks across the band and most
+       crossing nets are the east units' own, so the band needs much less
+       west-east wire or more height.
      - runs/route-1.rst, runs/route-3.rst, runs/route-4.rst,
-       runs/place-16.rst and runs/route-6.rst (band lines at detailed
-       placement and global route, overflow by region)
+       runs/place-16.rst, runs/route-6.rst and runs/place-17.rst (band lines
+       at detailed placement and global route, overflow by region and net)
    * - D5
      - A bank's clk0 and clk1 lie on opposite edges of the macro, and banks 4
        and 9 read from the east row end, so both clock pins of a bank cannot
