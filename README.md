@@ -14,8 +14,9 @@ tracks for the west-east traffic, so the global route overflows, and
 routing, DRC, LVS, antennas, timing, slew and the clock targets stay open.
 Figures below come from run eco-1: route-6's layout, built under make from
 the RTL of commit d8ed6a4, through the ECO stage of commit e258446, which
-repairs the routed layout. Release 1.0 hands over route-6 itself. Rows that
-name a test come from that test.
+repairs the routed layout. Later commits change only records and documents.
+Release 1.0 hands over route-6 itself. Rows that name a test come from that
+test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
