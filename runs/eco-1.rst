@@ -59,9 +59,9 @@ Routing
 -------
 
 The incremental global route kept the overflow. Detailed routing of every net
-from it, bounded to one iteration after the first as in the routing stage, ran
-for 56 minutes beside another run and ended with 247,475 markers (route-6:
-198,801) and 4.65 m of wire. The checker and the kit deck find more faults
+from it, bounded to one iteration after the first as in the routing stage,
+ended with 247,475 markers (route-6: 198,801) and 4.65 m of wire. The whole
+stage took 56 minutes beside another run. The checker and the kit deck find more faults
 than on route-6, since every net was routed again in two iterations, while
 route-6's wires were the same two iterations on guides without the repairs.
 
