@@ -21,7 +21,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SIGNOFF := signoff/raritan_dmr.toml
 PLACED ?= $(FLOW_DIR)/3_4_detail_place.odb
 
-.PHONY: synth floorplan global-place place cts route final gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
+.PHONY: synth floorplan global-place place cts route final eco-route gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -30,6 +30,8 @@ place: $(FLOW_DIR)/3_4_detail_place.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 route: $(FLOW_DIR)/5_2_detail_route.odb
 final: $(FLOW_DIR)/6_final.odb
+# the second ECO round, out of the chain while the router stops on DRT-1010 (runs/eco-4.rst)
+eco-route: $(FLOW_DIR)/5_4_eco_route.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # run-time views of the SRAM
@@ -81,7 +83,9 @@ $(STAMPS)/5_1_global_route: $(FLOW_DIR)/4_1_cts.odb $(BAND_CAPACITY) flow/global
 	$(stamp)
 $(STAMPS)/5_2_detail_route: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/5_3_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/route_layers.tcl $(COMMON) FORCE
+$(STAMPS)/5_3_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/5_4_eco_route: $(FLOW_DIR)/5_3_eco.odb flow/eco_route.tcl flow/eco_common.tcl flow/route_layers.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/6_final: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl $(COMMON) FORCE
 	$(stamp)
@@ -131,6 +135,8 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route
 	$(call stage,detail_route,$(FLOW_DIR)/5_1_global_route.odb)
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call stage,eco,$(FLOW_DIR)/5_2_detail_route.odb)
+$(FLOW_DIR)/5_4_eco_route.odb: $(STAMPS)/5_4_eco_route
+	$(call stage,eco_route,$(FLOW_DIR)/5_3_eco.odb)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final
 	$(call stage,final,$(FLOW_DIR)/5_3_eco.odb)
 

@@ -7,8 +7,8 @@ lane PHYs on its west edge, and has its clocks, resets, register port and test
 pins on its south edge. The function at the ports and the register map are
 given in the Interface document, and the floorplan and clock tree in the Plan.
 
-The block is not signed off. Its latest routed layout (run eco-1, the layout
-of route-6 repaired by the ECO stage) overflows the global router, and
+The block is not signed off. Its latest routed layout (run eco-3p, the layout
+of route-6 repaired and routed again by the ECO stage) overflows the global router, and
 sign-off ends SIGNOFF OPEN with routing, DRC, LVS, antennas, timing, the clock
 targets and the electrical limits open (section Open items). Every view that this document describes is built from that
 layout, so it shows the block's outline, pins and power as they will stay,
@@ -22,7 +22,7 @@ the south-west corner. Signals use met1 to met4 and the block obstructs met1 to
 met4 over its whole area. Every signal pin lies on the outline, on met3 on the
 west and east edges and on met2 on the south edge. Positions are pin centres
 along the edge, in um from the south-west corner, as built in route-6 and
-kept by eco-1.
+kept by eco-3p.
 
 =====  ======================================  =====  =====  ======================
 Edge   Pins                                    Count  Layer  Position (um)
@@ -67,17 +67,17 @@ the block's registers rather than from the pin, so the chip's tree must deliver
 core_clk to the three blocks with equal mean arrivals, and reg_clk to the
 block and the control processor likewise. Any difference comes out of the port
 budgets. The figures to balance to are the means of the Clock report on
-eco-1, in functional mode:
+eco-3p, in functional mode:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-core_clk       5.140 ns      2.840 ns      1.822 ns
-reg_clk        3.247 ns      1.816 ns      1.193 ns
+core_clk       5.141 ns      2.839 ns      1.821 ns
+reg_clk        3.207 ns      1.798 ns      1.182 ns
 =============  ============  ============  ============
 
-These means belong to a tree that misses its limits (6.967 ns of insertion
-delay and 2.072 ns of skew on core_clk at ss), so they will fall when the tree
+These means belong to a tree that misses its limits (8.207 ns of insertion
+delay and 3.290 ns of skew on core_clk at ss), so they will fall when the tree
 is rebuilt, and the chip must take the figures of the signed-off report. The
 lane budgets count from the lane clock at its pin and need no balancing.
 
@@ -178,7 +178,7 @@ ends or from above.
 The static drop inside the block must stay within 3% per rail, counting each
 macro at 5 mW. This 3% is the block's own share and counts from the ends of its
 met5 straps, so the chip's drop up to those points adds to it. Sign-off on
-eco-1 gives 0.47% (7.5 mV) at 110.49 mW, of which 91.60 mW is in the macros,
+eco-3p gives 0.47% (7.5 mV) at 110.48 mW, of which 91.60 mW is in the macros,
 with every strap fed at its ends. This figure is an estimate, because the
 macros' power is the specification's 5 mW each and their timing rests on a
 typical-only view, and the logic's power comes from the parasitics of a
@@ -243,35 +243,35 @@ leads, the power and the IR drop.
 Open items
 ----------
 
-The block is not signed off. Each item below is open on eco-1 and stands in
+The block is not signed off. Each item below is open on eco-3p and stands in
 signoff/pending with its figure.
 
 ======================  =======================================================================
-Item                    Figure on eco-1
+Item                    Figure on eco-3p
 ======================  =======================================================================
-routing                 global overflow 61,372; 247,475 markers after one detailed routing
+routing                 global overflow 61,372; 300,286 markers after one detailed routing
                         iteration after the first; the band lacks tracks for the west-east
                         traffic
-DRC                     80,394 violations, most of them met1 (37,940) and met2 (18,406) spacing
-LVS                     1,469 shorts and 89,049 wires touching the SRAMs' inner met1
-antenna                 702 nets
-setup                   -5.761 ns in func at ss_100C_1v60 (247 endpoints); recovery -4.456 ns
+DRC                     95,277 violations, most of them met1 (43,519) and met2 (21,542) spacing
+LVS                     1,398 shorts and 109,240 wires touching the SRAMs' inner met1
+antenna                 284 nets
+setup                   -7.898 ns in func at ss_100C_1v60 (245 endpoints); recovery -2.499 ns
                         in shift
-hold                    -1.590 ns (func) and -4.037 ns (shift) at ss_100C_1v60, -0.173 ns and
-                        -1.434 ns at ff_n40C_1v95
-core_clk tree           insertion 6.967 ns against 3.0 ns and skew 2.072 ns against 0.6 ns at
-                        ss_100C_1v60; clock-path slew 3.735 ns against 0.75 ns
-lane and reg_clk trees  lane_clk0 skew 0.600 ns against 0.5 ns; clock-path slew up to 2.904 ns
-                        (lane_clk1) and 0.823 ns (reg_clk) against 0.75 ns at ss_100C_1v60
-port registers          core_clk port-register skew 0.609 ns at ss_100C_1v60 against 0.5 ns
-electrical              1,686 pins over the slew limit and 88 over the capacitance limit at
-                        ss_100C_1v60; 178 ports meet logic without a buffer
+hold                    -0.986 ns at ss_100C_1v60, -1.054 ns at tt_025C_1v80 and -0.808 ns at
+                        ff_n40C_1v95 in both modes, on the write data into bank 5
+core_clk tree           insertion 8.207 ns against 3.0 ns and skew 3.290 ns against 0.6 ns at
+                        ss_100C_1v60; clock-path slew 6.750 ns against 0.75 ns
+lane and reg_clk trees  lane_clk0 skew 0.608 ns against 0.5 ns; clock-path slew up to 3.262 ns
+                        (lane_clk2) and 0.789 ns (reg_clk) against 0.75 ns at ss_100C_1v60
+port registers          core_clk port-register skew 0.601 ns at ss_100C_1v60 against 0.5 ns
+electrical              1,895 pins over the slew limit and 101 over the capacitance limit at
+                        ss_100C_1v60
 size                    44,956 cells after synthesis against the specification's 38,000
 ======================  =======================================================================
 
-The Gray buses meet their limits on eco-1, with at most 1.289 ns of delay
-against 5.0 ns and 0.915 ns of spread against 1.5 ns over the eight buses, and
-every bank's capture registers lead clk1 by at least 0.280 ns at ss_100C_1v60
+The Gray buses meet their limits on eco-3p, with at most 1.292 ns of delay
+against 5.0 ns and 0.885 ns of spread against 1.5 ns over the eight buses, and
+every bank's capture registers lead clk1 by at least 0.279 ns at ss_100C_1v60
 and 0.087 ns at ff_n40C_1v95, against 0.05 ns.
 
 Software notes

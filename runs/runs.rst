@@ -40,6 +40,9 @@ release    d8ed6a4   --release     -8.407 / -809 ns       -0.094 ns  61,372    3
 place-17   d8ed6a4   detail place  -6.712 / -257.6 ns     +0.073 ns  not run   3.582  n/a     place-17.rst
 eco-1      d8ed6a4   sign-off      -5.761 / -268.2 ns     -0.173 ns  61,372    3.527  80,394  eco-1.rst
 eco-2      d8ed6a4   sign-off      -8.888 / -574.8 ns     -0.175 ns  61,372    n/a    n/a     eco-2.rst
+eco-3      d8ed6a4   sign-off      -8.040 / -414.0 ns     -0.646 ns  61,372    3.532  93,880  eco-3.rst
+eco-3p     d8ed6a4   sign-off      -7.898 / -432.4 ns     -0.808 ns  61,372    3.534  95,277  eco-3.rst
+eco-4      d8ed6a4   ECO round 2   stopped (DRT-1010)     n/a        61,372    n/a    n/a     eco-4.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -65,6 +68,14 @@ under overflow; its area is sign-off's cell and macro area.
 
 eco-2 is eco-1 with port buffers, an experiment judged by sign-off's slack and
 electrical checks only; its change is not part of the flow.
+
+eco-3 and eco-3p are route-6's detailed route through the first ECO round with
+the session's clock parasitics mended, antenna diodes and shift-mode repairs,
+without and with port buffers; eco-3p's round is the flow's. Hold is at
+ff_n40C_1v95 and area is sign-off's cell and macro area.
+
+eco-4 is a second ECO round on eco-3p's layout, which stopped in the detailed
+router's tenth attempt; it is not in the flow's chain.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),

@@ -1,0 +1,202 @@
+# steps shared by the ECO stages (flow/eco.tcl, flow/eco_route.tcl)
+set ::clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+source flow/route_layers.tcl
+
+# under global overflow the detailed route is bounded as in the routing stage, so
+# that the repaired layout with its violations reaches sign-off
+set ::route_bound {}
+set congestion_report $::env(FLOW_DIR)/logs/5_1_congestion.rpt
+if { [file exists $congestion_report] && [file size $congestion_report] > 0 } {
+  puts "the global route overflows ($congestion_report): detailed route bounded to one iteration"
+  set ::route_bound {-droute_end_iter 1}
+}
+
+# parasitics of the routed layout
+# the repairs read them from SPEF, with maximum RC at the slow corner and minimum RC at
+# the fast one; the technology LEF gives no via resistance, so each cut takes the
+# kit's figure in ohms
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+# a net that bears the name of an instance, as the clock tree's nets and buffers do,
+# loses its inner nodes when the SPEF is read back (STA-1652: the reader takes
+# "net:node" for a pin of the instance), and the clock latency then came out
+# 1.5 to 3 ns short (runs/eco-3.rst). Such nets take a suffix while the
+# parasitics are written and read, and their own names again after.
+proc read_routed_parasitics { step } {
+  set block [ord::get_db_block]
+  set renamed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] ne "NULL" } {
+      $net rename "${name}__spef"
+      lappend renamed $net $name
+    }
+  }
+  puts "nets renamed for the parasitics: [expr {[llength $renamed] / 2}]"
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner model} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$model.calibre
+    set spef [file rootname $::env(STAGE_OUTPUT)]_${step}_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+  foreach {net name} $renamed {
+    $net rename $name
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# antennas of the input route
+# each gate pin that breaks a rule on the input route gets a diode beside it, placed
+# with the repairs' new cells, inside its gate's fence (runs/eco-3.rst)
+proc antenna_pins { report_file } {
+  check_antennas -report_file $report_file
+  set pins {}
+  set pin {}
+  set report [open $report_file]
+  while { [gets $report line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> name] } {
+      set pin $name
+    } elseif { [string match {*(VIOLATED)*} $line] && $pin ne "" } {
+      dict set pins $pin 1
+    }
+  }
+  close $report
+  if { [dict size $pins] == 0 && [file size $report_file] > 0 } {
+    error "no violating pin read from $report_file"
+  }
+  return $pins
+}
+
+proc insert_diodes { pins prefix } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes 0
+  dict for {name -} $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if { $inst eq "NULL" } {
+      error "antenna pin $name not found"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $master "${prefix}_diode_$diodes"]
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    if { [$inst getGroup] ne "NULL" } {
+      [$inst getGroup] addInst $diode
+    }
+    incr diodes
+  }
+  puts "antenna diodes inserted: $diodes"
+}
+
+# every placed cell is locked, so that only new and resized cells move
+proc lock_placement {} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set ::locked {}
+  set ::was {}
+  foreach inst [$block getInsts] {
+    dict set ::was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      dict set ::locked [$inst getName] 1
+    }
+  }
+  set ::cells_before [llength [$block getInsts]]
+}
+
+# repairs on the extracted layout
+# slew and capacitance first, then setup in func mode, then setup with test_mode set
+# so that the reset paths of shift mode are timed against their 10 ns, then hold
+# with scan_en free and the scan inputs given shift mode's budget. New and resized
+# cells are legalised with every other cell locked, and the wires of their nets are
+# taken up for the router. The first round also gives each port a buffer.
+proc repair_and_legalise { port_buffers } {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  if { $port_buffers } {
+    # every port meets its logic through a buffer of its own
+    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+  }
+  repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin 0.02 -max_passes 5
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -setup -setup_margin 0.02 -max_passes 5
+  set_case_analysis 0 [get_ports test_mode]
+  # the scan inputs' hold budget of shift mode, against each chain's clock
+  set shift_sdc [open constraints/shift.sdc]
+  set chain_clocks {}
+  regexp -line {^set chain_clocks \{([^\}]*)\}} [read $shift_sdc] -> chain_clocks
+  close $shift_sdc
+  if { [llength $chain_clocks] != [llength [get_ports scan_in*]] } {
+    error "constraints/shift.sdc gives [llength $chain_clocks] chain clocks for [llength [get_ports scan_in*]] scan inputs"
+  }
+  set chain 0
+  foreach clock $chain_clocks {
+    set_input_delay -clock $clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+    incr chain
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+  set_case_analysis 0 [get_ports scan_en]
+  # resized cells are legalised too, since a larger cell can overlap its neighbour
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::locked $name] && [lindex [dict get $::was $name] 0] ne [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  # a reach of 1,000 um across and 200 um up or down, since with the default reach
+  # (500 sites and 100 rows) a resized flop in a full fence found no site (DPL-0036,
+  # runs/eco-3.rst)
+  detailed_placement -max_displacement {1000 200}
+  foreach inst [$block getInsts] {
+    if { [dict exists $::locked [$inst getName]] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+
+  # the wires of every net on a new, resized or moved cell are taken up
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::was $name] || [dict get $::was $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "cells added: [expr {[llength [$block getInsts]] - $::cells_before}], nets routed again: [dict size $changed]"
+}
+
+# detailed route, antennas and fill
+proc route_and_fill { step } {
+  detailed_route -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1 {*}$::route_bound
+  check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  global_connect
+  check_placement
+}
