@@ -66,9 +66,19 @@ Of the first 196 nets named, 92 join an SRAM pin and 4 a port, against 794
 and 388 of the 55,923 routed nets; the others lie along the core's west and
 south edges and beside the macros' edges (x = 1,009.7 and 1,935.2 um on met4).
 Each named segment is a jog of 0.15 to 1.5 um across and 0.3 to 1.4 um along,
-so the router misreads wires that it wrote itself near blockage edges. The
-count falls by about a third per attempt, so the route would start after
-about a dozen attempts, an hour of the router's set-up.
+so the router appears to misread wires that it wrote itself, mostly near
+blockage edges. The
+count fell by about a third per attempt while each attempt stopped at the
+same point of the first iteration; attempts that reach further find more (see
+the variant below), so the number of attempts needed is not known.
+
+A control run took the ECO's edits out: eco-3p's first-round layout, written
+as DEF with its route guides and read into a fresh session, went straight to
+`detailed_route -droute_end_iter 1` with 7 threads. It met the same fault on
+the same nets in its first iteration (97 messages, among them net21423,
+net21427, net21433 and net21435), so the fault lies in the router's reading
+of its own bounded route, from the database or from DEF, and not in the
+ECO's edits. That run was stopped there.
 
 What the repairs reached in the session, before the route:
 
@@ -93,11 +103,13 @@ The second round is not in the flow's chain: `make eco-route` runs it on the
 ECO stage's layout, and the final stage reads the first round's layout.
 A variant that also takes up the wires of every net on a macro pin or a port
 ahead of the route (1,121 nets) and allows 25 attempts was started after the
-first fault; its first attempts named 56 and 28 nets, so those nets alone are
-not the cause.
+first fault. Its attempts named 56, 28, 11, 5 and 37 nets: the fifth reached
+40% of the first iteration instead of 20%, and found new nets further on, so
+the earlier counts covered only part of the die. It was stopped in its sixth
+attempt for lack of time. Macro and port nets alone are not the cause.
 
 eco-4 is the third antenna attempt (after repair at global route on route-3
-and the diodes of eco-3) and the fifth timing attempt. It shows that the
-repairs reach within 4.3 ns of setup and 0.03 ns of hold once they work on the
-wires that stand, and that an incremental detailed route on this router
-needs its own wires read back correctly first.
+and the diodes of eco-3) and the fifth timing attempt. In its session the
+repairs on the wires that stand reached -4.240 ns of setup and -0.026 ns of
+hold, and an incremental detailed route on this router needs its own wires
+read back correctly first.
