@@ -14,8 +14,9 @@ tracks for the west-east traffic, so the global route overflows, and
 routing, DRC, LVS, antennas, timing, slew and the clock targets stay open.
 Figures below come from run eco-3p: route-6's layout, built under make from
 the RTL of commit d8ed6a4, through the ECO stage (flow/eco.tcl with
-flow/eco_common.tcl) of the commit that added runs/eco-3.rst, which repairs
-the routed layout and routes it again. Release 1.0 hands over route-6 itself. Rows that name a test come from that
+flow/eco_common.tcl) of commit c09494d, which repairs the routed layout and
+routes it again. Later commits change only records and documents. Release 1.0
+hands over route-6 itself. Rows that name a test come from that
 test.
 
 | Target | Specification | Measured | Run |
