@@ -122,6 +122,15 @@ What moved:
   same kind of reroute, so the spread of 2 to 3 ns between eco-1, eco-2,
   eco-3 and eco-3p is the reroute's, not the repairs'.
 
+Both sign-off runs gave SIGNOFF OPEN with 21 checks passed, the same seven
+checks open as on eco-1 (runs/eco-3-signoff.txt for eco-3p). The own checks
+of `make signoff` ran on eco-3p only: scan shift through all twelve chains, the
+floorplan check, the latency cases and the four-state reset check passed, and
+the clock report failed on its figures (runs/clock-report.rst), with core_clk
+at 8.207 ns and 3.290 ns of skew at ss against eco-1's 6.967 and 2.072 ns,
+since the clock nets were routed again too. `make handoff` gave 0 findings on
+eco-3p.
+
 This is the cause that the next round (runs/eco-4.rst) addresses: a repair
 on the wires that actually stand, routing only the nets it changes. The flow
 keeps eco-3p's first round (port buffers in), since it clears the port buffer
