@@ -21,7 +21,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SIGNOFF := signoff/raritan_dmr.toml
 PLACED ?= $(FLOW_DIR)/3_4_detail_place.odb
 
-.PHONY: synth floorplan global-place place cts route final eco-route gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
+.PHONY: synth floorplan global-place place cts route final eco-route eco-round3 gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -30,11 +30,12 @@ place: $(FLOW_DIR)/3_4_detail_place.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 route: $(FLOW_DIR)/5_2_detail_route.odb
 final: $(FLOW_DIR)/6_final.odb
-# the second ECO round (runs/eco-4.rst, runs/eco-5.rst); the final stage takes its
-# layout, or the first round's with ECO_ROUNDS=1
+# the second and third ECO rounds (runs/eco-5.rst, runs/eco-6.rst); the final stage
+# takes the last round's layout, or an earlier round's with ECO_ROUNDS=1 or 2
 eco-route: $(FLOW_DIR)/5_4_eco_route.odb
-ECO_ROUNDS ?= 2
-ECO_LAYOUT := $(FLOW_DIR)/$(if $(filter 2,$(ECO_ROUNDS)),5_4_eco_route,5_3_eco).odb
+eco-round3: $(FLOW_DIR)/5_5_eco_round3.odb
+ECO_ROUNDS ?= 3
+ECO_LAYOUT := $(FLOW_DIR)/$(word $(ECO_ROUNDS),5_3_eco 5_4_eco_route 5_5_eco_round3).odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # run-time views of the SRAM
@@ -88,7 +89,11 @@ $(STAMPS)/5_2_detail_route: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.t
 	$(stamp)
 $(STAMPS)/5_3_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/5_4_eco_route: $(FLOW_DIR)/5_3_eco.odb flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_assemble.tcl flow/def_to_odb.tcl flow/read_def.tcl flow/eco_common.tcl flow/route_layers.tcl $(COMMON) FORCE
+ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_assemble.tcl flow/def_to_odb.tcl \
+  flow/read_def.tcl flow/eco_common.tcl flow/route_layers.tcl
+$(STAMPS)/5_4_eco_route: $(FLOW_DIR)/5_3_eco.odb $(ECO_ROUTE_SCRIPTS) $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/5_5_eco_round3: $(FLOW_DIR)/5_4_eco_route.odb $(ECO_ROUTE_SCRIPTS) $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/6_final: $(ECO_LAYOUT) flow/final.tcl $(COMMON) FORCE
 	$(stamp)
@@ -140,6 +145,8 @@ $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call stage,eco,$(FLOW_DIR)/5_2_detail_route.odb)
 $(FLOW_DIR)/5_4_eco_route.odb: $(STAMPS)/5_4_eco_route
 	$(call stage,eco_route,$(FLOW_DIR)/5_3_eco.odb)
+$(FLOW_DIR)/5_5_eco_round3.odb: $(STAMPS)/5_5_eco_round3
+	$(call stage,eco_route,$(FLOW_DIR)/5_4_eco_route.odb)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final
 	$(call stage,final,$(ECO_LAYOUT))
 

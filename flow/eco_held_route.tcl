@@ -1,4 +1,4 @@
-# route of the nets that the second ECO round changed
+# route of the nets that an ECO round after the first changed
 # every other net becomes special and keeps its wires as special wires, which the
 # router takes as fixed shapes, so that it neither reads them back nor moves them
 # (runs/eco-5.rst). The session starts from DEF, as the patched database is not
@@ -142,6 +142,6 @@ set iterations 6
 if { [info exists ::env(HELD_ITERATIONS)] } {
   set iterations $::env(HELD_ITERATIONS)
 }
-detailed_route -output_drc $::env(FLOW_DIR)/logs/5_4_held_route_drc.rpt \
+detailed_route -output_drc $::env(HELD_DRC) \
   -droute_end_iter $iterations -verbose 1
 write_def $::env(HELD_OUTPUT)

@@ -1,13 +1,14 @@
-# second ECO round on the first round's layout
+# second and third ECO rounds, each on the layout of the round before
 # the first round routes every net again, so its repairs were made on wires that
-# no longer stand; this round repairs on its route and routes only the nets that it
-# changes, with diodes at the pins that break an antenna rule on that route
-# (runs/eco-4.rst). The router misreads some wires of its own bounded route
+# no longer stand; these rounds repair on the route that stands and route only the
+# nets that they change, with diodes at the pins that break an antenna rule on that
+# route (runs/eco-4.rst, runs/eco-6.rst). The router misreads some wires of its own bounded route
 # (DRT-1010), so the changed nets are routed in a session of their own, in which
 # every other net's wires stand as special wires, and their wiring is spliced into
 # the patched layout (runs/eco-5.rst).
 source flow/eco_common.tcl
 set block [ord::get_db_block]
+set step [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 # the pins of each routed net
 # besides new, resized and moved cells, the repairs swap the inputs of a cell and
@@ -30,10 +31,15 @@ foreach net [$block getNets] {
   }
 }
 
+# nets that the repairs change are estimated from placement, since without an
+# estimate they fell back to wire load (EST-0027) and the new buffers were sized
+# for wires far shorter than their routes (runs/eco-6.rst); every other net keeps
+# its extracted parasitics
+estimate_parasitics -placement
 read_routed_parasitics before
-set diode_pins [antenna_pins $::env(FLOW_DIR)/logs/5_4_antennas_before.rpt]
+set diode_pins [antenna_pins $::env(FLOW_DIR)/logs/${step}_antennas_before.rpt]
 lock_placement
-insert_diodes $diode_pins eco_route
+insert_diodes $diode_pins [regsub {^[0-9]_[0-9]_} $step {}]
 repair_and_legalise 0
 
 set taken 0
@@ -65,6 +71,7 @@ set threads [ord::thread_count]
 set env(DEF_INPUT) ${base}_patched.def
 set env(HELD_GUIDES) ${base}_patched.guide
 set env(HELD_OUTPUT) ${base}_routed.def
+set env(HELD_DRC) $::env(FLOW_DIR)/logs/${step}_held_route_drc.rpt
 exec openroad -no_init -threads $threads -exit flow/eco_held_route.tcl >@ stdout 2>@ stderr
 
 # the routed nets' wiring spliced into the patched layout

@@ -1,5 +1,5 @@
-# the technology, cell and SRAM LEFs and a DEF, for the sessions of the second ECO
-# round that start from DEF
+# the technology, cell and SRAM LEFs and a DEF, for the sessions of the later ECO
+# rounds that start from DEF
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
