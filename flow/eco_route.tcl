@@ -31,15 +31,17 @@ foreach net [$block getNets] {
   }
 }
 
-# nets that the repairs change are estimated from placement, since without an
-# estimate they fell back to wire load (EST-0027) and the new buffers were sized
-# for wires far shorter than their routes (runs/eco-6.rst); every other net keeps
-# its extracted parasitics
-estimate_parasitics -placement
-read_routed_parasitics before
 set diode_pins [antenna_pins $::env(FLOW_DIR)/logs/${step}_antennas_before.rpt]
 lock_placement
 insert_diodes $diode_pins [regsub {^[0-9]_[0-9]_} $step {}]
+
+# nets that the repairs change are estimated from placement, since without an
+# estimate they fell back to wire load (EST-0027) and the new buffers were sized
+# for wires far shorter than their routes (runs/eco-6.rst). Every other net keeps
+# its extracted parasitics. The estimate follows the diodes, since edits made after
+# it stop the repairs (EST-0104).
+estimate_parasitics -placement
+read_routed_parasitics before
 repair_and_legalise 0
 
 set taken 0
