@@ -44,7 +44,7 @@ Where the cells are
 -------------------
 
 Each unit was kept whole (``SIZE_KEEP`` set to the unit modules), which gives
-45,692 cells, against 45,041 flat, because no logic is shared across unit
+45,692 cells, against 45,041 flat, because synthesis merges no logic across unit
 boundaries.
 
 ===========================================  ========  ========  ============
