@@ -188,9 +188,10 @@ cells. Form b removes only 1,760. Function was checked for each form:
 
 * the unit testbench (tests/unit/demap, 65,808 cycles with random stalls) and
   its comparison with the reference model (45,355 results) passed;
-* a comparison testbench, kept in the build folder only, drove the RTL's
-  demapper and the new one with every I, Q, scale and bits per axis (393,216
-  inputs) and found no difference. With P6 changed in form a, it found 63,424;
+* a comparison testbench drove the RTL's demapper and the new one with every
+  scale, bits per axis and I value, with Q set to I xor 5A so that each axis
+  takes all 256 values (393,216 inputs), and found no difference. With P6
+  changed in form a, it found 63,424;
 * ``tests/latency/run.sh`` at four demappers (nine cases, drain 3,465 cycles,
   worst latency 12 cycles) and the read side's testbench
   (``tests/read_side/run.sh``, eight cases) passed with forms a and c.
@@ -209,6 +210,17 @@ the design review need the change, the whole layout is rebuilt from synthesis
 The 21,029 um2 (4.4%) of cells that it removes come from the demappers, which
 stand in the band's east slab, where the route overflows (runs/place-16.rst).
 Its effect on the overflow has not been measured.
+
+The three forms are kept as patches against the RTL in runs/cells-1/
+(demap_form_a.patch, _b and _c), with the comparison testbench and the changed
+P6 (demap_form_a_mutant.patch, applied after form a). The comparison runs
+with::
+
+   runs/cells-1/compare.sh runs/cells-1/demap_form_c.patch
+
+and printed ``PASS compare: 393222 cycles, 393216 inputs`` for each form and
+``FAIL compare: 63424 mismatches in 393222 cycles`` for form a with the
+changed P6.
 
 Not checked
 -----------

@@ -45,6 +45,9 @@ eco-3p     d8ed6a4   sign-off      -7.898 / -432.4 ns     -0.808 ns  61,372    3
 eco-4      d8ed6a4   ECO round 2   stopped (DRT-1010)     n/a        61,372    n/a    n/a     eco-4.rst
 eco-5a     d8ed6a4   ECO round 2   -13.789 / -307.5 ns    -0.262 ns  61,372    n/a    n/a     eco-5.rst
 eco-5      d8ed6a4   sign-off      -6.777 / -296.5 ns     -0.020 ns  61,372    3.538  77,121  eco-5.rst
+cells-1a   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
+cells-1b   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
+cells-1c   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -85,6 +88,12 @@ guides (figures from the round's own extracted session, not taken to
 sign-off), eco-5 with direct guides for the nets that the global route sent
 round the overflow. eco-5's round is the flow's; hold is at ff_n40C_1v95 and
 area is sign-off's cell and macro area.
+
+cells-1a to cells-1c are three attempts at the cell count, measured at
+synthesis only and not part of the flow: two demappers (29,939 cells, drain
+4,614 cycles), ABC's speed script without its fanout buffers (42,077 cells)
+and the demapper with scale products derived from earlier ones (41,975
+cells in form c), against 45,041 cells from the same script for the flow's RTL.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),
