@@ -5,4 +5,9 @@ source flow/read_def.tcl
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
+
+# the route guides go with the layout, so that the next round's incremental global
+# route keeps them for the nets whose cells it resizes without rerouting them; read
+# from DEF alone, those nets had no guides and were left unrouted (runs/eco-6.rst)
+read_guides $::env(GUIDE_INPUT)
 write_db $::env(DEF_OUTPUT)

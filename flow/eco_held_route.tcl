@@ -33,6 +33,21 @@ while { [gets $channel line] >= 0 } {
   }
 }
 close $channel
+
+# a net that the incremental global route left without guides, which happens
+# when the round starts from a layout read from DEF, is routed over its pins' box
+# (runs/eco-6.rst)
+set unguided 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+       && ![dict exists $guides [$net getName]] } {
+    dict set guides [$net getName] {}
+    incr unguided
+  }
+}
+puts "nets without guides: $unguided"
+
 set direct 0
 set out [open [file rootname $::env(HELD_OUTPUT)].guide w]
 dict for {name boxes} $guides {
@@ -52,12 +67,16 @@ dict for {name boxes} $guides {
     set py0 [lindex [lsort -integer [lmap p $pins {$p yMin}]] 0]
     set px1 [lindex [lsort -integer [lmap p $pins {$p xMax}]] end]
     set py1 [lindex [lsort -integer [lmap p $pins {$p yMax}]] end]
-    set gx0 [lindex [lsort -integer [lmap b $boxes {lindex $b 0}]] 0]
-    set gy0 [lindex [lsort -integer [lmap b $boxes {lindex $b 1}]] 0]
-    set gx1 [lindex [lsort -integer [lmap b $boxes {lindex $b 2}]] end]
-    set gy1 [lindex [lsort -integer [lmap b $boxes {lindex $b 3}]] end]
     set pin_span [expr {$px1 - $px0 + $py1 - $py0}]
-    if { $gx1 - $gx0 + $gy1 - $gy0 > 2 * $pin_span + 100000 } {
+    set guide_span 0
+    if { [llength $boxes] > 0 } {
+      set gx0 [lindex [lsort -integer [lmap b $boxes {lindex $b 0}]] 0]
+      set gy0 [lindex [lsort -integer [lmap b $boxes {lindex $b 1}]] 0]
+      set gx1 [lindex [lsort -integer [lmap b $boxes {lindex $b 2}]] end]
+      set gy1 [lindex [lsort -integer [lmap b $boxes {lindex $b 3}]] end]
+      set guide_span [expr {$gx1 - $gx0 + $gy1 - $gy0}]
+    }
+    if { [llength $boxes] == 0 || $guide_span > 2 * $pin_span + 100000 } {
       set x0 [snap_down $px0]
       set y0 [snap_down $py0]
       set x1 [snap_up $px1]
@@ -67,6 +86,12 @@ dict for {name boxes} $guides {
         lassign $box bx0 by0 bx1 by1 layer
         if { $layer eq "li1" } {
           lappend kept $box
+        }
+      }
+      if { [llength $boxes] == 0 } {
+        foreach pin $pins {
+          lappend kept [list [snap_down [$pin xMin]] [snap_down [$pin yMin]] \
+            [snap_up [$pin xMax]] [snap_up [$pin yMax]] li1]
         }
       }
       foreach layer {met1 met2 met3 met4} {

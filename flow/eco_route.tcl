@@ -153,10 +153,14 @@ puts "nets spliced: $spliced of [dict size $routed] routed, $unrouted to route"
 if { $spliced != [dict size $routed] } {
   error "[expr {[dict size $routed] - $spliced}] routed nets not found in the patched layout"
 }
+if { $spliced != $unrouted } {
+  error "[expr {$unrouted - $spliced}] nets left without a route"
+}
 
 # the spliced layout: antennas, fill, parasitics
 set env(DEF_INPUT) ${base}_spliced.def
 set env(DEF_OUTPUT) ${base}_spliced.odb
+set env(GUIDE_INPUT) ${base}_routed.guide
 exec openroad -no_init -threads $threads -exit flow/def_to_odb.tcl >@ stdout 2>@ stderr
 set env(STAGE_INPUT) ${base}_spliced.odb
 exec openroad -no_init -threads $threads -exit flow/eco_assemble.tcl >@ stdout 2>@ stderr
