@@ -167,3 +167,7 @@ Outcome
 The second round is now in the flow's chain: the final stage takes its
 layout, and ``ECO_ROUNDS=1`` keeps the first round's. It is the sixth
 timing attempt, the fourth antenna attempt and the fifth routing attempt.
+
+eco-6 (runs/eco-6.rst) found that this round's repairs sized their buffers on
+wire load, and repeats the round with the changed nets estimated from
+placement, followed by a third round.

@@ -45,6 +45,9 @@ eco-3p     d8ed6a4   sign-off      -7.898 / -432.4 ns     -0.808 ns  61,372    3
 eco-4      d8ed6a4   ECO round 2   stopped (DRT-1010)     n/a        61,372    n/a    n/a     eco-4.rst
 eco-5a     d8ed6a4   ECO round 2   -13.789 / -307.5 ns    -0.262 ns  61,372    n/a    n/a     eco-5.rst
 eco-5      d8ed6a4   sign-off      -6.777 / -296.5 ns     -0.020 ns  61,372    3.538  77,121  eco-5.rst
+eco-6a     d8ed6a4   ECO round 3   -2.114 / -56.45 ns     -0.002 ns  61,372    n/a    n/a     eco-6.rst
+eco-6      d8ed6a4   sign-off      -2.228 / -58.38 ns     -0.027 ns  61,372    3.540  77,269  eco-6.rst
+eco-6r4    d8ed6a4   ECO round 4   -2.580 / -75.72 ns     -0.028 ns  61,372    n/a    n/a     eco-6.rst
 cells-1a   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
 cells-1b   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
 cells-1c   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
@@ -88,6 +91,13 @@ guides (figures from the round's own extracted session, not taken to
 sign-off), eco-5 with direct guides for the nets that the global route sent
 round the overflow. eco-5's round is the flow's; hold is at ff_n40C_1v95 and
 area is sign-off's cell and macro area.
+
+eco-6a, eco-6 and eco-6r4 repair with the changed nets estimated from
+placement and add later rounds of the same stage: eco-6a is a third round
+that left 191 nets unrouted (figures from its own session, stopped in
+sign-off), eco-6 the flow's three rounds, whose hold is shift mode's at
+tt_025C_1v80, and eco-6r4 a fourth round, not part of the flow (figures from
+its own session).
 
 cells-1a to cells-1c are three attempts at the cell count, measured at
 synthesis only and not part of the flow: two demappers (29,939 cells, drain

@@ -12,39 +12,44 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 **The block is not signed off.** The band between the macro rows lacks
 tracks for the west-east traffic, so the global route overflows, and
 routing, DRC, LVS, antennas, timing, slew and the clock targets stay open.
-Figures below come from run eco-5: route-6's layout, built under make from
-the RTL of commit d8ed6a4, through the two ECO rounds of commit dea27fe. The
-first round (flow/eco.tcl) repairs the routed layout and routes it again; the
-second (flow/eco_route.tcl) repairs that layout and routes only the nets it
-changes, with every other wire held. A clean clone of dea27fe rebuilt them
-under `make signoff` (below). Later commits change only records and
-documents. Release 1.0 hands over route-6 itself. Rows that name a test come
-from that test.
+Figures below come from run eco-6: route-6's layout, built under make from
+the RTL of commit d8ed6a4, through the three ECO rounds of commit 721a4e3.
+The first round (flow/eco.tcl) repairs the routed layout and routes it again;
+the second and third (flow/eco_route.tcl) each repair the layout before them
+and route only the nets they change, with every other wire held. A clean
+clone of 721a4e3 rebuilt them under `make signoff` (below). Later commits
+change only records and documents. Release 1.0 hands over route-6 itself.
+Rows that name a test come from that test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -6.777 ns (func), -1.333 ns (shift, recovery) at ss; eco-1 had -5.761 ns (func) | eco-5 |
-| Hold at every corner | met | met at ss and tt; WNS -0.020 ns at ff in both modes, on the lock synchroniser | eco-5 |
+| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -2.228 ns (func, 55 endpoints) at ss; met in shift, recovery included; eco-5 had -6.777 ns (func) | eco-6 |
+| Hold at every corner | met | met in func at every corner; WNS -0.027 ns in shift at tt, on scan_in[5] | eco-6 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
 | Read to LLR port | 12 cycles | 12 cycles at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
 | Starting utilization | 45% | 44.4% | floorplan check, place-16 |
 | Band density at the start of placement | below 60% | 58.2% | floorplan check, place-16 |
 | Outline | 1.4:1, frozen | 2,437.08 x 1,740.80 um (4.242 mm2), 1.400:1 | place-16 |
-| Cells | about 38,000 | 44,956 after synthesis (0.482 mm2 of cells) | synthesis |
-| Core insertion delay and skew | 3.0 ns, 0.6 ns | 6.249 ns, 1.358 ns at ss (4.59 ns at the tree stage; eco-3p had 8.207 and 3.290 ns) | eco-5, cts-fishbone |
-| Lane clock skew | 0.5 ns | 0.603, 0.253, 0.470 and 0.489 ns at ss | eco-5 |
-| Clock-path slew | 0.75 ns (SDC) | up to 3.012 ns (lane_clk2), 1.439 ns (core_clk) and 0.772 ns (reg_clk) at ss | eco-5 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 1,579 slew and 80 capacitance misses at ss; every port buffered | eco-5 |
-| Capture register lead on clk1 | 50 ps | at least 0.280 ns at ss and 0.087 ns at ff | eco-5 |
-| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.288 ns and 0.883 ns over the eight buses at ss | eco-5 |
-| Routing on met1 to met4 | no overflow, no violation | global overflow 61,372; 38,700 router faults; 77,121 DRC violations | eco-5 |
-| LVS | clean | 1,418 shorts, 89,368 wires on the SRAMs' inner met1 | eco-5 |
-| Antennas | none | 82 nets | eco-5 |
-| Static IR drop | 3% per rail | 0.47% (7.5 mV) at 110.30 mW, fed at the met5 block pins (estimate) | eco-5 |
+| Cells | about 38,000 | 44,956 after synthesis (0.482 mm2 of cells) | synthesis, cells-1 |
+| Core insertion delay and skew | 3.0 ns, 0.6 ns | 6.467 ns, 1.565 ns at ss (4.59 ns at the tree stage; eco-5 had 6.249 and 1.358 ns) | eco-6, cts-fishbone |
+| Lane clock skew | 0.5 ns | 0.602, 0.254, 0.470 and 0.491 ns at ss | eco-6 |
+| Clock-path slew | 0.75 ns (SDC) | up to 3.013 ns (lane_clk2), 1.443 ns (core_clk) and 0.793 ns (reg_clk) at ss | eco-6 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 1,277 slew and 9 capacitance misses at ss; every port buffered | eco-6 |
+| Capture register lead on clk1 | 50 ps | at least 0.279 ns at ss and 0.087 ns at ff | eco-6 |
+| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.287 ns and 0.883 ns over the eight buses at ss | eco-6 |
+| Routing on met1 to met4 | no overflow, no violation | global overflow 61,372; 38,656 router faults; 77,269 DRC violations | eco-6 |
+| LVS | clean | 1,437 shorts, 88,050 wires on the SRAMs' inner met1 | eco-6 |
+| Antennas | none | 30 nets | eco-6 |
+| Static IR drop | 3% per rail | 0.47% (7.5 mV) at 110.33 mW, fed at the met5 block pins (estimate) | eco-6 |
 
 The cell count is above the specification's figure while the cell area
-matches the plan. Two demappers would come nearer 38,000 cells but miss the
-drain goal (4,614 cycles), so four are built. Power, IR drop and every figure
+matches the plan. The four demappers and the packer hold 30,688 cells where
+the plan has 18,000. Three attempts are recorded (runs/cells-1.rst): two
+demappers give 29,939 cells but miss the drain goal (4,614 cycles), synthesis
+without ABC's fanout buffers only moves them to placement, and demappers that
+derive their scaled metrics from earlier products give 41,975 cells with the
+function unchanged. The last is not in the flow, since it means a new layout
+from synthesis. Power, IR drop and every figure
 that involves a macro clock pin rest on the SRAM's typical-only model and are
 estimates. runs/clock-report.rst gives the clock figures per clock, mode and
 corner, and the mean core_clk insertion delay to balance to.
@@ -59,10 +64,10 @@ checks at two, four and six demappers, the four-state reset check, the scan
 shift through all twelve chains of the final netlist, constraints for both
 modes, the equivalence of the final and synthesized netlists, and sign-off's
 rtl, structure, crossings, placement, macros, grid, power and IR checks. The
-flow runs under make from synthesis through two ECO rounds, which repair the
+flow runs under make from synthesis through three ECO rounds, which repair the
 routed layout on its extracted parasitics, to GDS and sign-off, and `make
 handoff` builds every hand-off view with its own check ("hand-off check: 0
-findings" on eco-5 in the clean clone).
+findings" on eco-6 in the clean clone).
 
 The RTL was frozen at 381718a with the outline, and the freeze moved to
 d8ed6a4 for one reasoned change, whose reason is route-5's global overflow of
@@ -74,22 +79,21 @@ review stands in doc/design_review.rst (rows V1 to V5 and W1 to W9). The
 outline is unchanged: a die of 2,437.08 x 1,740.80 um and a core of 2,396.60 x
 1,697.28 um.
 
-`make signoff` was run from a clean clone with an empty HOME and 8 threads,
-beside another run on 7. It started empty on commit 5e502f1, whose chain ended
-with the first ECO round, and rebuilt eco-3p exactly in 3 h 6 min: its
-report.json equals the project build's except for run times, file paths and
-the routing row's pending text, which changed after eco-3p's own run, and its
-runs/signoff.csv and clock report are identical. The clone was then brought to
-dea27fe, which adds the second ECO round to the chain, and `make signoff` ran
-again: the stages up to the first round were kept by their stamps, and the
-second round, the final stage, GDS, sign-off and the own checks ran, in
-1 h 0 min. Its second round's database and final DEF are byte for byte equal
-to eco-5's, and so are its sign-off figures. It gave SIGNOFF OPEN with 21
-checks passed; its lock check had no lock folder beside the clone to compare. Its
-scan shift through all twelve chains, latency, four-state reset and floorplan
-checks passed, and its clock report failed on its figures. `make handoff` in
-the same clone gave "hand-off check: 0 findings". CI (`.ci/run`) passed in a
-clean clone of dea27fe with an empty HOME in 13 min 24 s.
+`make signoff` was run from a clean clone with an empty HOME and 8 threads.
+It started empty on commit 5e502f1, whose chain ended with the first ECO
+round, and rebuilt eco-3p exactly in 3 h 6 min: its report.json equals the
+project build's except for run times, file paths and one pending text, and
+its runs/signoff.csv and clock report are identical. The clone was then
+brought to dea27fe, where `make signoff` added the second round (eco-5,
+1 h 0 min), and to 721a4e3, where it kept the stages up to the first round by
+their stamps and ran the second and third rounds, the final stage, GDS,
+sign-off and the own checks in 1 h 10 min, again with an empty HOME. This is
+run eco-6; two earlier attempts of it stopped and are recorded in
+runs/eco-6.rst. It gave SIGNOFF OPEN with 21 checks passed; its lock check
+had no lock folder beside the clone to compare. Its scan shift through all
+twelve chains, latency, four-state reset and floorplan checks passed, and its
+clock report failed on its figures. `make handoff` in the same clone gave
+"hand-off check: 0 findings". CI_LINE
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
@@ -98,7 +102,7 @@ antenna, DRC, LVS, slack, clocks, electrical) failed with route-6's figures,
 and the record check passed against that commit's runs/signoff.csv
 (runs/release-1.0.rst). `make handoff` gave "hand-off check: 0 findings" on
 route-6 in the project's build and in the clean clone. The flow has since
-gained the two ECO rounds, so a build of the current commit gives eco-5, not
+gained three ECO rounds, so a build of the current commit gives eco-6, not
 the release's layout.
 
 Open, each with its figure in signoff/pending:
@@ -113,48 +117,46 @@ Open, each with its figure in signoff/pending:
   are met1 and met3, met3 has 487 tracks across it, and 745 to 1,053 placed
   nets cross each line east of x = 1,200 um, most of them the east units'
   own nets. The band therefore routes only with much less west-east wire or
-  a taller band, and the frozen outline allows no taller band. The second
-  ECO round, which keeps every wire that it does not change, took the kit
-  deck's count from 95,277 on eco-3p to 77,121 on eco-5; route-6 keeps the
-  fewest, 65,280.
-- Timing. Repair at global route on route-3 and route-5 and the ECO stage on
-  the routed layout (runs/eco-1.rst, runs/eco-3.rst) are recorded. The ECO
-  session now reads its clock parasitics whole (1,527 nets named like an
-  instance had lost nodes in its SPEF), repairs shift mode's reset recovery
-  and scan input holds as well, and its readings equal sign-off's. The scan
-  input holds (-4.037 ns on eco-1) and lane input holds are gone and shift
-  recovery rose to -2.499 ns. But the ECO repairs on the input route and then
-  routes every net again over the overflow, so its repairs miss the new
-  detours and setup moves by 2 to 3 ns from run to run (-5.761 ns on eco-1,
-  -7.898 ns on eco-3p). The second ECO round repairs on the first round's
-  wires and routes only the 1,761 nets that it changes, in a session in which
-  every other net's wires stand as special wires, since the router cannot
-  resume from its own bounded route (DRT-1010, runs/eco-4.rst). Nets that the
-  global route sent round the overflow get a direct guide (runs/eco-5.rst).
-  On eco-5 setup is -6.777 ns, shift recovery -1.333 ns, and hold is met
-  except for -0.020 ns on the lock synchroniser at ff. The worst setup path
-  runs through two clkbuf_1 repair buffers that drive 365 fF and 359 fF of
-  routed wire (slews of 3.0 and 6.6 ns), far more wire than the repairs
-  sized them for.
-- Electrical. 1,579 slew and 80 capacitance misses at ss remain (eco-3p:
-  1,895 and 101), the worst on a reset net whose pins span 650 um and on
-  repair buffers that drive more routed wire than they were sized for. Every
-  port has a buffer.
+  a taller band, and the frozen outline allows no taller band. The later ECO
+  rounds, which keep every wire that they do not change, took the kit deck's
+  count from 95,277 on eco-3p to 77,121 on eco-5 and 77,269 on eco-6; route-6
+  keeps the fewest, 65,280.
+- Timing. Repair at global route on route-3 and route-5 and the ECO rounds on
+  the routed layout are recorded (runs/eco-1.rst, runs/eco-3.rst,
+  runs/eco-5.rst, runs/eco-6.rst). The first round repairs on the input route
+  and then routes every net again over the overflow, so its repairs miss the
+  new detours. The second and third rounds repair on the wires that stand,
+  with the nets they change estimated from placement (on wire load these had
+  left eco-5's repair buffers driving 359 and 365 fF of routed wire), and
+  route only those nets while every other net's wires stand as special wires,
+  since the router cannot resume from its own bounded route (DRT-1010,
+  runs/eco-4.rst). On eco-6 setup is -2.228 ns at ss, on a path from the
+  grant queue's read pointer through the walker's pilot table across the
+  band; shift recovery and every func hold are met. One scan input misses
+  hold by 27 ps in shift at tt, a corner that the rounds do not time. A fourth
+  round lost setup (-2.580 ns), since the nets it reroutes find fewer free
+  tracks.
+- Electrical. 1,277 slew and 9 capacitance misses at ss remain (eco-5: 1,579
+  and 80). Every port has a buffer.
 - Antennas. Each ECO round puts a diode at each pin over a ratio on its input
-  route, which took the antenna nets from 702 to 284 (first round) and to
-  82 (second round); 12 of the 82 on eco-5 end on SRAM pins.
+  route, which took the antenna nets from 702 to 284 (first round), 82
+  (second) and 30 (third, eco-6).
 - Clock trees. The spine with ribs and leaf cells gives 4.59 ns at the tree
   stage (runs/cts-fishbone.rst). Routed through the overflow without its
   spacing rule (design review row D6) it gave 6.967 ns with 2.072 ns of skew
   on eco-1 and 8.207 ns with 3.290 ns on eco-3p, whose ECO round routes the
-  clock nets again, and 6.249 ns with 1.358 ns on eco-5, whose second round
-  routes 44 clock nets again with every other wire held, against 3.0 ns and
-  0.6 ns. Its clock-path slew reaches 3.012 ns on lane_clk2 and 1.439 ns on
-  core_clk.
+  clock nets again, 6.249 ns with 1.358 ns on eco-5 and 6.467 ns with
+  1.565 ns on eco-6, whose later rounds route again the clock leaf nets of the
+  flops that they resize (42 and 21 nets) with every other wire held, against
+  3.0 ns and 0.6 ns. Its clock-path slew reaches 3.013 ns on lane_clk2 and
+  1.443 ns on core_clk.
 - Unit fences. The placer's regions diverge on this floorplan (GPL-0305), so
   the units' slabs steer placement by where their cells start rather than
   fencing them. The band holds 58.2%, but the small west slabs reach 65% to
   68% (runs/place-16.rst).
+- Cells. 44,956 after synthesis against about 38,000, with three attempts
+  recorded (runs/cells-1.rst); the best that keeps four demappers and the
+  function, 41,975 cells, waits for the next layout from synthesis.
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
 - One mutant survives. It inverts the clock of one profile staging register,
@@ -171,8 +173,8 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, a database per stage under build/flow |
-| `make route`, `make gds` | global and detailed route, the two ECO rounds, fill and GDS; with `ECO_ROUNDS=1` the final stage takes the first round's layout |
-| `make eco-route` | the second ECO round on the first round's layout (runs/eco-5.rst) |
+| `make route`, `make gds` | global and detailed route, the three ECO rounds, fill and GDS; with `ECO_ROUNDS=1` or `2` the final stage takes an earlier round's layout |
+| `make eco-route`, `make eco-round3` | the second ECO round on the first round's layout, and the third on the second's (runs/eco-5.rst, runs/eco-6.rst) |
 | `make handoff` | the hand-off views of the final database under build/handoff (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and their checks; doc/integration.rst describes them |
 | `make signoff` | GDS, then `signoff run signoff/raritan_dmr.toml` and the own checks: clock report, scan shift, floorplan check, latency, four-state reset |
 | `make report` | timing per clock and mode, congestion and the layout picture of the placed database |
