@@ -166,6 +166,14 @@ recovery is met, the antenna nets fell from 82 to 30 and the capacitance
 misses from 80 to 9, while routing, DRC and LVS stayed where the overflow
 holds them. It is the seventh timing attempt and the fifth antenna attempt.
 
+Keeping every cell on a clock net at its size was tried in the second round,
+by marking the 12,627 cells on clock nets don't-touch for the repairs. The
+slew repair then stopped at once, since it buffers clock gate enables in
+front of their loads::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_read_side.u_packer.g_beat\[0\].g_group\[0\].u_gate.gate_cell/GATE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net15469
+
 Not done: the first round still repairs on wire load for the nets that it
 changes, since its rerun takes 67 minutes and all later rounds follow it; the
 rounds time no tt corner; the flops' resizing reroutes clock leaf nets.
