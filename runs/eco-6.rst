@@ -177,3 +177,4 @@ front of their loads::
 Not done: the first round still repairs on wire load for the nets that it
 changes, since its rerun takes 67 minutes and all later rounds follow it; the
 rounds time no tt corner; the flops' resizing reroutes clock leaf nets.
+eco-7 (runs/eco-7.rst) then gave the first round the estimate as well.

@@ -47,6 +47,7 @@ eco-5a     d8ed6a4   ECO round 2   -13.789 / -307.5 ns    -0.262 ns  61,372    n
 eco-5      d8ed6a4   sign-off      -6.777 / -296.5 ns     -0.020 ns  61,372    3.538  77,121  eco-5.rst
 eco-6a     d8ed6a4   ECO round 3   -2.114 / -56.45 ns     -0.002 ns  61,372    n/a    n/a     eco-6.rst
 eco-6      d8ed6a4   sign-off      -2.228 / -58.38 ns     -0.027 ns  61,372    3.540  77,269  eco-6.rst
+eco-7      d8ed6a4   sign-off      -1.958 / -75.54 ns     -0.011 ns  61,372    3.536  78,927  eco-7.rst
 eco-6r4    d8ed6a4   ECO round 4   -2.580 / -75.72 ns     -0.028 ns  61,372    n/a    n/a     eco-6.rst
 cells-1a   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
 cells-1b   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
@@ -98,6 +99,10 @@ that left 191 nets unrouted (figures from its own session, stopped in
 sign-off), eco-6 the flow's three rounds, whose hold is shift mode's at
 tt_025C_1v80, and eco-6r4 a fourth round, not part of the flow (figures from
 its own session).
+
+eco-7 is eco-6 with the first round's changed nets estimated from placement
+too, an experiment in a build of its own; its hold is shift mode's at
+tt_025C_1v80, and its change is not part of the flow.
 
 cells-1a to cells-1c are three attempts at the cell count, measured at
 synthesis only and not part of the flow: two demappers (29,939 cells, drain

@@ -136,7 +136,9 @@ Open, each with its figure in signoff/pending:
   band; shift recovery and every func hold are met. One scan input misses
   hold by 27 ps in shift at tt, a corner that the rounds do not time. A fourth
   round lost setup (-2.580 ns), since the nets it reroutes find fewer free
-  tracks.
+  tracks. Giving the first round the same estimate (eco-7, runs/eco-7.rst)
+  ended at -1.958 ns but missed shift recovery by 0.876 ns, so the flow keeps
+  its first round.
 - Electrical. 1,277 slew and 9 capacitance misses at ss remain (eco-5: 1,579
   and 80). Every port has a buffer.
 - Antennas. Each ECO round puts a diode at each pin over a ratio on its input
