@@ -93,8 +93,8 @@ runs/eco-6.rst. It gave SIGNOFF OPEN with 21 checks passed; its lock check
 had no lock folder beside the clone to compare. Its scan shift through all
 twelve chains, latency, four-state reset and floorplan checks passed, and its
 clock report failed on its figures. `make handoff` in the same clone gave
-"hand-off check: 0 findings". CI (`.ci/run`) passed in a clean clone of
-7862da7 with an empty HOME in 11 min 23 s.
+"hand-off check: 0 findings". CI (`.ci/run`) passed in clean clones of
+7862da7 and cd5373a with an empty HOME, in 11 min 23 s and 10 min 15 s.
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
