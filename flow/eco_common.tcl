@@ -1,5 +1,17 @@
 # steps shared by the ECO stages (flow/eco.tcl, flow/eco_route.tcl)
 set ::clock_tree_built 1
+# the rounds time the typical corner as well as load.tcl's slow and fast ones:
+# eco-6, timed at the slow and fast corners only, missed shift mode's hold on
+# scan_in[5] at the typical corner by 27 ps, since from the fast to the typical
+# corner the gated clock branch ahead of its flop gains more delay than the
+# input's hold cells (runs/eco-8.rst)
+rename define_corners define_load_corners
+proc define_corners { args } {
+  define_load_corners {*}$args typical
+  foreach lib $::env(TYP_LIB_FILES) {
+    read_liberty -corner typical $lib
+  }
+}
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/route_layers.tcl
@@ -14,8 +26,8 @@ if { [file exists $congestion_report] && [file size $congestion_report] > 0 } {
 }
 
 # parasitics of the routed layout
-# the repairs read them from SPEF, with maximum RC at the slow corner and minimum RC at
-# the fast one; the technology LEF gives no via resistance, so each cut takes the
+# the repairs read them from SPEF, with maximum RC at the slow corner, nominal RC at
+# the typical one and minimum RC at the fast one; the technology LEF gives no via resistance, so each cut takes the
 # kit's figure in ohms
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -38,7 +50,7 @@ proc read_routed_parasitics { step } {
   }
   puts "nets renamed for the parasitics: [expr {[llength $renamed] / 2}]"
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-  foreach {corner model} {slow max fast min} {
+  foreach {corner model} {slow max typical nom fast min} {
     extract_parasitics -ext_model_file $rules.$model.calibre
     set spef [file rootname $::env(STAGE_OUTPUT)]_${step}_$corner.spef
     write_spef $spef
