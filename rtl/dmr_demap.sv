@@ -30,6 +30,18 @@ module dmr_demap (
   assign in_i = in_sample[15:8];
   assign in_q = in_sample[7:0];
 
+  logic signed [8:0]  in_scale_signed;
+  logic signed [16:0] next_i;
+  logic signed [16:0] next_q;
+  logic signed [16:0] next_i3_scaled;
+  logic signed [16:0] next_q3_scaled;
+
+  assign in_scale_signed = $signed({1'b0, in_scale});
+  assign next_i = 17'(in_i * in_scale_signed);
+  assign next_q = 17'(in_q * in_scale_signed);
+  assign next_i3_scaled = 17'(next_i3 * in_scale_signed);
+  assign next_q3_scaled = 17'(next_q3 * in_scale_signed);
+
   assign next_i1 = in_i;
   assign next_i2 = 8'(metric_step(in_i, 9'sd64));
   assign next_i3 = 7'(metric_step(next_i2, 9'sd32));
@@ -46,15 +58,15 @@ module dmr_demap (
   logic              metric_valid;
   logic              metric_load;
   logic [3:0]        metric_clk;
-  logic signed [7:0] metric_i1;
+  logic signed [16:0] metric_i1;
   logic signed [7:0] metric_i2;
-  logic signed [6:0] metric_i3;
+  logic signed [16:0] metric_i3;
   logic signed [5:0] metric_i4;
   logic signed [4:0] metric_i5;
   logic signed [3:0] metric_i6;
-  logic signed [7:0] metric_q1;
+  logic signed [16:0] metric_q1;
   logic signed [7:0] metric_q2;
-  logic signed [6:0] metric_q3;
+  logic signed [16:0] metric_q3;
   logic signed [5:0] metric_q4;
   logic signed [4:0] metric_q5;
   logic signed [3:0] metric_q6;
@@ -82,15 +94,15 @@ module dmr_demap (
   end
 
   always_ff @(posedge metric_clk[0]) begin
-    metric_i1 <= next_i1;
+    metric_i1 <= next_i;
     metric_i2 <= next_i2;
-    metric_i3 <= next_i3;
+    metric_i3 <= next_i3_scaled;
   end
 
   always_ff @(posedge metric_clk[1]) begin
-    metric_q1 <= next_q1;
+    metric_q1 <= next_q;
     metric_q2 <= next_q2;
-    metric_q3 <= next_q3;
+    metric_q3 <= next_q3_scaled;
   end
 
   always_ff @(posedge metric_clk[2]) begin
@@ -115,36 +127,36 @@ module dmr_demap (
   logic signed [8:0]  scale_q;
   // the low five bits of each product fall away in the floor division
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [15:0] product_i1;
-  logic signed [14:0] product_i2;
-  logic signed [13:0] product_i3;
-  logic signed [12:0] product_i4;
-  logic signed [11:0] product_i5;
-  logic signed [10:0] product_i6;
-  logic signed [15:0] product_q1;
-  logic signed [14:0] product_q2;
-  logic signed [13:0] product_q3;
-  logic signed [12:0] product_q4;
-  logic signed [11:0] product_q5;
-  logic signed [10:0] product_q6;
+  logic signed [16:0] product_i1;
+  logic signed [16:0] product_i2;
+  logic signed [16:0] product_i3;
+  logic signed [16:0] product_i4;
+  logic signed [16:0] product_i5;
+  logic signed [16:0] product_i6;
+  logic signed [16:0] product_q1;
+  logic signed [16:0] product_q2;
+  logic signed [16:0] product_q3;
+  logic signed [16:0] product_q4;
+  logic signed [16:0] product_q5;
+  logic signed [16:0] product_q6;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scale_i = $signed({1'b0, metric_scale_i});
   assign scale_q = $signed({1'b0, metric_scale_q});
 
   // every product fits its width, since |L_k| <= 2^(8-k) and S <= 255
-  assign product_i1 = 16'(metric_i1 * scale_i);
-  assign product_i2 = 15'(metric_i2 * scale_i);
-  assign product_i3 = 14'(metric_i3 * scale_i);
-  assign product_i4 = 13'(metric_i4 * scale_i);
-  assign product_i5 = 12'(metric_i5 * scale_i);
-  assign product_i6 = 11'(metric_i6 * scale_i);
-  assign product_q1 = 16'(metric_q1 * scale_q);
-  assign product_q2 = 15'(metric_q2 * scale_q);
-  assign product_q3 = 14'(metric_q3 * scale_q);
-  assign product_q4 = 13'(metric_q4 * scale_q);
-  assign product_q5 = 12'(metric_q5 * scale_q);
-  assign product_q6 = 11'(metric_q6 * scale_q);
+  assign product_i1 = metric_i1;
+  assign product_i2 = scaled_step(product_i1, 17'(scale_i) <<< 6);
+  assign product_i3 = metric_i3;
+  assign product_i4 = scaled_step(product_i3, 17'(scale_i) <<< 4);
+  assign product_i5 = scaled_step(product_i4, 17'(scale_i) <<< 3);
+  assign product_i6 = scaled_step(product_i5, 17'(scale_i) <<< 2);
+  assign product_q1 = metric_q1;
+  assign product_q2 = scaled_step(product_q1, 17'(scale_q) <<< 6);
+  assign product_q3 = metric_q3;
+  assign product_q4 = scaled_step(product_q3, 17'(scale_q) <<< 4);
+  assign product_q5 = scaled_step(product_q4, 17'(scale_q) <<< 3);
+  assign product_q6 = scaled_step(product_q5, 17'(scale_q) <<< 2);
 
   logic              scaled_valid;
   logic              scaled_load;
@@ -305,6 +317,14 @@ module dmr_demap (
       return -6'sd31;
     end else begin
       return value[5:0];
+    end
+  endfunction
+
+  function automatic logic signed [16:0] scaled_step(input logic signed [16:0] previous, input logic signed [16:0] half);
+    if (previous < 0) begin
+      return half + previous;
+    end else begin
+      return half - previous;
     end
   endfunction
 

@@ -29,6 +29,7 @@ module dmr_grant_queue (
   logic [3:0]             fill_next;
   logic [ENTRY_WIDTH-1:0] incoming;
   logic [ENTRY_WIDTH-1:0] head;
+  logic [2:0]             read_next;
 
   assign incoming = {grant_data[51:48], grant_data[45:32], grant_data[22:16], grant_data[13:8], grant_data[7], grant_data[3:0]};
 
@@ -55,13 +56,43 @@ module dmr_grant_queue (
   end
 
   // storage
+  // the head is a register that holds entries[read_pointer] at every cycle, so that the
+  // walker's table lookup starts at a flop beside the queue and not behind the entry
+  // multiplexer (runs/rtl-1.rst). A pop loads the next entry, or the incoming one when
+  // it is written there in the same cycle; a push to the head's own slot, which happens
+  // only when the queue is empty, loads the incoming entry.
+  assign read_next = read_pointer + 3'd1;
+
   always_ff @(posedge clk) begin
     if (push) begin
       entries[write_pointer] <= incoming;
     end
+    if (pop) begin
+      head <= push && write_pointer == read_next ? incoming : entries[read_next];
+    end else if (push && write_pointer == read_pointer) begin
+      head <= incoming;
+    end
   end
+`ifdef FORMAL
+  // the head register against the entry at the read pointer, with the pointer and
+  // fill relations that make it inductive (tests/unit/grant_queue)
+  logic formal_started = 1'b0;
+  always_ff @(posedge clk) begin
+    formal_started <= 1'b1;
+  end
+  always_comb begin
+    if (!formal_started) begin
+      assume (!rst_n);
+    end
+    if (rst_n) begin
+      assert (fill <= 4'(DEPTH));
+      assert (write_pointer == read_pointer + fill[2:0]);
+      assert (!grant_ready || fill < 4'(DEPTH));
+      assert (fill == 4'd0 || head == entries[read_pointer]);
+    end
+  end
+`endif
 
-  assign head = entries[read_pointer];
   assign head_valid = fill != 4'd0;
   assign head_frame = head[3:0];
   assign head_last = head[4];
