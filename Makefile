@@ -192,6 +192,7 @@ report: $(PLACED)
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	sh tests/unit/grant_queue/run.sh
 	$(MAKE) global-place
 	$(MAKE) early PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb
 	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb

@@ -121,8 +121,8 @@ module dmr_demap (
   end
 
   // stage 5 scale
-  // each axis has its own copy of the scale, which halves the fanout ahead of
-  // the multipliers
+  // each axis has its own copy of the scale, which halves the fanout of the
+  // scaled steps
   logic signed [8:0]  scale_i;
   logic signed [8:0]  scale_q;
   // the low five bits of each product fall away in the floor division
@@ -144,7 +144,7 @@ module dmr_demap (
   assign scale_i = $signed({1'b0, metric_scale_i});
   assign scale_q = $signed({1'b0, metric_scale_q});
 
-  // every product fits its width, since |L_k| <= 2^(8-k) and S <= 255
+  // S x L1 and S x L3 come from stage 4, and each later product from the one before
   assign product_i1 = metric_i1;
   assign product_i2 = scaled_step(product_i1, 17'(scale_i) <<< 6);
   assign product_i3 = metric_i3;
