@@ -6,9 +6,12 @@ Each row below gives a case that failed on the plan, its severity, the fix that
 the Plan and the Interface document now carry, and the test or run that covers
 it. Rows R1 to R12 come from that review, S1 to S6 from a second pass over the
 plan, D1 to D6 from design work, V1 to V5 from the review of the plan's revision
-after the first routed layout, and W1 to W9 from a review of the revised
+after the first routed layout, W1 to W9 from a review of the revised
 architecture by working its cases with figures from the kit's Liberty and LEF
-views (estimates, with the SRAM's typical view only). The results of the runs are recorded with the
+views (estimates, with the SRAM's typical view only), and X1 to X13 from a
+review of the change of dff2df2 (the grant queue's registered head and the
+demapper's scaled metrics derived from earlier products) with its own proofs,
+simulations and synthesis probes. The results of the runs are recorded with the
 runs, and a run marked as not built or not run has no result yet.
 
 .. list-table::
@@ -359,3 +362,105 @@ runs, and a run marked as not built or not run has no result yet.
      - reg_clk and its reset sit with the register port under the west row
        end.
      - floorplan check (reg_clk_pin)
+   * - X1
+     - While ``head_valid`` is high the head register must equal the entry at the read
+       pointer, including a pop and a push in the same cycle with one entry
+       held.
+     - low
+     - None needed. The register loads the next entry on a pop, or the incoming word
+       when it is written there in the same cycle, and the incoming word on a
+       push into an empty queue.
+     - tests/unit/grant_queue (k-induction), bench runs backpressure and grants
+   * - X2
+     - After a core reset in mid-stream the head keeps a stale entry while
+       ``head_valid`` is low, until the next push. Every reader of the head
+       fields (head_pop, the discard event, the walker's grant and lookup
+       registers) is qualified by ``idle_ready``, which includes
+       ``head_valid``.
+     - low
+     - None needed. A future reader without that qualification would need an
+       assertion.
+     - bench runs reset_core_reg and reset_sweep, sign-off's mutant check
+   * - X3
+     - The head register has no reset, like the entries, and adds 36 scan flops to a
+       core_clk chain.
+     - low
+     - None needed. fill and grant_ready are reset, so nothing is pushed or popped in
+       reset.
+     - four-state reset check, scan shift through every chain of the final netlist
+   * - X4
+     - The register removes the entry multiplexer from eco-6's worst path, but the
+       grant queue stands in the east fence and the tables west of the walker,
+       so each head_profile bit still crosses the band to the tables and back
+       to the walker's pilot register. The gain may be one multiplexer delay
+       against a 2.228 ns miss.
+     - medium
+     - The routed run decides. If the path still misses, the lookup is registered or
+       the head moves beside the tables.
+     - sign-off timing of rtl-1 (runs/rtl-1.rst)
+   * - X5
+     - Paths that remain from the queue: fill through head_valid and idle_ready to the
+       enables of about 90 walker registers, and the head through serve,
+       discard and head_pop back to the head (36 endpoints instead of 7).
+     - medium
+     - As row X4.
+     - sign-off timing of rtl-1 (runs/rtl-1.rst)
+   * - X6
+     - The queue grows by 36 flops, and each demapper falls from 3,175 to 2,240 cells.
+       The plan's cell table no longer matches the synthesized counts.
+     - low
+     - The synthesized counts stand in runs/rtl-1.rst.
+     - synthesis of rtl-1 (40,580 cells)
+   * - X7
+     - The read-to-port latency and the frame drain must not change.
+     - low
+     - None needed. The head loads on the same edge as the entry, and the demapper
+       keeps its three stages.
+     - tests/latency (27 cases at 2, 4 and 6 demappers, at most 12 cycles), bench run
+       test=workload (``drain_cycles`` 3,464)
+   * - X8
+     - The 36 head flops are clocked every cycle without a gate.
+     - low
+     - None needed. The entries are clocked the same way, and the plan asks for no
+       gate here.
+     - sign-off's power check on rtl-1
+   * - X9
+     - The demapper's scaled metrics must equal the scale times each metric for every
+       scale, bits per axis and input. The scale is never negative, each
+       product keeps its metric's sign or is zero, and every sum fits in 17
+       bits.
+     - high
+     - None needed.
+     - tests/unit/demap, runs/cells-1/compare.sh (every scale, bits per axis and I
+       value)
+   * - X10
+     - The demapper keeps registers and signals that no longer feed anything
+       (metric_i2, metric_i4 to metric_i6, the same Q registers, next_i1 and
+       next_q1). Synthesis removes them, but lint fails with ten unused-signal
+       warnings.
+     - medium
+     - Open. Removing them changes the synthesized netlist (40,863 cells instead of
+       40,580), so it waits for the next layout from synthesis, with row X11.
+     - tests/lint/run.sh (fails)
+   * - X11
+     - metric_clk[0] and metric_clk[1] each gate 34 flops, against the plan's 16 to 32
+       per gate. S x L1 fits in 16 bits and S x L3 in 14, so four sign copies
+       per axis are redundant.
+     - medium
+     - Open. Registering 16 and 14 bits gives 30 flops per gate, at the next layout
+       from synthesis.
+     - flop count per gate in the synthesized netlist
+   * - X12
+     - Stage 4 now holds two metric steps and the multipliers, and stage 5 three
+       chained 17-bit steps. The review's probe at ss without wires gave 10.17
+       ns against 11.11 ns before.
+     - low
+     - None needed. Two stale comments were mended in a20e8c3, which leaves the
+       synthesized netlist unchanged.
+     - sign-off timing of rtl-1 (runs/rtl-1.rst)
+   * - X13
+     - The change comes after the RTL freeze.
+     - medium
+     - The freeze moves with its reason in the README, and these rows stand before the
+       change lands.
+     - README, runs/rtl-1.rst

@@ -27,7 +27,7 @@ dmr_ring          core_clk                 ten dmr_ring_bank instances
 dmr_ring_bank     core_clk                 SRAM and read capture register
 dmr_read_side     core_clk                 grant queue, walker, read columns,
                                            read skid, demappers, packer, stall
-dmr_grant_queue   core_clk                 eight-entry grant queue
+dmr_grant_queue   core_clk                 eight-entry grant queue, head register
 dmr_walker        core_clk                 minislot walk, addressing, pacing
 dmr_read_column   core_clk                 address decode and word select for
                                            the banks of one read channel
@@ -169,8 +169,10 @@ Cycle  Stage
 2      select in each read column, OR of the columns' words along the band,
        stage 2 register at the east end (dmr_read_skid)
 3      pilot mask, demapper input register (dmr_read_skid)
-4      metrics L1 to L6 on the sample (dmr_demap)
-5      multiplication by the scale (dmr_demap)
+4      metrics L1 to L3 on the sample, products S x L1 and S x L3
+       (dmr_demap)
+5      S x L2 and S x L4 to S x L6, each from the product before it
+       (dmr_demap)
 6      saturation, selection by bits per axis, count (dmr_demap)
 7      compaction of the cycle's samples, rotation into the beat ring, the
        fill-level accumulator (dmr_packer)
