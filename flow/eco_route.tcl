@@ -42,7 +42,71 @@ insert_diodes $diode_pins [regsub {^[0-9]_[0-9]_} $step {}]
 # it stop the repairs (EST-0104).
 estimate_parasitics -placement
 read_routed_parasitics before
+
+# nets that an earlier route left open at a pin
+# the first round's route, bounded to one iteration over the overflow, left the net
+# of place19260 open at two pins in rtl-1, and the later rounds had kept its wires
+# (runs/rtl-1.rst). Such nets are routed again.
+# the reports print instance names without the escapes that the database keeps
+proc pin_net { name } {
+  set block [ord::get_db_block]
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set slash [string last / $name]
+  if { $slash < 0 } {
+    set term [$block findBTerm $name]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string range $escaped 0 [string last / $escaped]-1]]
+    }
+    if { $inst eq "NULL" } {
+      error "pin $name not found"
+    }
+    set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  }
+  if { $term eq "NULL" } {
+    error "pin $name not found"
+  }
+  return [$term getNet]
+}
+set reroute {}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found [0-9]+ partially unannotated drivers} $annotation] } {
+  error "no count of partially annotated drivers in the annotation report"
+}
+set partial 0
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found [0-9]+ partially unannotated drivers} $line] } {
+    set partial 1
+  } elseif { [regexp {^Found } $line] } {
+    set partial 0
+  } elseif { $partial && [regexp {^ (\S+)$} $line -> pin] } {
+    dict set reroute [[pin_net $pin] getName] open
+  }
+}
+
 repair_and_legalise 0
+
+# nets over a capacitance limit after the repairs
+# the net of _55764_ in rtl-1, two pins 155 um apart, had been routed round the
+# overflow with 550 fF of wire, which the repairs cannot buffer on its extracted
+# parasitics; such nets are routed again over their pins' box
+with_output_to_variable violators { report_check_types -max_capacitance -violators }
+foreach line [split $violators "\n"] {
+  if { [regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin] } {
+    set net [pin_net $pin]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $reroute [$net getName]] } {
+      dict set reroute [$net getName] capacitance
+    }
+  }
+}
+puts "nets routed again, open or over a capacitance limit: $reroute"
+dict for {name reason} $reroute {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set taken 0
 foreach net [$block getNets] {
