@@ -2,12 +2,12 @@ Clock report
 ============
 
 Written by scripts/clock_report.py under ``make clock-report`` on the layout of
-run eco-6, from the final netlist with sign-off's extracted parasitics (max RC
+run rtl-1, from the final netlist with sign-off's extracted parasitics (max RC
 at ss, nominal at tt, min RC at ff) and the constraints of each mode. Times are
 in ns with 5% OCV, and 10% on the SRAMs, whose typical-only timing view makes
 every figure that involves a macro clock pin an estimate.
 
-40 figures are outside their limits, marked (fail) below. Every figure was read.
+22 figures are outside their limits, marked (fail) below. Every figure was read.
 
 Insertion delay and skew
 ------------------------
@@ -22,42 +22,42 @@ slew on every clock.
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 Clock      Mode   Corner        Sinks  Earliest  Latest        Mean   Skew          Slew
 =========  =====  ============  =====  ========  ============  =====  ============  ============
-core_clk   func   ss_100C_1v60  7358   4.435     6.467 (fail)  5.147  1.565 (fail)  1.443 (fail)
-core_clk   func   tt_025C_1v80  7358   2.484     3.626 (fail)  2.842  0.881 (fail)  0.985 (fail)
-core_clk   func   ff_n40C_1v95  7358   1.595     2.345         1.823  0.582         0.688
-core_clk   shift  ss_100C_1v60  7358   4.435     6.467 (fail)  5.147  1.565 (fail)  1.443 (fail)
-core_clk   shift  tt_025C_1v80  7358   2.484     3.626 (fail)  2.842  0.881 (fail)  0.985 (fail)
-core_clk   shift  ff_n40C_1v95  7358   1.595     2.345         1.823  0.582         0.688
-lane_clk0  func   ss_100C_1v60  230    2.786     3.681         3.280  0.602 (fail)  1.631 (fail)
-lane_clk0  func   tt_025C_1v80  230    1.568     2.047         1.831  0.315         1.130 (fail)
-lane_clk0  func   ff_n40C_1v95  230    1.010     1.314         1.176  0.198         0.799 (fail)
-lane_clk0  shift  ss_100C_1v60  230    2.786     3.681         3.280  0.602 (fail)  1.631 (fail)
-lane_clk0  shift  tt_025C_1v80  230    1.568     2.047         1.831  0.315         1.130 (fail)
-lane_clk0  shift  ff_n40C_1v95  230    1.010     1.314         1.176  0.198         0.799 (fail)
-lane_clk1  func   ss_100C_1v60  230    3.758     4.407         4.101  0.254         2.736 (fail)
-lane_clk1  func   tt_025C_1v80  230    2.159     2.534         2.356  0.147         1.912 (fail)
-lane_clk1  func   ff_n40C_1v95  230    1.369     1.609         1.494  0.095         1.357 (fail)
-lane_clk1  shift  ss_100C_1v60  230    3.758     4.407         4.101  0.254         2.736 (fail)
-lane_clk1  shift  tt_025C_1v80  230    2.159     2.534         2.356  0.147         1.912 (fail)
-lane_clk1  shift  ff_n40C_1v95  230    1.369     1.609         1.494  0.095         1.357 (fail)
-lane_clk2  func   ss_100C_1v60  230    3.788     4.656         4.258  0.470         3.013 (fail)
-lane_clk2  func   tt_025C_1v80  230    2.224     2.727         2.497  0.269         2.178 (fail)
-lane_clk2  func   ff_n40C_1v95  230    1.417     1.735         1.588  0.169         1.584 (fail)
-lane_clk2  shift  ss_100C_1v60  230    3.788     4.656         4.258  0.470         3.013 (fail)
-lane_clk2  shift  tt_025C_1v80  230    2.224     2.727         2.497  0.269         2.178 (fail)
-lane_clk2  shift  ff_n40C_1v95  230    1.417     1.735         1.588  0.169         1.584 (fail)
-lane_clk3  func   ss_100C_1v60  230    3.438     4.291         3.921  0.491         2.309 (fail)
-lane_clk3  func   tt_025C_1v80  230    1.956     2.416         2.214  0.255         1.599 (fail)
-lane_clk3  func   ff_n40C_1v95  230    1.238     1.522         1.398  0.153         1.119 (fail)
-lane_clk3  shift  ss_100C_1v60  230    3.438     4.291         3.921  0.491         2.309 (fail)
-lane_clk3  shift  tt_025C_1v80  230    1.956     2.416         2.214  0.255         1.599 (fail)
-lane_clk3  shift  ff_n40C_1v95  230    1.238     1.522         1.398  0.153         1.119 (fail)
-reg_clk    func   ss_100C_1v60  1368   2.755     3.816         3.209  0.770         0.793 (fail)
-reg_clk    func   tt_025C_1v80  1368   1.551     2.128         1.798  0.414         0.522
-reg_clk    func   ff_n40C_1v95  1368   1.023     1.384         1.182  0.253         0.379
-reg_clk    shift  ss_100C_1v60  1368   2.755     3.816         3.209  0.770         0.793 (fail)
-reg_clk    shift  tt_025C_1v80  1368   1.551     2.128         1.798  0.414         0.522
-reg_clk    shift  ff_n40C_1v95  1368   1.023     1.384         1.182  0.253         0.379
+core_clk   func   ss_100C_1v60  7378   4.391     6.505 (fail)  5.085  1.651 (fail)  1.717 (fail)
+core_clk   func   tt_025C_1v80  7378   2.437     3.714 (fail)  2.817  1.021 (fail)  1.178 (fail)
+core_clk   func   ff_n40C_1v95  7378   1.556     2.404         1.797  0.684 (fail)  0.823 (fail)
+core_clk   shift  ss_100C_1v60  7378   4.391     6.505 (fail)  5.085  1.651 (fail)  1.717 (fail)
+core_clk   shift  tt_025C_1v80  7378   2.437     3.714 (fail)  2.817  1.021 (fail)  1.178 (fail)
+core_clk   shift  ff_n40C_1v95  7378   1.556     2.404         1.797  0.684 (fail)  0.823 (fail)
+lane_clk0  func   ss_100C_1v60  230    2.066     2.568         2.333  0.284         0.849 (fail)
+lane_clk0  func   tt_025C_1v80  230    1.161     1.442         1.310  0.159         0.505
+lane_clk0  func   ff_n40C_1v95  230    0.772     0.968         0.876  0.115         0.365
+lane_clk0  shift  ss_100C_1v60  230    2.066     2.568         2.333  0.284         0.849 (fail)
+lane_clk0  shift  tt_025C_1v80  230    1.161     1.442         1.310  0.159         0.505
+lane_clk0  shift  ff_n40C_1v95  230    0.772     0.968         0.876  0.115         0.365
+lane_clk1  func   ss_100C_1v60  230    2.351     2.814         2.562  0.216         0.992 (fail)
+lane_clk1  func   tt_025C_1v80  230    1.313     1.578         1.435  0.127         0.587
+lane_clk1  func   ff_n40C_1v95  230    0.866     1.051         0.952  0.093         0.416
+lane_clk1  shift  ss_100C_1v60  230    2.351     2.814         2.562  0.216         0.992 (fail)
+lane_clk1  shift  tt_025C_1v80  230    1.313     1.578         1.435  0.127         0.587
+lane_clk1  shift  ff_n40C_1v95  230    0.866     1.051         0.952  0.093         0.416
+lane_clk2  func   ss_100C_1v60  230    2.051     2.545         2.311  0.279         0.868 (fail)
+lane_clk2  func   tt_025C_1v80  230    1.151     1.430         1.297  0.157         0.514
+lane_clk2  func   ff_n40C_1v95  230    0.762     0.954         0.863  0.112         0.367
+lane_clk2  shift  ss_100C_1v60  230    2.051     2.545         2.311  0.279         0.868 (fail)
+lane_clk2  shift  tt_025C_1v80  230    1.151     1.430         1.297  0.157         0.514
+lane_clk2  shift  ff_n40C_1v95  230    0.762     0.954         0.863  0.112         0.367
+lane_clk3  func   ss_100C_1v60  230    1.782     2.182         1.987  0.213         0.710
+lane_clk3  func   tt_025C_1v80  230    1.006     1.226         1.118  0.114         0.422
+lane_clk3  func   ff_n40C_1v95  230    0.672     0.824         0.750  0.082         0.305
+lane_clk3  shift  ss_100C_1v60  230    1.782     2.182         1.987  0.213         0.710
+lane_clk3  shift  tt_025C_1v80  230    1.006     1.226         1.118  0.114         0.422
+lane_clk3  shift  ff_n40C_1v95  230    0.672     0.824         0.750  0.082         0.305
+reg_clk    func   ss_100C_1v60  1368   2.214     3.652         2.949  1.205         0.492
+reg_clk    func   tt_025C_1v80  1368   1.242     2.040         1.644  0.668         0.313
+reg_clk    func   ff_n40C_1v95  1368   0.828     1.338         1.082  0.424         0.227
+reg_clk    shift  ss_100C_1v60  1368   2.214     3.652         2.949  1.205         0.492
+reg_clk    shift  tt_025C_1v80  1368   1.242     2.040         1.644  0.668         0.313
+reg_clk    shift  ff_n40C_1v95  1368   0.828     1.338         1.082  0.424         0.227
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 
 Balance figure
@@ -69,9 +69,9 @@ insertion delay in functional mode, and the core_clk port budgets count from it.
 ============  =============================
 Corner        Mean core_clk insertion delay
 ============  =============================
-ss_100C_1v60  5.147
-tt_025C_1v80  2.842
-ff_n40C_1v95  1.823
+ss_100C_1v60  5.085
+tt_025C_1v80  2.817
+ff_n40C_1v95  1.797
 ============  =============================
 
 Gray-coded pointers
@@ -85,22 +85,22 @@ core_clk and the read pointer into the lane clock.
 =================  =====  ========  ========  ========  =========  =========  =========
 Bus                Mode   Delay ss  Delay tt  Delay ff  Spread ss  Spread tt  Spread ff
 =================  =====  ========  ========  ========  =========  =========  =========
-lane0 wr_ptr_gray  func   0.905     0.462     0.302     0.483      0.264      0.174
-lane0 wr_ptr_gray  shift  0.905     0.462     0.302     0.483      0.264      0.174
-lane0 rd_ptr_gray  func   1.073     0.510     0.305     0.731      0.366      0.224
-lane0 rd_ptr_gray  shift  1.073     0.510     0.305     0.731      0.366      0.224
-lane1 wr_ptr_gray  func   0.915     0.465     0.302     0.609      0.336      0.218
-lane1 wr_ptr_gray  shift  0.915     0.465     0.302     0.609      0.336      0.218
-lane1 rd_ptr_gray  func   1.061     0.524     0.320     0.770      0.417      0.270
-lane1 rd_ptr_gray  shift  1.061     0.524     0.320     0.770      0.417      0.270
-lane2 wr_ptr_gray  func   0.935     0.482     0.315     0.627      0.359      0.234
-lane2 wr_ptr_gray  shift  0.935     0.482     0.315     0.627      0.359      0.234
-lane2 rd_ptr_gray  func   1.067     0.542     0.339     0.880      0.483      0.318
-lane2 rd_ptr_gray  shift  1.067     0.542     0.339     0.880      0.483      0.318
-lane3 wr_ptr_gray  func   0.935     0.482     0.315     0.586      0.327      0.213
-lane3 wr_ptr_gray  shift  0.935     0.482     0.315     0.586      0.327      0.213
-lane3 rd_ptr_gray  func   1.287     0.624     0.382     0.883      0.460      0.297
-lane3 rd_ptr_gray  shift  1.287     0.624     0.382     0.883      0.460      0.297
+lane0 wr_ptr_gray  func   0.941     0.480     0.310     0.489      0.266      0.178
+lane0 wr_ptr_gray  shift  0.941     0.480     0.310     0.489      0.266      0.178
+lane0 rd_ptr_gray  func   1.068     0.552     0.351     0.710      0.407      0.269
+lane0 rd_ptr_gray  shift  1.068     0.552     0.351     0.710      0.407      0.269
+lane1 wr_ptr_gray  func   0.940     0.488     0.319     0.450      0.248      0.167
+lane1 wr_ptr_gray  shift  0.940     0.488     0.319     0.450      0.248      0.167
+lane1 rd_ptr_gray  func   1.027     0.528     0.339     0.726      0.417      0.279
+lane1 rd_ptr_gray  shift  1.027     0.528     0.339     0.726      0.417      0.279
+lane2 wr_ptr_gray  func   1.037     0.544     0.355     0.517      0.291      0.195
+lane2 wr_ptr_gray  shift  1.037     0.544     0.355     0.517      0.291      0.195
+lane2 rd_ptr_gray  func   1.153     0.603     0.389     1.228      0.669      0.419
+lane2 rd_ptr_gray  shift  1.153     0.603     0.389     1.228      0.669      0.419
+lane3 wr_ptr_gray  func   0.901     0.458     0.299     0.378      0.203      0.137
+lane3 wr_ptr_gray  shift  0.901     0.458     0.299     0.378      0.203      0.137
+lane3 rd_ptr_gray  func   1.155     0.567     0.347     0.704      0.399      0.262
+lane3 rd_ptr_gray  shift  1.155     0.567     0.347     0.704      0.399      0.262
 =================  =====  ========  ========  ========  =========  =========  =========
 
 Capture registers against clk1
@@ -114,24 +114,24 @@ hold dout1.
 ====  =====  =======  =======  =======
 Bank  Mode   Lead ss  Lead tt  Lead ff
 ====  =====  =======  =======  =======
-0     func   0.295    0.149    0.088
-0     shift  0.295    0.149    0.088
-1     func   0.279    0.142    0.087
-1     shift  0.279    0.142    0.087
-2     func   0.287    0.145    0.087
-2     shift  0.287    0.145    0.087
-3     func   0.285    0.145    0.088
-3     shift  0.285    0.145    0.088
-4     func   0.280    0.144    0.088
-4     shift  0.280    0.144    0.088
-5     func   0.289    0.147    0.089
-5     shift  0.289    0.147    0.089
-6     func   0.289    0.146    0.089
-6     shift  0.289    0.146    0.089
-7     func   0.287    0.146    0.089
-7     shift  0.287    0.146    0.089
-8     func   0.290    0.148    0.090
-8     shift  0.290    0.148    0.090
-9     func   0.328    0.167    0.100
-9     shift  0.328    0.167    0.100
+0     func   0.288    0.147    0.090
+0     shift  0.288    0.147    0.090
+1     func   0.283    0.144    0.088
+1     shift  0.283    0.144    0.088
+2     func   0.298    0.152    0.092
+2     shift  0.298    0.152    0.092
+3     func   0.292    0.149    0.091
+3     shift  0.292    0.149    0.091
+4     func   0.285    0.146    0.089
+4     shift  0.285    0.146    0.089
+5     func   0.285    0.146    0.089
+5     shift  0.285    0.146    0.089
+6     func   0.296    0.151    0.092
+6     shift  0.296    0.151    0.092
+7     func   0.326    0.166    0.100
+7     shift  0.326    0.166    0.100
+8     func   0.299    0.152    0.092
+8     shift  0.299    0.152    0.092
+9     func   0.308    0.159    0.096
+9     shift  0.308    0.159    0.096
 ====  =====  =======  =======  =======

@@ -52,6 +52,11 @@ eco-6r4    d8ed6a4   ECO round 4   -2.580 / -75.72 ns     -0.028 ns  61,372    n
 cells-1a   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
 cells-1b   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
 cells-1c   d8ed6a4   synthesis     n/a                    n/a        not run   n/a    n/a     cells-1.rst
+eco-8      d8ed6a4   sign-off      -4.004 / -124.7 ns     +0.025 ns  61,372    3.533  75,286  eco-8.rst
+rtl-1a     dff2df2   sign-off      -4.408 / -14.46 ns     +0.012 ns  45,838    3.491  52,810  rtl-1.rst
+rtl-1b     dff2df2   ECO round 3   stopped (RSZ-0074)     n/a        45,838    n/a    n/a     rtl-1.rst
+rtl-1      dff2df2   sign-off      -1.254 / -8.308 ns     +0.027 ns  45,838    3.491  53,013  rtl-1.rst
+rtl-2      see note  global route  n/a                    n/a        49,022    n/a    n/a     rtl-1.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -109,6 +114,20 @@ synthesis only and not part of the flow: two demappers (29,939 cells, drain
 4,614 cycles), ABC's speed script without its fanout buffers (42,077 cells)
 and the demapper with scale products derived from earlier ones (41,975
 cells in form c), against 45,041 cells from the same script for the flow's RTL.
+
+eco-8 is eco-6 with the typical corner timed in all three ECO rounds; its
+hold is the least at any corner in either mode (ff_n40C_1v95).
+
+rtl-1a is the first clean run of the RTL of dff2df2 (registered grant queue
+head, demappers of form c) with eco-8's rounds, which sign-off failed on
+one open net in its parasitics check. rtl-1b is its second round with the
+open nets and the nets over a capacitance limit routed again (3d08715),
+whose third round stopped; rtl-1 takes that second round's layout into the
+final stage (09aaf69). Their hold is the least at any corner and their area
+sign-off's cell and macro area. rtl-2 is dff2df2 with the demapper
+patch of runs/rtl-1/demap_next.patch (unused registers removed, products
+registered at their own widths), run to the global route with 7 threads as
+an experiment.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),
