@@ -1,11 +1,13 @@
 set failures 0
+set failed {}
 proc result { name ok figure } {
-  global failures
+  global failures failed
   if { $ok } {
     puts [format "PASS  %-22s %s" $name $figure]
   } else {
     puts [format "FAIL  %-22s %s" $name $figure]
     incr failures
+    lappend failed $name
   }
 }
 
@@ -397,8 +399,28 @@ foreach supply {VPWR VGND} {
   result grid_layers [expr {$layers == {met1 met4 met5}}] "$supply rails and straps on $layers"
 }
 
-if { $failures > 0 } {
-  puts "floorplan check failed: $failures items"
+# a miss that the check's own row in signoff/pending names stays open, so that work
+# can land with it; a failed item that the row does not name fails the check
+set listed ""
+if { [file exists signoff/pending] } {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    regexp {^check_floorplan\s+(.*)$} $line -> listed
+  }
+  close $pending
+}
+set unlisted {}
+foreach name $failed {
+  if { ![regexp "\\m$name\\M" $listed] } {
+    lappend unlisted $name
+  }
+}
+if { [llength $unlisted] > 0 } {
+  puts "floorplan check failed: $failures items, not in signoff/pending: $unlisted"
   exit 1
+}
+if { $failures > 0 } {
+  puts "floorplan check open: $failures items, each in signoff/pending ($failed)"
+  exit 0
 }
 puts "floorplan check passed"

@@ -162,7 +162,9 @@ Open, each with its figure in signoff/pending:
   core_clk. Every lane skew is now within 0.5 ns and reg_clk's slew within
   0.75 ns.
 - Starting utilization. The outline was derived for 45% of the planned cell
-  area, and rtl-1 fills 42.4% of it.
+  area, and rtl-1 fills 42.4% of it. The floorplan check reads its own row in
+  signoff/pending: a failed item that the row names stays open, so that work
+  can land with it, and any other failed item fails the check.
 - Unit fences. The placer's regions diverge on this floorplan (GPL-0305), so
   the units' slabs steer placement by where their cells start rather than
   fencing them. The band holds 59.1% on rtl-1, but the small west slabs
