@@ -101,7 +101,10 @@ twelve chains, latency and four-state reset checks passed, its floorplan
 check failed on the starting utilization, and its clock report failed on its
 figures. `make handoff` in the same clone gave "hand-off check: 0 findings" with
 rtl-1's clock report in the clone's runs/ (runs/rtl-1.rst). The clean runs before it, eco-6 (721a4e3) and
-eco-8 (a84b694), are recorded in runs/eco-6.rst and runs/eco-8.rst.
+eco-8 (a84b694), are recorded in runs/eco-6.rst and runs/eco-8.rst. CI
+(`.ci/run`) passed in a clean clone of 7716eeb with an empty HOME in 9 min
+53 s. On 45b48cc it had failed at the floorplan check, before that check
+read its row in signoff/pending.
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
