@@ -21,7 +21,8 @@ layout and routes it again. The second (flow/eco_route.tcl) repairs that
 layout and routes only the nets it changes, the nets left open and the nets
 over a capacitance limit, with every other wire held, and the final stage
 takes its layout. A clean clone built rtl-1 under `make signoff` (below).
-Later commits change only records and documents. Release 1.0 hands over
+Later commits change only records, documents and the floorplan check,
+which now reads its row in signoff/pending. Release 1.0 hands over
 route-6 itself. Rows that name a test come from that test.
 
 | Target | Specification | Measured | Run |
