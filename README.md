@@ -12,8 +12,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 **The block is not signed off.** The band between the macro rows lacks
 tracks for the west-east traffic, so the global route overflows, and
 routing, DRC, LVS, antennas, timing, slew and the clock targets stay open.
-One net is open since the first ECO round, so sign-off's parasitics check
-fails, and the starting utilization is below its target.
+One net is open since the first ECO round, which sign-off's parasitics check
+reports, and the starting utilization is below its target.
 Figures below come from run rtl-1: the RTL of commit dff2df2 (a registered
 grant queue head and demappers with derived scaled metrics) through the flow
 of commit 09aaf69. The first ECO round (flow/eco.tcl) repairs the routed
