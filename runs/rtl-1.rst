@@ -243,9 +243,12 @@ it gave 32 findings, every one a clock insertion offset of the timing models.
 Open
 ----
 
-- net19260 stays open. The second round's test for open nets did not find it,
-  and why is not known. A connectivity check of each routed net against its
-  pins would not depend on the session's extraction.
+- net19260 stays open. The second round's test for open nets did not find
+  it. A session on the first round's layout, extracted as the rounds do but
+  without diodes, gives "Found 0 partially unannotated drivers", so the
+  annotation report does not see this open at all, while sign-off's check
+  does. A connectivity check of each routed net against its pins would not
+  depend on that report.
 - The third round stops on RSZ-0074. Guides that reach every pin of each
   rerouted net, or a global route of such nets before the repairs, would let
   it run.

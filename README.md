@@ -150,8 +150,8 @@ Open, each with its figure in signoff/pending:
   takes the second round's layout.
 - Parasitics. net19260 is open at two of its eleven loads since the first
   round's route, which is bounded to one iteration over the overflow. The
-  second round's own session did not report it as open, so it kept its
-  wires.
+  annotation report that the second round reads does not see this open, so
+  the round kept its wires.
 - Electrical. 3,810 slew and 3 capacitance misses at ss remain (eco-6: 1,277
   and 9). Every port has a buffer.
 - Antennas. Each ECO round puts a diode at each pin over a ratio on its input
