@@ -439,17 +439,18 @@ runs, and a run marked as not built or not run has no result yet.
        next_q1). Synthesis removes them, but lint fails with ten unused-signal
        warnings.
      - medium
-     - Open. Removing them changes the synthesized netlist (40,863 cells instead of
-       40,580), so it waits for the next layout from synthesis, with row X11.
-     - tests/lint/run.sh (fails)
+     - Fixed after rtl-1: the registers and signals are removed, as in
+       runs/rtl-1/demap_next.patch. Run rtl-3 takes the change from synthesis.
+     - tests/lint/run.sh (passes), tests/unit/demap, bench, mutants, tests/latency,
+       tests/read_side and tests/reset_x on the changed RTL (runs/rtl-3.rst)
    * - X11
      - metric_clk[0] and metric_clk[1] each gate 34 flops, against the plan's 16 to 32
        per gate. S x L1 fits in 16 bits and S x L3 in 14, so four sign copies
        per axis are redundant.
      - medium
-     - Open. Registering 16 and 14 bits gives 30 flops per gate, at the next layout
-       from synthesis.
-     - flop count per gate in the synthesized netlist
+     - Fixed after rtl-1: S x L1 is registered in 16 bits and S x L3 in 14, which
+       gives 30 flops per gate. Run rtl-3 takes the change from synthesis.
+     - flop count per gate in rtl-3's synthesized netlist (runs/rtl-3.rst)
    * - X12
      - Stage 4 now holds two metric steps and the multipliers, and stage 5 three
        chained 17-bit steps. The review's probe at ss without wires gave 10.17

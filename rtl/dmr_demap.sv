@@ -14,62 +14,39 @@ module dmr_demap (
   // stage 4 metrics
   logic signed [7:0] in_i;
   logic signed [7:0] in_q;
-  logic signed [7:0] next_i1;
   logic signed [7:0] next_i2;
   logic signed [6:0] next_i3;
-  logic signed [5:0] next_i4;
-  logic signed [4:0] next_i5;
-  logic signed [3:0] next_i6;
-  logic signed [7:0] next_q1;
   logic signed [7:0] next_q2;
   logic signed [6:0] next_q3;
-  logic signed [5:0] next_q4;
-  logic signed [4:0] next_q5;
-  logic signed [3:0] next_q6;
 
   assign in_i = in_sample[15:8];
   assign in_q = in_sample[7:0];
 
   logic signed [8:0]  in_scale_signed;
-  logic signed [16:0] next_i;
-  logic signed [16:0] next_q;
-  logic signed [16:0] next_i3_scaled;
-  logic signed [16:0] next_q3_scaled;
+  logic signed [15:0] next_i;
+  logic signed [15:0] next_q;
+  logic signed [13:0] next_i3_scaled;
+  logic signed [13:0] next_q3_scaled;
 
   assign in_scale_signed = $signed({1'b0, in_scale});
-  assign next_i = 17'(in_i * in_scale_signed);
-  assign next_q = 17'(in_q * in_scale_signed);
-  assign next_i3_scaled = 17'(next_i3 * in_scale_signed);
-  assign next_q3_scaled = 17'(next_q3 * in_scale_signed);
+  // |I| <= 128 and |L3| <= 32 with S <= 255, so S x I fits 16 bits and S x L3 fits 14
+  assign next_i = 16'(in_i * in_scale_signed);
+  assign next_q = 16'(in_q * in_scale_signed);
+  assign next_i3_scaled = 14'(next_i3 * in_scale_signed);
+  assign next_q3_scaled = 14'(next_q3 * in_scale_signed);
 
-  assign next_i1 = in_i;
   assign next_i2 = 8'(metric_step(in_i, 9'sd64));
   assign next_i3 = 7'(metric_step(next_i2, 9'sd32));
-  assign next_i4 = 6'(metric_step(next_i3, 9'sd16));
-  assign next_i5 = 5'(metric_step(next_i4, 9'sd8));
-  assign next_i6 = 4'(metric_step(next_i5, 9'sd4));
-  assign next_q1 = in_q;
   assign next_q2 = 8'(metric_step(in_q, 9'sd64));
   assign next_q3 = 7'(metric_step(next_q2, 9'sd32));
-  assign next_q4 = 6'(metric_step(next_q3, 9'sd16));
-  assign next_q5 = 5'(metric_step(next_q4, 9'sd8));
-  assign next_q6 = 4'(metric_step(next_q5, 9'sd4));
 
   logic              metric_valid;
   logic              metric_load;
   logic [3:0]        metric_clk;
-  logic signed [16:0] metric_i1;
-  logic signed [7:0] metric_i2;
-  logic signed [16:0] metric_i3;
-  logic signed [5:0] metric_i4;
-  logic signed [4:0] metric_i5;
-  logic signed [3:0] metric_i6;
-  logic signed [16:0] metric_q1;
-  logic signed [7:0] metric_q2;
-  logic signed [16:0] metric_q3;
-  logic signed [5:0] metric_q4;
-  logic signed [4:0] metric_q5;
-  logic signed [3:0] metric_q6;
+  logic signed [15:0] metric_i1;
+  logic signed [13:0] metric_i3;
+  logic signed [15:0] metric_q1;
+  logic signed [13:0] metric_q3;
   logic [2:0]        metric_bits;
   logic [7:0]        metric_scale_i;
   logic [7:0]        metric_scale_q;
@@ -95,28 +72,20 @@ module dmr_demap (
 
   always_ff @(posedge metric_clk[0]) begin
     metric_i1 <= next_i;
-    metric_i2 <= next_i2;
     metric_i3 <= next_i3_scaled;
   end
 
   always_ff @(posedge metric_clk[1]) begin
     metric_q1 <= next_q;
-    metric_q2 <= next_q2;
     metric_q3 <= next_q3_scaled;
   end
 
   always_ff @(posedge metric_clk[2]) begin
-    metric_i4 <= next_i4;
-    metric_i5 <= next_i5;
-    metric_i6 <= next_i6;
     metric_bits <= in_bits_per_axis;
     metric_scale_i <= in_scale;
   end
 
   always_ff @(posedge metric_clk[3]) begin
-    metric_q4 <= next_q4;
-    metric_q5 <= next_q5;
-    metric_q6 <= next_q6;
     metric_scale_q <= in_scale;
   end
 
@@ -145,15 +114,15 @@ module dmr_demap (
   assign scale_q = $signed({1'b0, metric_scale_q});
 
   // S x L1 and S x L3 come from stage 4, and each later product from the one before
-  assign product_i1 = metric_i1;
+  assign product_i1 = 17'(metric_i1);
   assign product_i2 = scaled_step(product_i1, 17'(scale_i) <<< 6);
-  assign product_i3 = metric_i3;
+  assign product_i3 = 17'(metric_i3);
   assign product_i4 = scaled_step(product_i3, 17'(scale_i) <<< 4);
   assign product_i5 = scaled_step(product_i4, 17'(scale_i) <<< 3);
   assign product_i6 = scaled_step(product_i5, 17'(scale_i) <<< 2);
-  assign product_q1 = metric_q1;
+  assign product_q1 = 17'(metric_q1);
   assign product_q2 = scaled_step(product_q1, 17'(scale_q) <<< 6);
-  assign product_q3 = metric_q3;
+  assign product_q3 = 17'(metric_q3);
   assign product_q4 = scaled_step(product_q3, 17'(scale_q) <<< 4);
   assign product_q5 = scaled_step(product_q4, 17'(scale_q) <<< 3);
   assign product_q6 = scaled_step(product_q5, 17'(scale_q) <<< 2);
