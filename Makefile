@@ -89,12 +89,12 @@ $(STAMPS)/5_1_global_route: $(FLOW_DIR)/4_1_cts.odb $(BAND_CAPACITY) flow/global
 	$(stamp)
 $(STAMPS)/5_2_detail_route: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/5_3_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl $(COMMON) FORCE
+$(STAMPS)/5_3_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/eco_common.tcl flow/extract.tcl flow/spef_opens.py flow/route_layers.tcl $(COMMON) FORCE
 	$(stamp)
 # the ECO rounds time the typical corner too (flow/eco_common.tcl)
 export TYP_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)
-ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_assemble.tcl flow/def_to_odb.tcl \
-  flow/read_def.tcl flow/eco_common.tcl flow/route_layers.tcl
+ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/spef_opens.py flow/eco_held_route.tcl flow/eco_assemble.tcl flow/def_to_odb.tcl \
+  flow/read_def.tcl flow/eco_common.tcl flow/extract.tcl flow/route_layers.tcl
 $(STAMPS)/5_4_eco_route: $(FLOW_DIR)/5_3_eco.odb $(ECO_ROUTE_SCRIPTS) $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/5_5_eco_round3: $(FLOW_DIR)/5_4_eco_route.odb $(ECO_ROUTE_SCRIPTS) $(COMMON) FORCE

@@ -20,4 +20,5 @@ foreach net [$block getNets] {
 }
 route_and_fill 5_3_eco
 read_routed_parasitics after
+open_nets after
 write_db $::env(STAGE_OUTPUT)

@@ -5,4 +5,5 @@ filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 global_connect
 check_placement
 read_routed_parasitics after
+open_nets after
 write_db $::env(STAGE_OUTPUT)

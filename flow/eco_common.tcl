@@ -27,12 +27,7 @@ if { [file exists $congestion_report] && [file size $congestion_report] > 0 } {
 
 # parasitics of the routed layout
 # the repairs read them from SPEF, with maximum RC at the slow corner, nominal RC at
-# the typical one and minimum RC at the fast one; the technology LEF gives no via resistance, so each cut takes the
-# kit's figure in ohms
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
+# the typical one and minimum RC at the fast one, extracted by flow/extract.tcl
 # a net that bears the name of an instance, as the clock tree's nets and buffers do,
 # loses its inner nodes when the SPEF is read back (STA-1652: the reader takes
 # "net:node" for a pin of the instance), and the clock latency then came out
@@ -49,12 +44,23 @@ proc read_routed_parasitics { step } {
     }
   }
   puts "nets renamed for the parasitics: [expr {[llength $renamed] / 2}]"
+  # extraction re-encodes the wires of the database that it reads, and the
+  # re-encoding does not keep their geometry: rtl-1's net19260 was joined in the
+  # round's own extraction and open in the next round's, after the layout had been
+  # written from an extracted session (runs/extract-1.rst). The layout is therefore
+  # extracted in a session of its own, and this session reads the SPEF alone.
+  set base [file rootname $::env(STAGE_OUTPUT)]_${step}
+  write_db ${base}_extract.odb
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  set pairs {}
   foreach {corner model} {slow max typical nom fast min} {
-    extract_parasitics -ext_model_file $rules.$model.calibre
-    set spef [file rootname $::env(STAGE_OUTPUT)]_${step}_$corner.spef
-    write_spef $spef
-    read_spef -corner $corner $spef
+    lappend pairs $rules.$model.calibre ${base}_$corner.spef
+  }
+  exec env STAGE_INPUT=${base}_extract.odb EXTRACT_CORNERS=$pairs \
+    openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl >@ stdout 2>@ stderr
+  file delete ${base}_extract.odb
+  foreach {corner model} {slow max typical nom fast min} {
+    read_spef -corner $corner ${base}_$corner.spef
   }
   foreach {net name} $renamed {
     $net rename $name
@@ -63,6 +69,25 @@ proc read_routed_parasitics { step } {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# nets whose extracted resistor network leaves a pin apart from the others
+# the annotation report counts a pin once it has a node, so a pin joined only to a
+# piece of wire away from the driver passed it (net19260 of rtl-1); a line of the
+# SPEF that flow/spef_opens.py cannot read stops the round
+proc open_nets { step } {
+  set spef [file rootname $::env(STAGE_OUTPUT)]_${step}_slow.spef
+  set report [exec python3 flow/spef_opens.py $spef]
+  puts "open nets of the extracted layout ($step): [lindex [split $report "\n"] end]"
+  set nets {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^open (\S+)} $line -> name] } {
+      puts $line
+      regsub {__spef$} $name {} name
+      lappend nets $name
+    }
+  }
+  return $nets
 }
 
 # antennas of the input route

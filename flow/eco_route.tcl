@@ -43,10 +43,12 @@ insert_diodes $diode_pins [regsub {^[0-9]_[0-9]_} $step {}]
 estimate_parasitics -placement
 read_routed_parasitics before
 
-# nets that an earlier route left open at a pin
-# the first round's route, bounded to one iteration over the overflow, left the net
-# of place19260 open at two pins in rtl-1, and the later rounds had kept its wires
-# (runs/rtl-1.rst). Such nets are routed again.
+# nets that the layout leaves open at a pin
+# in rtl-1 the net of place19260 was open at two pins after the second round: its
+# wires had been re-encoded by extractions in the sessions that wrote the layout
+# (runs/extract-1.rst). The rounds now extract in a session of their own, and any net
+# still open, by the annotation report or by its extracted resistor network, is
+# routed again.
 # the reports print instance names without the escapes that the database keeps
 proc pin_net { name } {
   set block [ord::get_db_block]
@@ -83,6 +85,13 @@ foreach line [split $annotation "\n"] {
   } elseif { $partial && [regexp {^ (\S+)$} $line -> pin] } {
     dict set reroute [[pin_net $pin] getName] open
   }
+}
+
+foreach name [open_nets before] {
+  if { [$block findNet $name] eq "NULL" } {
+    error "open net $name of the extracted layout not found"
+  }
+  dict set reroute $name open
 }
 
 repair_and_legalise 0
