@@ -465,3 +465,14 @@ runs, and a run marked as not built or not run has no result yet.
      - The freeze moves with its reason in the README, and these rows stand before the
        change lands.
      - README, runs/rtl-1.rst
+   * - X14
+     - Metric gates 2 and 3 of each demapper drive 11 and 8 flops, against the
+       plan's 16 to 32 per gate. The other 265 of the 273 clock gates in the
+       synthesized netlist drive 16 to 32. The same counts stand in rtl-1's
+       netlist, so the finding predates rows X10 and X11; it was found by
+       counting rtl-3's netlist.
+     - low
+     - Open. The four metric gates share one enable, so gates 2 and 3 can be
+       one gate of 19 flops. The change waits for the next layout from
+       synthesis.
+     - flop count per gate in rtl-3's synthesized netlist (runs/rtl-3.rst)

@@ -57,6 +57,7 @@ rtl-1a     dff2df2   sign-off      -4.408 / -14.46 ns     +0.012 ns  45,838    3
 rtl-1b     dff2df2   ECO round 3   stopped (RSZ-0074)     n/a        45,838    n/a    n/a     rtl-1.rst
 rtl-1      dff2df2   sign-off      -1.254 / -8.308 ns     +0.027 ns  45,838    3.491  53,013  rtl-1.rst
 rtl-2      see note  global route  n/a                    n/a        49,022    n/a    n/a     rtl-1.rst
+place-18   6f7f8f4   global route  -3.665 / -527.5 ns     -3.207 ns  128,000   3.563  n/a     place-18.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -128,6 +129,11 @@ sign-off's cell and macro area. rtl-2 is dff2df2 with the demapper
 patch of runs/rtl-1/demap_next.patch (unused registers removed, products
 registered at their own widths), run to the global route with 7 threads as
 an experiment.
+
+place-18 is rtl-3's flow with global placement keeping none of its buffers,
+run to the global route as an experiment; its setup and hold are at the
+global route with estimated parasitics, before repair, and its area is after
+the clock tree. Its change is not part of the flow.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),
