@@ -33,22 +33,31 @@ if { [file exists $congestion_report] && [file size $congestion_report] > 0 } {
 # "net:node" for a pin of the instance), and the clock latency then came out
 # 1.5 to 3 ns short (runs/eco-3.rst). Such nets take a suffix while the
 # parasitics are written and read, and their own names again after.
-proc read_routed_parasitics { step } {
+proc spef_names { step } {
   set block [ord::get_db_block]
-  set renamed {}
+  set ::spef_renamed {}
   foreach net [$block getNets] {
     set name [$net getName]
     if { [$block findInst $name] ne "NULL" } {
       $net rename "${name}__spef"
-      lappend renamed $net $name
+      lappend ::spef_renamed $net $name
     }
   }
-  puts "nets renamed for the parasitics: [expr {[llength $renamed] / 2}]"
-  # extraction re-encodes the wires of the database that it reads, and the
-  # re-encoding does not keep their geometry: rtl-1's net19260 was joined in the
-  # round's own extraction and open in the next round's, after the layout had been
-  # written from an extracted session (runs/extract-1.rst). The layout is therefore
-  # extracted in a session of its own, and this session reads the SPEF alone.
+  puts "nets renamed for the parasitics ($step): [expr {[llength $::spef_renamed] / 2}]"
+}
+proc own_names {} {
+  foreach {net name} $::spef_renamed {
+    $net rename $name
+  }
+}
+
+# extraction re-encodes the wires of the database that it reads, and the
+# re-encoding does not keep their geometry: rtl-1's net19260 was joined in the
+# round's own extraction and open in the next round's, after the layout had been
+# written from an extracted session (runs/extract-1.rst). The layout is therefore
+# extracted in a session of its own, and this session reads the SPEF alone.
+proc extract_routed { step } {
+  spef_names $step
   set base [file rootname $::env(STAGE_OUTPUT)]_${step}
   write_db ${base}_extract.odb
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -59,16 +68,23 @@ proc read_routed_parasitics { step } {
   exec env STAGE_INPUT=${base}_extract.odb EXTRACT_CORNERS=$pairs \
     openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl >@ stdout 2>@ stderr
   file delete ${base}_extract.odb
+  own_names
+}
+proc read_routed { step } {
+  spef_names $step
+  set base [file rootname $::env(STAGE_OUTPUT)]_${step}
   foreach {corner model} {slow max typical nom fast min} {
     read_spef -corner $corner ${base}_$corner.spef
   }
-  foreach {net name} $renamed {
-    $net rename $name
-  }
+  own_names
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout
+}
+proc read_routed_parasitics { step } {
+  extract_routed $step
+  read_routed $step
 }
 
 # nets whose extracted resistor network leaves a pin apart from the others

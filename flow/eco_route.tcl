@@ -31,6 +31,12 @@ foreach net [$block getNets] {
   }
 }
 
+# the input route is extracted before the diodes: a diode stands on its gate's pin
+# until the repairs legalise it, and there it touches wires, which stops the
+# extraction (ODB-0390 on rtl-3, runs/extract-1.rst); the nets that take a diode
+# are routed again in any case, since their pins change
+extract_routed before
+
 set diode_pins [antenna_pins $::env(FLOW_DIR)/logs/${step}_antennas_before.rpt]
 lock_placement
 insert_diodes $diode_pins [regsub {^[0-9]_[0-9]_} $step {}]
@@ -41,7 +47,7 @@ insert_diodes $diode_pins [regsub {^[0-9]_[0-9]_} $step {}]
 # its extracted parasitics. The estimate follows the diodes, since edits made after
 # it stop the repairs (EST-0104).
 estimate_parasitics -placement
-read_routed_parasitics before
+read_routed before
 
 # nets that the layout leaves open at a pin
 # in rtl-1 the net of place19260 was open at two pins after the second round: its

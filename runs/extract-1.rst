@@ -71,6 +71,17 @@ Change
   route those nets again, along with the nets that the annotation report
   finds partially annotated.
 
+The first clean run with the change, rtl-3, stopped in the second round::
+
+   [ERROR ODB-0390] order_wires failed: net net19028, shorts to another term
+   at wire point (1219690 773330)
+
+The round had inserted its 362 diodes, each at first at its gate's pin and
+legalised only with the repairs, and the extraction of its input route
+then ran in a session of its own, where orderWires checks every net. The
+round now extracts its input route before it inserts the diodes. The nets
+that take a diode are routed again in any case, since their pins change.
+
 Checks
 ------
 
