@@ -31,12 +31,13 @@ cts: $(FLOW_DIR)/4_1_cts.odb
 route: $(FLOW_DIR)/5_2_detail_route.odb
 final: $(FLOW_DIR)/6_final.odb
 # the second and third ECO rounds (runs/eco-5.rst, runs/eco-6.rst); the final stage
-# takes the second round's layout, since on rtl-1's layout the third round's repair
-# stopped on a net whose guides reach one of its four pins (RSZ-0074,
-# runs/rtl-1.rst), or another round's with ECO_ROUNDS=1 or 3
+# takes the third round's layout, which on rtl-3's layout met hold that the second
+# round's route had missed by 99 ps (runs/rtl-3.rst). On rtl-1's layout the third
+# round's repair stopped on a net whose guides reach one of its four pins (RSZ-0074,
+# runs/rtl-1.rst); ECO_ROUNDS=1 or 2 takes an earlier round's layout.
 eco-route: $(FLOW_DIR)/5_4_eco_route.odb
 eco-round3: $(FLOW_DIR)/5_5_eco_round3.odb
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 ECO_LAYOUT := $(FLOW_DIR)/$(word $(ECO_ROUNDS),5_3_eco 5_4_eco_route 5_5_eco_round3).odb
 gds: $(FLOW_DIR)/6_final.gds
 
