@@ -7,12 +7,12 @@ lane PHYs on its west edge, and has its clocks, resets, register port and test
 pins on its south edge. The function at the ports and the register map are
 given in the Interface document, and the floorplan and clock tree in the Plan.
 
-The block is not signed off. Its latest routed layout (run rtl-1, the RTL of
-dff2df2 placed and routed, repaired and routed again by the first ECO round
-and repaired again by the second, which routes only the nets that it changes)
-overflows the global router, and sign-off leaves routing, DRC, LVS, antennas,
-timing, the clock targets and the electrical limits open, and fails its
-parasitics check on one open net (section Open items). Every view that this document describes is built from that
+The block is not signed off. Its latest routed layout (run rtl-3, the RTL of
+6f7f8f4 placed and routed, repaired and routed again by the first ECO round
+and repaired again by the second and third, which route only the nets that
+they change) overflows the global router, and sign-off leaves routing, DRC,
+LVS, antennas, timing, the clock targets and the electrical limits open
+(section Open items). Every view that this document describes is built from that
 layout, so it shows the block's outline, pins and power as they will stay,
 while its timing and its clock figures will change when the layout routes.
 
@@ -24,7 +24,7 @@ the south-west corner. Signals use met1 to met4 and the block obstructs met1 to
 met4 over its whole area. Every signal pin lies on the outline, on met3 on the
 west and east edges and on met2 on the south edge. Positions are pin centres
 along the edge, in um from the south-west corner, as built in route-6 and
-again in rtl-1.
+again in rtl-1 and rtl-3.
 
 =====  ======================================  =====  =====  ======================
 Edge   Pins                                    Count  Layer  Position (um)
@@ -69,17 +69,17 @@ the block's registers rather than from the pin, so the chip's tree must deliver
 core_clk to the three blocks with equal mean arrivals, and reg_clk to the
 block and the control processor likewise. Any difference comes out of the port
 budgets. The figures to balance to are the means of the Clock report on
-rtl-1, in functional mode:
+rtl-3, in functional mode:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-core_clk       5.085 ns      2.817 ns      1.797 ns
-reg_clk        2.949 ns      1.644 ns      1.082 ns
+core_clk       5.073 ns      2.799 ns      1.778 ns
+reg_clk        3.016 ns      1.675 ns      1.104 ns
 =============  ============  ============  ============
 
-These means belong to a tree that misses its limits (6.505 ns of insertion
-delay and 1.651 ns of skew on core_clk at ss), so they will fall when the tree
+These means belong to a tree that misses its limits (6.805 ns of insertion
+delay and 2.002 ns of skew on core_clk at ss), so they will fall when the tree
 is rebuilt, and the chip must take the figures of the signed-off report. The
 lane budgets count from the lane clock at its pin and need no balancing.
 
@@ -119,7 +119,7 @@ budget that counts from the mean arrival carries that mean as a number: the
 slow corner's in every ``-max`` delay and the fast corner's in every ``-min``
 delay, so each is exact at the corner where it is signed off (setup at
 ss_100C_1v60, hold at ff_n40C_1v95) and pessimistic for inputs elsewhere. For
-example, the maximum grant input delay of 7.3 ns becomes 12.38 ns after the
+example, the maximum grant input delay of 7.3 ns becomes 12.37 ns after the
 core_clk edge at the pin. The files set no driving cell, load, derate or
 slew limit, which are the chip's own.
 
@@ -180,7 +180,7 @@ ends or from above.
 The static drop inside the block must stay within 3% per rail, counting each
 macro at 5 mW. This 3% is the block's own share and counts from the ends of its
 met5 straps, so the chip's drop up to those points adds to it. Sign-off on
-rtl-1 gives 0.36% (5.7 mV) at 108.77 mW, with every strap fed at its ends. This figure is an estimate, because the
+rtl-3 gives 0.34% (5.5 mV) at 108.52 mW, with every strap fed at its ends. This figure is an estimate, because the
 macros' power is the specification's 5 mW each and their timing rests on a
 typical-only view, and the logic's power comes from the parasitics of a
 layout routed over its overflow. The chip must join every strap at both its east and west ends.
@@ -244,34 +244,33 @@ leads, the power and the IR drop.
 Open items
 ----------
 
-The block is not signed off. Each item below is open on rtl-1 and stands in
+The block is not signed off. Each item below is open on rtl-3 and stands in
 signoff/pending with its figure.
 
 ======================  =======================================================================
-Item                    Figure on rtl-1
+Item                    Figure on rtl-3
 ======================  =======================================================================
-routing                 global overflow 45,838; 40,586 faults in the router's checker; the
+routing                 global overflow 49,022; 37,801 faults in the router's checker; the
                         band lacks tracks for the west-east traffic
-DRC                     53,013 violations, most of them met1 (24,739) and met2 (12,267) spacing
-LVS                     1,179 shorts and 53,676 wires touching the SRAMs' inner met1
-parasitics              net19260 open at two of its eleven loads
-antenna                 57 nets
-setup                   -1.254 ns in func at ss_100C_1v60 (39 endpoints); met in shift
-core_clk tree           insertion 6.505 ns against 3.0 ns and skew 1.651 ns against 0.6 ns at
-                        ss_100C_1v60; clock-path slew 1.717 ns against 0.75 ns
-lane trees              clock-path slew up to 0.992 ns (lane_clk1) against 0.75 ns at
+DRC                     53,225 violations, most of them met1 (28,084) and met2 (11,641) spacing
+LVS                     1,141 shorts and 52,660 wires touching the SRAMs' inner met1
+antenna                 36 nets
+setup                   -0.406 ns in func at ss_100C_1v60 (5 endpoints); met in shift
+core_clk tree           insertion 6.805 ns against 3.0 ns and skew 2.002 ns against 0.6 ns at
+                        ss_100C_1v60; clock-path slew 1.778 ns against 0.75 ns
+lane trees              clock-path slew up to 0.881 ns (lane_clk1) against 0.75 ns at
                         ss_100C_1v60; every lane skew within 0.5 ns
-port registers          core_clk port-register skew 1.110 ns at ss_100C_1v60 against 0.5 ns
-electrical              3,810 pins over the slew limit and 3 over the capacitance limit at
+port registers          core_clk port-register skew 1.088 ns at ss_100C_1v60 against 0.5 ns
+electrical              3,650 pins over the slew limit and 2 over the capacitance limit at
                         ss_100C_1v60
-size                    40,580 cells after synthesis against the specification's 38,000
-utilization             42.4% at the start of placement against 45%
+size                    40,448 cells after synthesis against the specification's 38,000
+utilization             42.1% at the start of placement against 45%
 ======================  =======================================================================
 
 Hold is met in both modes at every corner. The Gray buses meet their limits
-on rtl-1, with at most 1.155 ns of delay against 5.0 ns and 1.228 ns of spread
+on rtl-3, with at most 1.215 ns of delay against 5.0 ns and 0.792 ns of spread
 against 1.5 ns over the eight buses, and every bank's capture registers lead
-clk1 by at least 0.283 ns at ss_100C_1v60 and 0.088 ns at ff_n40C_1v95,
+clk1 by at least 0.278 ns at ss_100C_1v60 and 0.085 ns at ff_n40C_1v95,
 against 0.05 ns.
 
 Software notes

@@ -2,12 +2,12 @@ Clock report
 ============
 
 Written by scripts/clock_report.py under ``make clock-report`` on the layout of
-run rtl-1, from the final netlist with sign-off's extracted parasitics (max RC
+run rtl-3, from the final netlist with sign-off's extracted parasitics (max RC
 at ss, nominal at tt, min RC at ff) and the constraints of each mode. Times are
 in ns with 5% OCV, and 10% on the SRAMs, whose typical-only timing view makes
 every figure that involves a macro clock pin an estimate.
 
-22 figures are outside their limits, marked (fail) below. Every figure was read.
+24 figures are outside their limits, marked (fail) below. Every figure was read.
 
 Insertion delay and skew
 ------------------------
@@ -22,42 +22,42 @@ slew on every clock.
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 Clock      Mode   Corner        Sinks  Earliest  Latest        Mean   Skew          Slew
 =========  =====  ============  =====  ========  ============  =====  ============  ============
-core_clk   func   ss_100C_1v60  7378   4.391     6.505 (fail)  5.085  1.651 (fail)  1.717 (fail)
-core_clk   func   tt_025C_1v80  7378   2.437     3.714 (fail)  2.817  1.021 (fail)  1.178 (fail)
-core_clk   func   ff_n40C_1v95  7378   1.556     2.404         1.797  0.684 (fail)  0.823 (fail)
-core_clk   shift  ss_100C_1v60  7378   4.391     6.505 (fail)  5.085  1.651 (fail)  1.717 (fail)
-core_clk   shift  tt_025C_1v80  7378   2.437     3.714 (fail)  2.817  1.021 (fail)  1.178 (fail)
-core_clk   shift  ff_n40C_1v95  7378   1.556     2.404         1.797  0.684 (fail)  0.823 (fail)
-lane_clk0  func   ss_100C_1v60  230    2.066     2.568         2.333  0.284         0.849 (fail)
-lane_clk0  func   tt_025C_1v80  230    1.161     1.442         1.310  0.159         0.505
-lane_clk0  func   ff_n40C_1v95  230    0.772     0.968         0.876  0.115         0.365
-lane_clk0  shift  ss_100C_1v60  230    2.066     2.568         2.333  0.284         0.849 (fail)
-lane_clk0  shift  tt_025C_1v80  230    1.161     1.442         1.310  0.159         0.505
-lane_clk0  shift  ff_n40C_1v95  230    0.772     0.968         0.876  0.115         0.365
-lane_clk1  func   ss_100C_1v60  230    2.351     2.814         2.562  0.216         0.992 (fail)
-lane_clk1  func   tt_025C_1v80  230    1.313     1.578         1.435  0.127         0.587
-lane_clk1  func   ff_n40C_1v95  230    0.866     1.051         0.952  0.093         0.416
-lane_clk1  shift  ss_100C_1v60  230    2.351     2.814         2.562  0.216         0.992 (fail)
-lane_clk1  shift  tt_025C_1v80  230    1.313     1.578         1.435  0.127         0.587
-lane_clk1  shift  ff_n40C_1v95  230    0.866     1.051         0.952  0.093         0.416
-lane_clk2  func   ss_100C_1v60  230    2.051     2.545         2.311  0.279         0.868 (fail)
-lane_clk2  func   tt_025C_1v80  230    1.151     1.430         1.297  0.157         0.514
-lane_clk2  func   ff_n40C_1v95  230    0.762     0.954         0.863  0.112         0.367
-lane_clk2  shift  ss_100C_1v60  230    2.051     2.545         2.311  0.279         0.868 (fail)
-lane_clk2  shift  tt_025C_1v80  230    1.151     1.430         1.297  0.157         0.514
-lane_clk2  shift  ff_n40C_1v95  230    0.762     0.954         0.863  0.112         0.367
-lane_clk3  func   ss_100C_1v60  230    1.782     2.182         1.987  0.213         0.710
-lane_clk3  func   tt_025C_1v80  230    1.006     1.226         1.118  0.114         0.422
-lane_clk3  func   ff_n40C_1v95  230    0.672     0.824         0.750  0.082         0.305
-lane_clk3  shift  ss_100C_1v60  230    1.782     2.182         1.987  0.213         0.710
-lane_clk3  shift  tt_025C_1v80  230    1.006     1.226         1.118  0.114         0.422
-lane_clk3  shift  ff_n40C_1v95  230    0.672     0.824         0.750  0.082         0.305
-reg_clk    func   ss_100C_1v60  1368   2.214     3.652         2.949  1.205         0.492
-reg_clk    func   tt_025C_1v80  1368   1.242     2.040         1.644  0.668         0.313
-reg_clk    func   ff_n40C_1v95  1368   0.828     1.338         1.082  0.424         0.227
-reg_clk    shift  ss_100C_1v60  1368   2.214     3.652         2.949  1.205         0.492
-reg_clk    shift  tt_025C_1v80  1368   1.242     2.040         1.644  0.668         0.313
-reg_clk    shift  ff_n40C_1v95  1368   0.828     1.338         1.082  0.424         0.227
+core_clk   func   ss_100C_1v60  7354   4.346     6.805 (fail)  5.073  2.002 (fail)  1.778 (fail)
+core_clk   func   tt_025C_1v80  7354   2.399     3.782 (fail)  2.799  1.130 (fail)  1.210 (fail)
+core_clk   func   ff_n40C_1v95  7354   1.525     2.393         1.778  0.708 (fail)  0.843 (fail)
+core_clk   shift  ss_100C_1v60  7354   4.346     6.805 (fail)  5.073  2.002 (fail)  1.778 (fail)
+core_clk   shift  tt_025C_1v80  7354   2.399     3.782 (fail)  2.799  1.130 (fail)  1.210 (fail)
+core_clk   shift  ff_n40C_1v95  7354   1.525     2.393         1.778  0.708 (fail)  0.843 (fail)
+lane_clk0  func   ss_100C_1v60  230    2.089     2.602         2.373  0.293         0.762 (fail)
+lane_clk0  func   tt_025C_1v80  230    1.168     1.455         1.326  0.164         0.456
+lane_clk0  func   ff_n40C_1v95  230    0.774     0.972         0.884  0.116         0.329
+lane_clk0  shift  ss_100C_1v60  230    2.089     2.602         2.373  0.293         0.762 (fail)
+lane_clk0  shift  tt_025C_1v80  230    1.168     1.455         1.326  0.164         0.456
+lane_clk0  shift  ff_n40C_1v95  230    0.774     0.972         0.884  0.116         0.329
+lane_clk1  func   ss_100C_1v60  230    2.132     2.686         2.407  0.330         0.881 (fail)
+lane_clk1  func   tt_025C_1v80  230    1.191     1.497         1.344  0.181         0.514
+lane_clk1  func   ff_n40C_1v95  230    0.788     0.999         0.894  0.128         0.368
+lane_clk1  shift  ss_100C_1v60  230    2.132     2.686         2.407  0.330         0.881 (fail)
+lane_clk1  shift  tt_025C_1v80  230    1.191     1.497         1.344  0.181         0.514
+lane_clk1  shift  ff_n40C_1v95  230    0.788     0.999         0.894  0.128         0.368
+lane_clk2  func   ss_100C_1v60  230    2.144     2.554         2.348  0.184         0.869 (fail)
+lane_clk2  func   tt_025C_1v80  230    1.199     1.433         1.316  0.108         0.514
+lane_clk2  func   ff_n40C_1v95  230    0.793     0.957         0.876  0.081         0.368
+lane_clk2  shift  ss_100C_1v60  230    2.144     2.554         2.348  0.184         0.869 (fail)
+lane_clk2  shift  tt_025C_1v80  230    1.199     1.433         1.316  0.108         0.514
+lane_clk2  shift  ff_n40C_1v95  230    0.793     0.957         0.876  0.081         0.368
+lane_clk3  func   ss_100C_1v60  230    1.797     2.267         2.019  0.281         0.792 (fail)
+lane_clk3  func   tt_025C_1v80  230    1.015     1.275         1.136  0.153         0.470
+lane_clk3  func   ff_n40C_1v95  230    0.676     0.855         0.761  0.107         0.337
+lane_clk3  shift  ss_100C_1v60  230    1.797     2.267         2.019  0.281         0.792 (fail)
+lane_clk3  shift  tt_025C_1v80  230    1.015     1.275         1.136  0.153         0.470
+lane_clk3  shift  ff_n40C_1v95  230    0.676     0.855         0.761  0.107         0.337
+reg_clk    func   ss_100C_1v60  1368   2.535     3.871         3.016  1.070         0.565
+reg_clk    func   tt_025C_1v80  1368   1.414     2.135         1.675  0.573         0.331
+reg_clk    func   ff_n40C_1v95  1368   0.939     1.395         1.104  0.357         0.244
+reg_clk    shift  ss_100C_1v60  1368   2.535     3.871         3.016  1.070         0.565
+reg_clk    shift  tt_025C_1v80  1368   1.414     2.135         1.675  0.573         0.331
+reg_clk    shift  ff_n40C_1v95  1368   0.939     1.395         1.104  0.357         0.244
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 
 Balance figure
@@ -69,9 +69,9 @@ insertion delay in functional mode, and the core_clk port budgets count from it.
 ============  =============================
 Corner        Mean core_clk insertion delay
 ============  =============================
-ss_100C_1v60  5.085
-tt_025C_1v80  2.817
-ff_n40C_1v95  1.797
+ss_100C_1v60  5.073
+tt_025C_1v80  2.799
+ff_n40C_1v95  1.778
 ============  =============================
 
 Gray-coded pointers
@@ -85,22 +85,22 @@ core_clk and the read pointer into the lane clock.
 =================  =====  ========  ========  ========  =========  =========  =========
 Bus                Mode   Delay ss  Delay tt  Delay ff  Spread ss  Spread tt  Spread ff
 =================  =====  ========  ========  ========  =========  =========  =========
-lane0 wr_ptr_gray  func   0.941     0.480     0.310     0.489      0.266      0.178
-lane0 wr_ptr_gray  shift  0.941     0.480     0.310     0.489      0.266      0.178
-lane0 rd_ptr_gray  func   1.068     0.552     0.351     0.710      0.407      0.269
-lane0 rd_ptr_gray  shift  1.068     0.552     0.351     0.710      0.407      0.269
-lane1 wr_ptr_gray  func   0.940     0.488     0.319     0.450      0.248      0.167
-lane1 wr_ptr_gray  shift  0.940     0.488     0.319     0.450      0.248      0.167
-lane1 rd_ptr_gray  func   1.027     0.528     0.339     0.726      0.417      0.279
-lane1 rd_ptr_gray  shift  1.027     0.528     0.339     0.726      0.417      0.279
-lane2 wr_ptr_gray  func   1.037     0.544     0.355     0.517      0.291      0.195
-lane2 wr_ptr_gray  shift  1.037     0.544     0.355     0.517      0.291      0.195
-lane2 rd_ptr_gray  func   1.153     0.603     0.389     1.228      0.669      0.419
-lane2 rd_ptr_gray  shift  1.153     0.603     0.389     1.228      0.669      0.419
-lane3 wr_ptr_gray  func   0.901     0.458     0.299     0.378      0.203      0.137
-lane3 wr_ptr_gray  shift  0.901     0.458     0.299     0.378      0.203      0.137
-lane3 rd_ptr_gray  func   1.155     0.567     0.347     0.704      0.399      0.262
-lane3 rd_ptr_gray  shift  1.155     0.567     0.347     0.704      0.399      0.262
+lane0 wr_ptr_gray  func   0.937     0.479     0.311     0.426      0.232      0.156
+lane0 wr_ptr_gray  shift  0.937     0.479     0.311     0.426      0.232      0.156
+lane0 rd_ptr_gray  func   1.097     0.568     0.364     0.742      0.418      0.277
+lane0 rd_ptr_gray  shift  1.097     0.568     0.364     0.742      0.418      0.277
+lane1 wr_ptr_gray  func   0.914     0.466     0.304     0.400      0.215      0.146
+lane1 wr_ptr_gray  shift  0.914     0.466     0.304     0.400      0.215      0.146
+lane1 rd_ptr_gray  func   0.993     0.501     0.324     0.787      0.432      0.287
+lane1 rd_ptr_gray  shift  0.993     0.501     0.324     0.787      0.432      0.287
+lane2 wr_ptr_gray  func   0.934     0.481     0.313     0.441      0.243      0.162
+lane2 wr_ptr_gray  shift  0.934     0.481     0.313     0.441      0.243      0.162
+lane2 rd_ptr_gray  func   1.215     0.615     0.381     0.792      0.446      0.295
+lane2 rd_ptr_gray  shift  1.215     0.615     0.381     0.792      0.446      0.295
+lane3 wr_ptr_gray  func   0.882     0.444     0.290     0.348      0.184      0.125
+lane3 wr_ptr_gray  shift  0.882     0.444     0.290     0.348      0.184      0.125
+lane3 rd_ptr_gray  func   1.096     0.552     0.343     0.650      0.367      0.243
+lane3 rd_ptr_gray  shift  1.096     0.552     0.343     0.650      0.367      0.243
 =================  =====  ========  ========  ========  =========  =========  =========
 
 Capture registers against clk1
@@ -114,24 +114,24 @@ hold dout1.
 ====  =====  =======  =======  =======
 Bank  Mode   Lead ss  Lead tt  Lead ff
 ====  =====  =======  =======  =======
-0     func   0.288    0.147    0.090
-0     shift  0.288    0.147    0.090
+0     func   0.994    0.530    0.302
+0     shift  0.994    0.530    0.302
 1     func   0.283    0.144    0.088
 1     shift  0.283    0.144    0.088
-2     func   0.298    0.152    0.092
-2     shift  0.298    0.152    0.092
-3     func   0.292    0.149    0.091
-3     shift  0.292    0.149    0.091
-4     func   0.285    0.146    0.089
-4     shift  0.285    0.146    0.089
-5     func   0.285    0.146    0.089
-5     shift  0.285    0.146    0.089
-6     func   0.296    0.151    0.092
-6     shift  0.296    0.151    0.092
-7     func   0.326    0.166    0.100
-7     shift  0.326    0.166    0.100
-8     func   0.299    0.152    0.092
-8     shift  0.299    0.152    0.092
-9     func   0.308    0.159    0.096
-9     shift  0.308    0.159    0.096
+2     func   0.278    0.141    0.085
+2     shift  0.278    0.141    0.085
+3     func   0.304    0.156    0.096
+3     shift  0.304    0.156    0.096
+4     func   0.281    0.144    0.088
+4     shift  0.281    0.144    0.088
+5     func   0.290    0.148    0.091
+5     shift  0.290    0.148    0.091
+6     func   0.284    0.145    0.088
+6     shift  0.284    0.145    0.088
+7     func   0.299    0.151    0.090
+7     shift  0.299    0.151    0.090
+8     func   0.309    0.156    0.092
+8     shift  0.309    0.156    0.092
+9     func   0.324    0.167    0.101
+9     shift  0.324    0.167    0.101
 ====  =====  =======  =======  =======

@@ -58,6 +58,9 @@ rtl-1b     dff2df2   ECO round 3   stopped (RSZ-0074)     n/a        45,838    n
 rtl-1      dff2df2   sign-off      -1.254 / -8.308 ns     +0.027 ns  45,838    3.491  53,013  rtl-1.rst
 rtl-2      see note  global route  n/a                    n/a        49,022    n/a    n/a     rtl-1.rst
 place-18   6f7f8f4   global route  -3.665 / -527.5 ns     -3.207 ns  128,000   3.563  n/a     place-18.rst
+rtl-3a     6f7f8f4   ECO round 2   stopped (ODB-0390)     n/a        49,022    n/a    n/a     rtl-3.rst
+rtl-3t     6f7f8f4   ECO round 3   -0.406 / -0.533 ns     +0.033 ns  49,022    n/a    n/a     rtl-3.rst
+rtl-3      6f7f8f4   sign-off      -0.406 / -0.637 ns     +0.033 ns  49,022    3.485  53,225  rtl-3.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -129,6 +132,12 @@ sign-off's cell and macro area. rtl-2 is dff2df2 with the demapper
 patch of runs/rtl-1/demap_next.patch (unused registers removed, products
 registered at their own widths), run to the global route with 7 threads as
 an experiment.
+
+rtl-3a is the clean clone of 1ec83a9, whose second round stopped in the
+extraction of its input route; rtl-3t ran the second and third rounds of
+4bc0b30 on its first round's layout in a scratch folder, with its figures
+after the third round's route; rtl-3 is the clean clone brought to c653c5d,
+with sign-off's figures and area as for rtl-1 (runs/rtl-3.rst).
 
 place-18 is rtl-3's flow with global placement keeping none of its buffers,
 run to the global route as an experiment; its setup and hold are at the
