@@ -48,8 +48,8 @@ after extract_parasitics                  49,859 of 49,888       49.3 MB
 ========================================  =====================  ==========
 
 Extraction orders the wires of every routed net again (odb's orderWires) and
-writes the new encoding into the database. OpenROAD's issue tracker has a
-public report of the same fault: "extract_parasitics corrupts the routing it
+writes the new encoding into the database. A public OpenROAD bug report
+describes the same fault: "extract_parasitics corrupts the routing it
 measures: odb::orderWires() re-encode is not geometry-preserving", in which
 a DRC-clean route gets 599 violations after extraction.
 

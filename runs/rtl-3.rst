@@ -150,10 +150,11 @@ or4_4 whose net was routed round the overflow::
    ...
                                 -0.406   slack (VIOLATED)
 
-The extraction change did not lower the kit deck's count (53,225 against
-53,013 on a different layout): the violations come from the overflowing
-route, not from the re-encoding. It closed the open net, and with the third
-round the setup sum fell from -8.3 to -0.637 ns.
+The kit deck's count is close to rtl-1's (53,225 against 53,013, on a
+different layout), so the re-encoding was at most a small part of it; the
+violations follow the overflowing route. The extraction change closed the
+open net, and with the third round the setup sum fell from -8.3 to
+-0.637 ns.
 
 core_clk's tree is later and wider than on rtl-1: the spine's half drivers
 take 1.79 to 1.85 ns behind a root buffer that drives 638 fF of routed
