@@ -161,6 +161,10 @@ take 1.79 to 1.85 ns behind a root buffer that drives 638 fF of routed
 spine, as the first ECO round routes the clock nets again through the
 overflow.
 
+With the row removed, `signoff run --only parasitics` in the clone on
+eb689a5 passed: "PASS  parasitics   3 of 3 items passed". `make handoff` in
+the clone gave "hand-off check: 0 findings".
+
 Own checks: scan shift through all twelve chains, the 27 latency cases and
 the four-state reset check passed. The floorplan check gave "floorplan
 check open: 1 items, each in signoff/pending (utilization)" with 42.1%. The

@@ -103,15 +103,17 @@ c653c5d came to take the third round's layout. On c653c5d `make signoff` ran
 the third round, the final stage, GDS, sign-off and the own checks. This is
 run rtl-3 (runs/rtl-3.rst). It gave SIGNOFF FAIL with 20 checks passed: the
 parasitics check found no open net at any corner and failed only on its row
-in signoff/pending, which asked to be removed and now is, and the seven
-checks open before stay open. Its lock check had no lock folder beside the
+in signoff/pending, which asked to be removed and now is; `signoff run
+--only parasitics` in the clone on eb689a5, without the row, passed. The
+seven checks open before stay open. Its lock check had no lock folder beside the
 clone to compare. Its scan shift through all twelve chains, latency and
 four-state reset checks passed, its floorplan check is open on the starting
-utilization, and its clock report failed on its figures. The clean runs
+utilization, and its clock report failed on its figures. `make handoff` in
+the clone gave "hand-off check: 0 findings". The clean runs
 before it, rtl-1 (09aaf69), eco-6 (721a4e3) and eco-8 (a84b694), are
 recorded in runs/rtl-1.rst, runs/eco-6.rst and runs/eco-8.rst. CI
-(`.ci/run`) passed in a clean clone of 8e0a31e with an empty HOME in 10 min
-11 s.
+(`.ci/run`) passed in a clean clone of 76d3cdf with an empty HOME in 10 min
+33 s; the later commits change only records and the README.
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
