@@ -472,7 +472,11 @@ runs, and a run marked as not built or not run has no result yet.
        netlist, so the finding predates rows X10 and X11; it was found by
        counting rtl-3's netlist.
      - low
-     - Open. The four metric gates share one enable, so gates 2 and 3 can be
-       one gate of 19 flops. The change waits for the next layout from
-       synthesis.
-     - flop count per gate in rtl-3's synthesized netlist (runs/rtl-3.rst)
+     - Open. The four metric gates share one enable, but gate 3 holds the
+       second copy of the scale, which halves the fanout of the scaled steps.
+       Merging gates 2 and 3 was tried: synthesis then merges the two copies,
+       so the gate still drives 11 flops and the count rises from 40,448 to
+       40,649 cells. Keeping both copies under one gate needs a regrouping
+       that synthesis cannot merge, at the next layout from synthesis.
+     - flop count per gate in rtl-3's synthesized netlist and in the tried
+       merge's (runs/rtl-3.rst)

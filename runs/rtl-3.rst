@@ -41,6 +41,13 @@ registers 30, and synthesis removes one constant bit), so row X11 is closed.
 Gates 2 and 3 drive 11 and 8 flops, below the plan's 16, as in rtl-1's
 netlist (new row X14). The other 265 of the 273 clock gates drive 16 to 32.
 
+A merge of gates 2 and 3 was tried on a worktree of d88a322: lint,
+tests/unit/demap, tests/reset_x, tests/latency, and sign-off's design, bench
+and coverage checks pass on it, but synthesis merges the two copies of the
+scale once they share a clock. The merged gate drives 11 flops, the copy that
+halves the scale's fanout is gone, and the count rises to 40,649 cells. The
+merge is not kept.
+
 Flow
 ----
 

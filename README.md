@@ -183,7 +183,9 @@ Open, each with its figure in signoff/pending:
   demapper's unused registers removed since 6f7f8f4.
 - Clock gates. Metric gates 2 and 3 of each demapper drive 11 and 8 flops,
   below the plan's 16 (design review row X14); the other 265 of 273 gates
-  drive 16 to 32.
+  drive 16 to 32. Merging the two lets synthesis merge the scale's two
+  copies, which halve its fanout, and gave 40,649 cells, so it is not kept
+  (runs/rtl-3.rst).
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
 - One mutant survives. It inverts the clock of one profile staging register,
