@@ -476,7 +476,9 @@ runs, and a run marked as not built or not run has no result yet.
        second copy of the scale, which halves the fanout of the scaled steps.
        Merging gates 2 and 3 was tried: synthesis then merges the two copies,
        so the gate still drives 11 flops and the count rises from 40,448 to
-       40,649 cells. Keeping both copies under one gate needs a regrouping
-       that synthesis cannot merge, at the next layout from synthesis.
+       40,649 cells. A keep attribute on the second copy's signal did not
+       stop the merge (the same 40,649 cells). Keeping both copies under one
+       gate needs a grouping that synthesis cannot merge, at the next layout
+       from synthesis.
      - flop count per gate in rtl-3's synthesized netlist and in the tried
        merge's (runs/rtl-3.rst)

@@ -45,8 +45,9 @@ A merge of gates 2 and 3 was tried on a worktree of d88a322: lint,
 tests/unit/demap, tests/reset_x, tests/latency, and sign-off's design, bench
 and coverage checks pass on it, but synthesis merges the two copies of the
 scale once they share a clock. The merged gate drives 11 flops, the copy that
-halves the scale's fanout is gone, and the count rises to 40,649 cells. The
-merge is not kept.
+halves the scale's fanout is gone, and the count rises to 40,649 cells. With
+a keep attribute on the second copy's signal, synthesis still merged the two
+copies (40,649 cells, the merged gate at 11 flops). The merge is not kept.
 
 Flow
 ----
