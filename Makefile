@@ -21,7 +21,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SIGNOFF := signoff/raritan_dmr.toml
 PLACED ?= $(FLOW_DIR)/3_4_detail_place.odb
 
-.PHONY: synth floorplan global-place place cts route final eco-route eco-round3 gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
+.PHONY: synth floorplan global-place place cts route final eco-route eco-round3 eco-round4 gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -30,15 +30,19 @@ place: $(FLOW_DIR)/3_4_detail_place.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 route: $(FLOW_DIR)/5_2_detail_route.odb
 final: $(FLOW_DIR)/6_final.odb
-# the second and third ECO rounds (runs/eco-5.rst, runs/eco-6.rst); the final stage
-# takes the third round's layout, which on rtl-3's layout met hold that the second
-# round's route had missed by 99 ps (runs/rtl-3.rst). On rtl-1's layout the third
-# round's repair stopped on a net whose guides reach one of its four pins (RSZ-0074,
-# runs/rtl-1.rst); ECO_ROUNDS=1 or 2 takes an earlier round's layout.
+# the second to fourth ECO rounds (runs/eco-5.rst, runs/eco-6.rst); the final stage
+# takes the fourth round's layout. On rtl-3's layout the third round met hold that
+# the second round's route had missed by 99 ps (runs/rtl-3.rst), and the fourth
+# took setup from -0.406 to -0.354 ns and the antenna nets from 36 to 20; a fifth
+# left 14 antenna nets but lost setup again, -0.411 ns (runs/eco-9.rst). On rtl-1's
+# layout the third round's repair stopped on a net whose guides reach one of its
+# four pins (RSZ-0074, runs/rtl-1.rst); ECO_ROUNDS=1 to 3 takes an earlier round's
+# layout.
 eco-route: $(FLOW_DIR)/5_4_eco_route.odb
 eco-round3: $(FLOW_DIR)/5_5_eco_round3.odb
-ECO_ROUNDS ?= 3
-ECO_LAYOUT := $(FLOW_DIR)/$(word $(ECO_ROUNDS),5_3_eco 5_4_eco_route 5_5_eco_round3).odb
+eco-round4: $(FLOW_DIR)/5_6_eco_round4.odb
+ECO_ROUNDS ?= 4
+ECO_LAYOUT := $(FLOW_DIR)/$(word $(ECO_ROUNDS),5_3_eco 5_4_eco_route 5_5_eco_round3 5_6_eco_round4).odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # run-time views of the SRAM
@@ -100,6 +104,8 @@ $(STAMPS)/5_4_eco_route: $(FLOW_DIR)/5_3_eco.odb $(ECO_ROUTE_SCRIPTS) $(COMMON) 
 	$(stamp)
 $(STAMPS)/5_5_eco_round3: $(FLOW_DIR)/5_4_eco_route.odb $(ECO_ROUTE_SCRIPTS) $(COMMON) FORCE
 	$(stamp)
+$(STAMPS)/5_6_eco_round4: $(FLOW_DIR)/5_5_eco_round3.odb $(ECO_ROUTE_SCRIPTS) $(COMMON) FORCE
+	$(stamp)
 $(STAMPS)/6_final: $(ECO_LAYOUT) flow/final.tcl $(COMMON) FORCE
 	$(stamp)
 
@@ -152,6 +158,8 @@ $(FLOW_DIR)/5_4_eco_route.odb: $(STAMPS)/5_4_eco_route
 	$(call stage,eco_route,$(FLOW_DIR)/5_3_eco.odb)
 $(FLOW_DIR)/5_5_eco_round3.odb: $(STAMPS)/5_5_eco_round3
 	$(call stage,eco_route,$(FLOW_DIR)/5_4_eco_route.odb)
+$(FLOW_DIR)/5_6_eco_round4.odb: $(STAMPS)/5_6_eco_round4
+	$(call stage,eco_route,$(FLOW_DIR)/5_5_eco_round3.odb)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final
 	$(call stage,final,$(ECO_LAYOUT))
 
