@@ -61,6 +61,9 @@ place-18   6f7f8f4   global route  -3.665 / -527.5 ns     -3.207 ns  128,000   3
 rtl-3a     6f7f8f4   ECO round 2   stopped (ODB-0390)     n/a        49,022    n/a    n/a     rtl-3.rst
 rtl-3t     6f7f8f4   ECO round 3   -0.406 / -0.533 ns     +0.033 ns  49,022    n/a    n/a     rtl-3.rst
 rtl-3      6f7f8f4   sign-off      -0.406 / -0.637 ns     +0.033 ns  49,022    3.485  53,225  rtl-3.rst
+eco-9      6f7f8f4   ECO round 4   -0.354 / -0.474 ns     +0.033 ns  49,022    n/a    n/a     eco-9.rst
+eco-9r5    6f7f8f4   ECO round 5   -0.411 / -0.470 ns     +0.033 ns  49,022    n/a    n/a     eco-9.rst
+place-19   6f7f8f4   global route  -3.366 / -416.0 ns     -1.560 ns  67,728    3.505  n/a     place-19.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -143,6 +146,13 @@ place-18 is rtl-3's flow with global placement keeping none of its buffers,
 run to the global route as an experiment; its setup and hold are at the
 global route with estimated parasitics, before repair, and its area is after
 the clock tree. Its change is not part of the flow.
+
+eco-9 and eco-9r5 are a fourth and a fifth ECO round on rtl-3's third-round
+layout, with the rounds' own figures after their routes (runs/eco-9.rst);
+the fourth is part of the flow since e94bf38, the fifth is not. place-19 is
+rtl-3's netlist in the outline derived again for 45% starting utilization,
+run to the global route as an experiment, with its figures as for place-18
+(runs/place-19.rst); its outline is not part of the flow.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),
