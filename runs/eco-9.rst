@@ -63,3 +63,52 @@ unchanged. The fifth round is not kept: its setup went back to -0.411 ns,
 and the setup of the rounds is not converging on nets that cross a macro.
 The cause stays the one of runs/place-17.rst: cells on nets across a macro,
 which a round cannot move.
+
+Sign-off in the clean clone (eco-9s)
+------------------------------------
+
+The clean clone of rtl-3 was brought to e94bf38 with 3 threads beside the
+runs rtl-4 and place-20. `make signoff` kept every stage up to the third
+round by its stamp and ran the fourth round, the final stage, GDS,
+sign-off and the own checks. The fourth round reproduced the scratch run's
+figures (-0.354 / +0.033 ns, 20 antenna nets).
+
+Sign-off gave SIGNOFF OPEN with 21 checks passed: every check that fails
+does so only on items that signoff/pending lists (routing, antenna, DRC,
+LVS, slack, clocks, electrical), where rtl-3 had failed on the parasitics
+row that asked for its removal.
+
+==================================  ======================  ======================
+Figure (sign-off)                   rtl-3                   eco-9s
+==================================  ======================  ======================
+setup func ss / tt / ff             -0.406 / +2.846 /       -0.354 / +2.797 /
+                                    +3.850 ns               +3.812 ns
+setup func ss, endpoints and sum    5, -0.637 ns            6, -0.475 ns
+setup shift ss / tt / ff            +0.217 / +3.810 /       +0.216 / +3.810 /
+                                    +4.261 ns               +4.261 ns
+hold func ss / tt / ff              +0.070 / +0.056 /       +0.070 / +0.056 /
+                                    +0.033 ns               +0.033 ns
+hold shift ss / tt / ff             +0.185 / +0.056 /       +0.187 / +0.041 /
+                                    +0.033 ns               +0.033 ns
+antenna nets                        36                      20
+slew / capacitance misses at ss     3,650 / 2               3,660 / 2
+router checker faults               37,801                  37,831
+DRC violations (kit deck)           53,225                  53,521
+LVS shorts / SRAM met1 wires        1,141 / 52,660          1,141 / 52,833
+core_clk insertion / skew at ss     6.805 / 2.002 ns        6.805 / 2.002 ns
+core_clk port-register skew at ss   1.088 ns                1.091 ns
+lane clock skews at ss              0.293 / 0.330 /         0.294 / 0.330 /
+                                    0.184 / 0.281 ns        0.186 / 0.281 ns
+Gray bus delay / spread, worst      1.215 / 0.792 ns        1.220 / 0.797 ns
+capture lead on clk1, least         0.278 (ss), 0.085 (ff)  0.278 (ss), 0.085 (ff)
+IR drop / power                     0.34%, 108.52 mW        0.34% (5.5 mV),
+                                                            108.52 mW
+==================================  ======================  ======================
+
+IR drop and power rest on the SRAM's typical-only model and are estimates.
+The scan shift through all twelve chains, the 27 latency cases and the
+four-state reset check passed; the floorplan check is open on utilization,
+its one listed item; the clock report failed on its figures, as on rtl-3.
+The fourth round's 36 new cells and 76 routed nets added 296 kit deck
+violations and 30 router faults, against 16 antenna nets and 52 ps of
+setup gained.

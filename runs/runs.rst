@@ -64,6 +64,8 @@ rtl-3      6f7f8f4   sign-off      -0.406 / -0.637 ns     +0.033 ns  49,022    3
 eco-9      6f7f8f4   ECO round 4   -0.354 / -0.474 ns     +0.033 ns  49,022    n/a    n/a     eco-9.rst
 eco-9r5    6f7f8f4   ECO round 5   -0.411 / -0.470 ns     +0.033 ns  49,022    n/a    n/a     eco-9.rst
 place-19   6f7f8f4   global route  -3.366 / -416.0 ns     -1.560 ns  67,728    3.505  n/a     place-19.rst
+eco-9s     6f7f8f4   sign-off      -0.354 / -0.475 ns     +0.033 ns  49,022    3.485  53,521  eco-9.rst
+place-20   9cbddc7   global route  -2.328 / -175.0 ns     -1.697 ns  66,978    3.515  n/a     place-20.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -149,10 +151,16 @@ the clock tree. Its change is not part of the flow.
 
 eco-9 and eco-9r5 are a fourth and a fifth ECO round on rtl-3's third-round
 layout, with the rounds' own figures after their routes (runs/eco-9.rst);
-the fourth is part of the flow since e94bf38, the fifth is not. place-19 is
+the fourth is part of the flow since e94bf38, the fifth is not. eco-9s is
+rtl-3's clean clone brought to e94bf38, with sign-off's figures as for
+rtl-3. place-19 is
 rtl-3's netlist in the outline derived again for 45% starting utilization,
 run to the global route as an experiment, with its figures as for place-18
-(runs/place-19.rst); its outline is not part of the flow.
+(runs/place-19.rst); its outline is not part of the flow. place-20 is the
+RTL of 9cbddc7 with repair after placement against 1.8 times met1's wire
+capacitance, run to the global route as an experiment beside rtl-4 and
+compared with rtl-4's global route (runs/place-20.rst); its change is not
+part of the flow.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),
