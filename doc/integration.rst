@@ -7,10 +7,10 @@ lane PHYs on its west edge, and has its clocks, resets, register port and test
 pins on its south edge. The function at the ports and the register map are
 given in the Interface document, and the floorplan and clock tree in the Plan.
 
-The block is not signed off. Its latest routed layout (run rtl-3, the RTL of
+The block is not signed off. Its latest routed layout (run eco-9s, the RTL of
 6f7f8f4 placed and routed, repaired and routed again by the first ECO round
-and repaired again by the second and third, which route only the nets that
-they change) overflows the global router, and sign-off leaves routing, DRC,
+and repaired again by the second, third and fourth, which route only the nets
+that they change) overflows the global router, and sign-off leaves routing, DRC,
 LVS, antennas, timing, the clock targets and the electrical limits open
 (section Open items). Every view that this document describes is built from that
 layout, so it shows the block's outline, pins and power as they will stay,
@@ -24,7 +24,7 @@ the south-west corner. Signals use met1 to met4 and the block obstructs met1 to
 met4 over its whole area. Every signal pin lies on the outline, on met3 on the
 west and east edges and on met2 on the south edge. Positions are pin centres
 along the edge, in um from the south-west corner, as built in route-6 and
-again in rtl-1 and rtl-3.
+again in rtl-1, rtl-3 and eco-9s.
 
 =====  ======================================  =====  =====  ======================
 Edge   Pins                                    Count  Layer  Position (um)
@@ -69,13 +69,13 @@ the block's registers rather than from the pin, so the chip's tree must deliver
 core_clk to the three blocks with equal mean arrivals, and reg_clk to the
 block and the control processor likewise. Any difference comes out of the port
 budgets. The figures to balance to are the means of the Clock report on
-rtl-3, in functional mode:
+eco-9s, in functional mode:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
 core_clk       5.073 ns      2.799 ns      1.778 ns
-reg_clk        3.016 ns      1.675 ns      1.104 ns
+reg_clk        3.018 ns      1.676 ns      1.105 ns
 =============  ============  ============  ============
 
 These means belong to a tree that misses its limits (6.805 ns of insertion
@@ -180,7 +180,7 @@ ends or from above.
 The static drop inside the block must stay within 3% per rail, counting each
 macro at 5 mW. This 3% is the block's own share and counts from the ends of its
 met5 straps, so the chip's drop up to those points adds to it. Sign-off on
-rtl-3 gives 0.34% (5.5 mV) at 108.52 mW, with every strap fed at its ends. This figure is an estimate, because the
+eco-9s gives 0.34% (5.5 mV) at 108.52 mW, with every strap fed at its ends. This figure is an estimate, because the
 macros' power is the specification's 5 mW each and their timing rests on a
 typical-only view, and the logic's power comes from the parasitics of a
 layout routed over its overflow. The chip must join every strap at both its east and west ends.
@@ -244,31 +244,31 @@ leads, the power and the IR drop.
 Open items
 ----------
 
-The block is not signed off. Each item below is open on rtl-3 and stands in
+The block is not signed off. Each item below is open on eco-9s and stands in
 signoff/pending with its figure.
 
 ======================  =======================================================================
-Item                    Figure on rtl-3
+Item                    Figure on eco-9s
 ======================  =======================================================================
-routing                 global overflow 49,022; 37,801 faults in the router's checker; the
+routing                 global overflow 49,022; 37,831 faults in the router's checker; the
                         band lacks tracks for the west-east traffic
-DRC                     53,225 violations, most of them met1 (28,084) and met2 (11,641) spacing
-LVS                     1,141 shorts and 52,660 wires touching the SRAMs' inner met1
-antenna                 36 nets
-setup                   -0.406 ns in func at ss_100C_1v60 (5 endpoints); met in shift
+DRC                     53,521 violations, most of them met1 (28,285) and met2 (11,638) spacing
+LVS                     1,141 shorts and 52,833 wires touching the SRAMs' inner met1
+antenna                 20 nets
+setup                   -0.354 ns in func at ss_100C_1v60 (6 endpoints); met in shift
 core_clk tree           insertion 6.805 ns against 3.0 ns and skew 2.002 ns against 0.6 ns at
                         ss_100C_1v60; clock-path slew 1.778 ns against 0.75 ns
-lane trees              clock-path slew up to 0.881 ns (lane_clk1) against 0.75 ns at
+lane trees              clock-path slew up to 0.882 ns (lane_clk1) against 0.75 ns at
                         ss_100C_1v60; every lane skew within 0.5 ns
-port registers          core_clk port-register skew 1.088 ns at ss_100C_1v60 against 0.5 ns
-electrical              3,650 pins over the slew limit and 2 over the capacitance limit at
+port registers          core_clk port-register skew 1.091 ns at ss_100C_1v60 against 0.5 ns
+electrical              3,660 pins over the slew limit and 2 over the capacitance limit at
                         ss_100C_1v60
 size                    40,448 cells after synthesis against the specification's 38,000
 utilization             42.1% at the start of placement against 45%
 ======================  =======================================================================
 
 Hold is met in both modes at every corner. The Gray buses meet their limits
-on rtl-3, with at most 1.215 ns of delay against 5.0 ns and 0.792 ns of spread
+on eco-9s, with at most 1.220 ns of delay against 5.0 ns and 0.797 ns of spread
 against 1.5 ns over the eight buses, and every bank's capture registers lead
 clk1 by at least 0.278 ns at ss_100C_1v60 and 0.085 ns at ff_n40C_1v95,
 against 0.05 ns.

@@ -13,39 +13,41 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 tracks for the west-east traffic, so the global route overflows, and
 routing, DRC, LVS, antennas, timing, slew and the clock targets stay open.
 The starting utilization is below its target.
-Figures below come from run rtl-3: the RTL of commit 6f7f8f4 (rtl-1's RTL
-without the demapper's unused registers) through the flow of commit c653c5d.
+Figures below come from run eco-9s: the RTL of commit 6f7f8f4 (rtl-1's RTL
+without the demapper's unused registers) through the flow of commit e94bf38.
 The first ECO round (flow/eco.tcl) repairs the routed layout and routes it
-again. The second and third (flow/eco_route.tcl) each repair the layout of
+again. The second to fourth (flow/eco_route.tcl) each repair the layout of
 the round before and route only the nets they change, the nets left open and
 the nets over a capacitance limit, with every other wire held, and the final
-stage takes the third round's layout. Every round extracts its layout in a
+stage takes the fourth round's layout. Every round extracts its layout in a
 session of its own, since extraction re-encodes the wires of the database it
-reads (runs/extract-1.rst). A clean clone built rtl-3 under `make signoff`
-(below). Later commits change only records and documents. Release 1.0 hands
+reads (runs/extract-1.rst). A clean clone built eco-9s under `make signoff`
+(below), and sign-off gave SIGNOFF OPEN: every check that fails does so only
+on items listed in signoff/pending. Later commits change only records and
+documents. Release 1.0 hands
 over route-6 itself. Rows that name a test come from that test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -0.406 ns (func, 5 endpoints, -0.637 ns in sum) at ss; met in shift, recovery included; rtl-1 had -1.254 ns | rtl-3 |
-| Hold at every corner | met | met in both modes at every corner, at least +0.033 ns (ff) | rtl-3 |
+| Core clock | 75 MHz at ss_100C_1v60 with OCV | setup WNS -0.354 ns (func, 6 endpoints, -0.475 ns in sum) at ss; met in shift, recovery included; rtl-3 had -0.406 ns | eco-9s |
+| Hold at every corner | met | met in both modes at every corner, at least +0.033 ns (ff) | eco-9s |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
 | Read to LLR port | 12 cycles | 12 cycles at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
-| Starting utilization | 45% | 42.1% (44.4% before dff2df2) | floorplan check, rtl-3 |
+| Starting utilization | 45% | 42.1% (44.4% before dff2df2); 45.0% in an outline derived again, not kept | floorplan check, rtl-3, place-19 |
 | Band density at the start of placement | below 60% | 59.1% | floorplan check, rtl-3 |
-| Outline | 1.4:1, frozen | 2,437.08 x 1,740.80 um (4.242 mm2), 1.400:1 | rtl-3 |
+| Outline | 1.4:1, frozen | 2,437.08 x 1,740.80 um (4.242 mm2), 1.400:1 | eco-9s |
 | Cells | about 38,000 | 40,448 after synthesis; sign-off counts 37,703 logic cells | synthesis, rtl-3 |
-| Core insertion delay and skew | 3.0 ns, 0.6 ns | 6.805 ns, 2.002 ns at ss (4.59 ns at the tree stage of route-6) | rtl-3, cts-fishbone |
-| Lane clock skew | 0.5 ns | 0.293, 0.330, 0.184 and 0.281 ns at ss | rtl-3 |
-| Clock-path slew | 0.75 ns (SDC) | up to 1.778 ns (core_clk) and 0.881 ns (lane_clk1) at ss; reg_clk 0.565 ns | rtl-3 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 3,650 slew and 2 capacitance misses at ss; every port buffered | rtl-3 |
-| Capture register lead on clk1 | 50 ps | at least 0.278 ns at ss and 0.085 ns at ff | rtl-3 |
-| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.215 ns and 0.792 ns over the eight buses | rtl-3 |
-| Routing on met1 to met4 | no overflow, no violation | global overflow 49,022; 37,801 router faults; 53,225 DRC violations | rtl-3 |
-| LVS | clean | 1,141 shorts, 52,660 wires on the SRAMs' inner met1 | rtl-3 |
-| Parasitics of every net | complete | complete at every corner | rtl-3 |
-| Antennas | none | 36 nets | rtl-3 |
-| Static IR drop | 3% per rail | 0.34% (5.5 mV) at 108.52 mW, fed at the met5 block pins (estimate) | rtl-3 |
+| Core insertion delay and skew | 3.0 ns, 0.6 ns | 6.805 ns, 2.002 ns at ss (4.59 ns at the tree stage of route-6) | eco-9s, cts-fishbone |
+| Lane clock skew | 0.5 ns | 0.294, 0.330, 0.186 and 0.281 ns at ss | eco-9s |
+| Clock-path slew | 0.75 ns (SDC) | up to 1.778 ns (core_clk) and 0.882 ns (lane_clk1) at ss; reg_clk 0.565 ns | eco-9s |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 3,660 slew and 2 capacitance misses at ss; every port buffered | eco-9s |
+| Capture register lead on clk1 | 50 ps | at least 0.278 ns at ss and 0.085 ns at ff | eco-9s |
+| Gray bus delay and spread | 5 ns, 1.5 ns | at most 1.220 ns and 0.797 ns over the eight buses | eco-9s |
+| Routing on met1 to met4 | no overflow, no violation | global overflow 49,022; 37,831 router faults; 53,521 DRC violations | eco-9s |
+| LVS | clean | 1,141 shorts, 52,833 wires on the SRAMs' inner met1 | eco-9s |
+| Parasitics of every net | complete | complete at every corner | eco-9s |
+| Antennas | none | 20 nets (rtl-3: 36) | eco-9s |
+| Static IR drop | 3% per rail | 0.34% (5.5 mV) at 108.52 mW, fed at the met5 block pins (estimate) | eco-9s |
 
 The cell count is above the specification's figure. The demappers now derive
 their scaled metrics from earlier products and keep no unused registers,
@@ -68,7 +70,7 @@ shift through all twelve chains of the final netlist, constraints for both
 modes, the equivalence of the final and synthesized netlists, hold in both
 modes at every corner, and sign-off's rtl, structure, crossings, placement,
 macros, grid, power, IR and parasitics checks, and lint. The flow runs under
-make from synthesis through three ECO rounds, which repair the routed layout on its extracted
+make from synthesis through four ECO rounds, which repair the routed layout on its extracted
 parasitics, to GDS and sign-off, and `make handoff` builds every hand-off view
 with its own check.
 
@@ -96,25 +98,26 @@ core of 2,396.60 x 1,697.28 um.
 `make signoff` was run from a clean clone of 1ec83a9 with an empty HOME and 8
 threads, from an empty build. Its second round stopped in the extraction of
 its input route on an unlegalised diode (ODB-0390, rtl-3a). The clone was
-brought to 4bc0b30, which extracts that route before the diodes. There
-`make signoff` kept the stages up to the detailed route by their stamps and
-ran the first and second rounds, and it was stopped at the final stage when
-c653c5d came to take the third round's layout. On c653c5d `make signoff` ran
-the third round, the final stage, GDS, sign-off and the own checks. This is
-run rtl-3 (runs/rtl-3.rst). It gave SIGNOFF FAIL with 20 checks passed: the
-parasitics check found no open net at any corner and failed only on its row
-in signoff/pending, which asked to be removed and now is; `signoff run
---only parasitics` in the clone on eb689a5, without the row, passed. The
-seven checks open before stay open. Its lock check had no lock folder beside the
-clone to compare. Its scan shift through all twelve chains, latency and
-four-state reset checks passed, its floorplan check is open on the starting
-utilization, and its clock report failed on its figures. `make handoff` in
-the clone gave "hand-off check: 0 findings". The clean runs
-before it, rtl-1 (09aaf69), eco-6 (721a4e3) and eco-8 (a84b694), are
-recorded in runs/rtl-1.rst, runs/eco-6.rst and runs/eco-8.rst. CI
+brought to 4bc0b30, which extracts that route before the diodes, and then to
+c653c5d, which takes the third round's layout; there `make signoff` kept
+the finished stages by their stamps and ran the rest. This is run rtl-3
+(runs/rtl-3.rst): SIGNOFF FAIL with 20 checks passed, where the parasitics
+check found no open net and failed only on its row in signoff/pending, which
+asked to be removed and was. A fourth round was then tried on rtl-3's layout
+in a scratch build (eco-9, runs/eco-9.rst), and the clone was brought to
+e94bf38, which takes the fourth round's layout. With 3 threads `make
+signoff` ran the fourth round, the final stage, GDS, sign-off and the own
+checks. This is run eco-9s: SIGNOFF OPEN with 21 checks passed; routing,
+antenna, DRC, LVS, slack, clocks and electrical fail only on items that
+signoff/pending lists (runs/eco-9s-signoff.txt). Its lock check had no lock
+folder beside the clone to compare. Its scan shift through all twelve
+chains, latency and four-state reset checks passed, its floorplan check is
+open on the starting utilization, and its clock report failed on its
+figures. `make handoff` in the clone gave "hand-off check: 0 findings". The
+clean runs before it, rtl-1 (09aaf69), eco-6 (721a4e3) and eco-8 (a84b694),
+are recorded in runs/rtl-1.rst, runs/eco-6.rst and runs/eco-8.rst. CI
 (`.ci/run`) passed in clean clones with an empty HOME: on 76d3cdf in 10 min
-33 s and on 03ba603 in 9 min 36 s; the later commits change only records
-and the README.
+33 s and on 03ba603 in 9 min 36 s.
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
@@ -123,7 +126,7 @@ antenna, DRC, LVS, slack, clocks, electrical) failed with route-6's figures,
 and the record check passed against that commit's runs/signoff.csv
 (runs/release-1.0.rst). `make handoff` gave "hand-off check: 0 findings" on
 route-6 in the project's build and in the clean clone. The RTL and the flow
-have changed since, so a build of the current commit gives rtl-3, not the
+have changed since, so a build of the current commit gives eco-9s, not the
 release's layout.
 
 Open, each with its figure in signoff/pending:
@@ -146,35 +149,48 @@ Open, each with its figure in signoff/pending:
 - Timing. Repair at global route on route-3 and route-5 and the ECO rounds on
   the routed layout are recorded (runs/eco-1.rst, runs/eco-3.rst,
   runs/eco-5.rst, runs/eco-6.rst, runs/eco-8.rst, runs/rtl-1.rst,
-  runs/rtl-3.rst). The first round repairs on the input route and then routes
-  every net again over the overflow, so its repairs miss the new detours. The
-  second and third rounds repair on the wires that stand, with the nets they
+  runs/rtl-3.rst, runs/eco-9.rst). The first round repairs on the input route
+  and then routes every net again over the overflow, so its repairs miss the
+  new detours. The later rounds repair on the wires that stand, with the nets they
   change estimated from placement, and route only those nets, the open nets
   and the nets still over a capacitance limit, while every other net's wires
   stand as special wires, since the router cannot resume from its own bounded
   route (DRT-1010, runs/eco-4.rst). The rounds time the typical corner too,
-  which closed hold (eco-8). On rtl-3 setup is -0.406 ns at ss on 5
-  endpoints, inside demapper 3, through a net routed round the overflow. On
-  rtl-1's layout the third round had stopped on a net whose guides reach one
-  of its four pins (RSZ-0074); on rtl-3's it ran, and it met the hold that
-  the second round had missed by 99 ps, so the final stage takes its layout.
-- Electrical. 3,650 slew and 2 capacitance misses at ss remain (eco-6: 1,277
-  and 9). Every port has a buffer.
+  which closed hold (eco-8). On rtl-1's layout the third round had stopped
+  on a net whose guides reach one of its four pins (RSZ-0074); on rtl-3's it
+  ran and met the hold that the second round had missed by 99 ps. A fourth
+  round took setup from -0.406 to -0.354 ns, and a fifth lost it again
+  (-0.411 ns, runs/eco-9.rst), so the final stage takes the fourth round's
+  layout. On eco-9s setup is -0.354 ns at ss on 6 endpoints; the worst runs
+  inside demapper 3 through an or4_4 whose net joins two channels of the
+  north row across bank 2, a detour that no round can buffer or move.
+- Electrical. 3,660 slew and 2 capacitance misses at ss remain (eco-6: 1,277
+  and 9). Every port has a buffer. The misses lie on 1,017 long signal nets
+  whose routes carry about 1.6 times the capacitance that placement
+  estimates. Repair after placement against 1.8 times met1's capacitance
+  buffered ten times as many nets but cut the slew misses at the global
+  route by 22% only, and is not kept (runs/place-20.rst).
 - Antennas. Each ECO round puts a diode at each pin over a ratio on its input
   route, which took the antenna nets from 702 to 284 (first round), 82
-  (second) and 30 (third, eco-6). rtl-3, with three rounds, has 36.
+  (second) and 30 (third, eco-6). rtl-3, with three rounds, has 36, and
+  eco-9s, with four, 20.
 - Clock trees. The spine with ribs and leaf cells gives 4.59 ns at the tree
   stage (runs/cts-fishbone.rst). Routed through the overflow without its
   spacing rule (design review row D6) it gave 6.967 ns with 2.072 ns of skew
   on eco-1, 8.207 ns with 3.290 ns on eco-3p, whose ECO round routes the
   clock nets again, 6.467 ns with 1.565 ns on eco-6, 6.505 ns with 1.651 ns
-  on rtl-1 and 6.805 ns with 2.002 ns on rtl-3, against 3.0 ns and 0.6 ns.
+  on rtl-1 and 6.805 ns with 2.002 ns on rtl-3 and eco-9s, against 3.0 ns
+  and 0.6 ns.
   Its clock-path slew reaches 1.778 ns on core_clk. Every lane skew is within
   0.5 ns and reg_clk's slew within 0.75 ns.
 - Starting utilization. The outline was derived for 45% of the planned cell
-  area, and rtl-3 fills 42.1% of it. The floorplan check reads its own row in
-  signoff/pending: a failed item that the row names stays open, so that work
-  can land with it, and any other failed item fails the check.
+  area, and rtl-3 fills 42.1% of it. The outline derived again for 45%
+  (place-19, runs/place-19.rst) passes utilization, but its band is 16 um
+  lower: band density reaches 60.2%, the register port pins no longer fit
+  the west row end, and the global overflow rises from 49,022 to 67,728. It
+  is not kept. The floorplan check reads its own row in signoff/pending: a
+  failed item that the row names stays open, so that work can land with it,
+  and any other failed item fails the check.
 - Unit fences. The placer's regions diverge on this floorplan (GPL-0305), so
   the units' slabs steer placement by where their cells start rather than
   fencing them. The band holds 59.1% on rtl-3, but the small west slabs
@@ -203,8 +219,8 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the grant queue proof, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, a database per stage under build/flow |
-| `make route`, `make gds` | global and detailed route, the ECO rounds, fill and GDS; the final stage takes the third round's layout, or the first's or second's with `ECO_ROUNDS=1` or `2` |
-| `make eco-route`, `make eco-round3` | the second ECO round on the first round's layout, and the third on the second's, which stopped on rtl-1's layout (runs/eco-5.rst, runs/eco-6.rst, runs/rtl-1.rst, runs/rtl-3.rst) |
+| `make route`, `make gds` | global and detailed route, the ECO rounds, fill and GDS; the final stage takes the fourth round's layout, or an earlier round's with `ECO_ROUNDS=1` to `3` |
+| `make eco-route`, `make eco-round3`, `make eco-round4` | the second ECO round on the first round's layout, the third on the second's (which stopped on rtl-1's layout) and the fourth on the third's (runs/eco-5.rst, runs/eco-6.rst, runs/rtl-1.rst, runs/rtl-3.rst, runs/eco-9.rst) |
 | `make handoff` | the hand-off views of the final database under build/handoff (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and their checks; doc/integration.rst describes them |
 | `make signoff` | GDS, then `signoff run signoff/raritan_dmr.toml` and the own checks: clock report, scan shift, floorplan check, latency, four-state reset |
 | `make report` | timing per clock and mode, congestion and the layout picture of the placed database |
