@@ -472,13 +472,20 @@ runs, and a run marked as not built or not run has no result yet.
        netlist, so the finding predates rows X10 and X11; it was found by
        counting rtl-3's netlist.
      - low
-     - Open. The four metric gates share one enable, but gate 3 holds the
-       second copy of the scale, which halves the fanout of the scaled steps.
-       Merging gates 2 and 3 was tried: synthesis then merges the two copies,
-       so the gate still drives 11 flops and the count rises from 40,448 to
-       40,649 cells. A keep attribute on the second copy's signal did not
-       stop the merge (the same 40,649 cells). Keeping both copies under one
-       gate needs a grouping that synthesis cannot merge, at the next layout
+     - Open, with three attempts. The four metric gates share one enable, but
+       gate 3 holds the second copy of the scale, which halves the fanout of
+       the scaled steps. Merging gates 2 and 3 lets synthesis merge the two
+       copies, so the gate still drives 11 flops and the count rises from
+       40,448 to 40,649 cells. A keep attribute on the second copy's signal
+       did not stop the merge (the same 40,649 cells). The third attempt,
+       runs/rtl-4/metric_gates.patch, groups the flops per axis under three
+       gates of 24, 24 and 31 flops, with each copy of the scale under its
+       own axis's gate. Its synthesized netlist has 269 gates of 19 to 32
+       flops (40,929 cells), and lint, the unit, latency, read-side and reset
+       tests and sign-off's design, bench, coverage and mutant checks pass on
+       it. Its first layout (rtl-4) placed as well as rtl-3's, but its global
+       route overflowed by 63,559 against 49,022 and its first ECO round
+       ended 1.7 ns worse in setup, so the patch waits for the next layout
        from synthesis.
-     - flop count per gate in rtl-3's synthesized netlist and in the tried
-       merge's (runs/rtl-3.rst)
+     - flop count per gate in rtl-3's synthesized netlist, in the tried
+       merge's (runs/rtl-3.rst) and in rtl-4's (runs/rtl-4.rst)

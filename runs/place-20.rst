@@ -32,7 +32,7 @@ The repair after placement estimates signal wires at 1.8 times the
 capacitance of met1 (`set_wire_rc -signal` before `estimate_parasitics
 -placement`), about the upper third of the measured ratios. Nothing else
 changes. It ran under make with 4 threads from rtl-4's global placement
-(the RTL of 9cbddc7) to the global route, in a worktree build of its own,
+(runs/rtl-4.rst) to the global route, in a worktree build of its own,
 and is compared with rtl-4's own stages, which ran at the same time with 8
 threads from the same placement. The global route's figures use its own
 parasitics, and the slew count is that of `report_check_types -max_slew

@@ -65,7 +65,8 @@ eco-9      6f7f8f4   ECO round 4   -0.354 / -0.474 ns     +0.033 ns  49,022    n
 eco-9r5    6f7f8f4   ECO round 5   -0.411 / -0.470 ns     +0.033 ns  49,022    n/a    n/a     eco-9.rst
 place-19   6f7f8f4   global route  -3.366 / -416.0 ns     -1.560 ns  67,728    3.505  n/a     place-19.rst
 eco-9s     6f7f8f4   sign-off      -0.354 / -0.475 ns     +0.033 ns  49,022    3.485  53,521  eco-9.rst
-place-20   9cbddc7   global route  -2.328 / -175.0 ns     -1.697 ns  66,978    3.515  n/a     place-20.rst
+rtl-4      see note  ECO round 1   -2.255 / -179.8 ns     +0.020 ns  63,559    3.499  n/a     rtl-4.rst
+place-20   see note  global route  -2.328 / -175.0 ns     -1.697 ns  66,978    3.515  n/a     place-20.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -153,11 +154,15 @@ eco-9 and eco-9r5 are a fourth and a fifth ECO round on rtl-3's third-round
 layout, with the rounds' own figures after their routes (runs/eco-9.rst);
 the fourth is part of the flow since e94bf38, the fifth is not. eco-9s is
 rtl-3's clean clone brought to e94bf38, with sign-off's figures as for
-rtl-3. place-19 is
+rtl-3. rtl-4 is e94bf38 with runs/rtl-4/metric_gates.patch (the
+demapper's metric flops under three gates), built in a clean clone from an
+empty build and stopped in the second ECO round; its figures are the first
+round's own after its route, and its area is after the clock tree
+(runs/rtl-4.rst). place-19 is
 rtl-3's netlist in the outline derived again for 45% starting utilization,
 run to the global route as an experiment, with its figures as for place-18
 (runs/place-19.rst); its outline is not part of the flow. place-20 is the
-RTL of 9cbddc7 with repair after placement against 1.8 times met1's wire
+RTL of rtl-4 with repair after placement against 1.8 times met1's wire
 capacitance, run to the global route as an experiment beside rtl-4 and
 compared with rtl-4's global route (runs/place-20.rst); its change is not
 part of the flow.

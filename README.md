@@ -92,7 +92,7 @@ demapper's unused metric registers are removed, so that lint passes, and
 S x L1 and S x L3 are registered at their own widths, so that each of the
 two large metric gates drives 29 flops in the synthesized netlist instead
 of 32 to 34 (runs/rtl-3.rst). Row X14 (two metric gates of 11 and 8 flops)
-stays open. The outline is unchanged: a die of 2,437.08 x 1,740.80 um and a
+stays open: its fix, tried as rtl-4, routed worse (runs/rtl-4.rst). The outline is unchanged: a die of 2,437.08 x 1,740.80 um and a
 core of 2,396.60 x 1,697.28 um.
 
 `make signoff` was run from a clean clone of 1ec83a9 with an empty HOME and 8
@@ -201,8 +201,12 @@ Open, each with its figure in signoff/pending:
 - Clock gates. Metric gates 2 and 3 of each demapper drive 11 and 8 flops,
   below the plan's 16 (design review row X14); the other 265 of 273 gates
   drive 16 to 32. Merging the two lets synthesis merge the scale's two
-  copies, which halve its fanout, and gave 40,649 cells, so it is not kept
-  (runs/rtl-3.rst).
+  copies, which halve its fanout (40,649 cells, runs/rtl-3.rst). Grouping
+  the flops per axis under three gates (runs/rtl-4/metric_gates.patch)
+  gives gates of 19 to 32 flops and passes every RTL check, but its first
+  layout overflowed by 63,559 against 49,022 and its first ECO round ended
+  1.7 ns worse in setup, so it waits for the next layout from synthesis
+  (runs/rtl-4.rst).
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
 - One mutant survives. It inverts the clock of one profile staging register,
