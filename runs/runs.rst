@@ -66,6 +66,8 @@ eco-9r5    6f7f8f4   ECO round 5   -0.411 / -0.470 ns     +0.033 ns  49,022    n
 place-19   6f7f8f4   global route  -3.366 / -416.0 ns     -1.560 ns  67,728    3.505  n/a     place-19.rst
 eco-9s     6f7f8f4   sign-off      -0.354 / -0.475 ns     +0.033 ns  49,022    3.485  53,521  eco-9.rst
 rtl-4      see note  ECO round 1   -2.255 / -179.8 ns     +0.020 ns  63,559    3.499  n/a     rtl-4.rst
+eco-10a    6f7f8f4   ECO round 4   -1.041 / -1.365 ns     +0.033 ns  49,022    n/a    n/a     eco-10.rst
+eco-10b    6f7f8f4   ECO round 5   -0.912 / -20.75 ns     +0.033 ns  49,022    n/a    n/a     eco-10.rst
 place-20   see note  global route  -2.328 / -175.0 ns     -1.697 ns  66,978    3.515  n/a     place-20.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
@@ -154,7 +156,10 @@ eco-9 and eco-9r5 are a fourth and a fifth ECO round on rtl-3's third-round
 layout, with the rounds' own figures after their routes (runs/eco-9.rst);
 the fourth is part of the flow since e94bf38, the fifth is not. eco-9s is
 rtl-3's clean clone brought to e94bf38, with sign-off's figures as for
-rtl-3. rtl-4 is e94bf38 with runs/rtl-4/metric_gates.patch (the
+rtl-3. eco-10a and eco-10b split the nets across a macro on failing paths
+with a buffer in the band, in the fourth round on rtl-3's layout and in a
+fifth round on eco-9s's, with the rounds' own figures after their routes
+(runs/eco-10.rst); the change is not part of the flow. rtl-4 is e94bf38 with runs/rtl-4/metric_gates.patch (the
 demapper's metric flops under three gates), built in a clean clone from an
 empty build and stopped in the second ECO round; its figures are the first
 round's own after its route, and its area is after the clock tree

@@ -149,7 +149,7 @@ Open, each with its figure in signoff/pending:
 - Timing. Repair at global route on route-3 and route-5 and the ECO rounds on
   the routed layout are recorded (runs/eco-1.rst, runs/eco-3.rst,
   runs/eco-5.rst, runs/eco-6.rst, runs/eco-8.rst, runs/rtl-1.rst,
-  runs/rtl-3.rst, runs/eco-9.rst). The first round repairs on the input route
+  runs/rtl-3.rst, runs/eco-9.rst, runs/eco-10.rst). The first round repairs on the input route
   and then routes every net again over the overflow, so its repairs miss the
   new detours. The later rounds repair on the wires that stand, with the nets they
   change estimated from placement, and route only those nets, the open nets
@@ -163,7 +163,10 @@ Open, each with its figure in signoff/pending:
   (-0.411 ns, runs/eco-9.rst), so the final stage takes the fourth round's
   layout. On eco-9s setup is -0.354 ns at ss on 6 endpoints; the worst runs
   inside demapper 3 through an or4_4 whose net joins two channels of the
-  north row across bank 2, a detour that no round can buffer or move.
+  north row across bank 2. Splitting such nets with a buffer in the band
+  fixed the paths on their estimate, but the new halves detoured again at
+  the band's edge and setup fell to -0.912 ns, so it is not kept
+  (runs/eco-10.rst).
 - Electrical. 3,660 slew and 2 capacitance misses at ss remain (eco-6: 1,277
   and 9). Every port has a buffer. The misses lie on 1,017 long signal nets
   whose routes carry about 1.6 times the capacitance that placement
