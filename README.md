@@ -116,8 +116,9 @@ open on the starting utilization, and its clock report failed on its
 figures. `make handoff` in the clone gave "hand-off check: 0 findings". The
 clean runs before it, rtl-1 (09aaf69), eco-6 (721a4e3) and eco-8 (a84b694),
 are recorded in runs/rtl-1.rst, runs/eco-6.rst and runs/eco-8.rst. CI
-(`.ci/run`) passed in clean clones with an empty HOME: on 03ba603 in 9 min
-36 s and, with the eco-9s records, on 20689e5 in 10 min 19 s.
+(`.ci/run`) passed in clean clones with an empty HOME: with the eco-9s
+records on 20689e5 in 10 min 19 s, and on 2beb08d in 9 min 57 s; the later
+commits change only the README.
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
