@@ -69,6 +69,10 @@ rtl-4      see note  ECO round 1   -2.255 / -179.8 ns     +0.020 ns  63,559    3
 eco-10a    6f7f8f4   ECO round 4   -1.041 / -1.365 ns     +0.033 ns  49,022    n/a    n/a     eco-10.rst
 eco-10b    6f7f8f4   ECO round 5   -0.912 / -20.75 ns     +0.033 ns  49,022    n/a    n/a     eco-10.rst
 place-20   see note  global route  -2.328 / -175.0 ns     -1.697 ns  66,978    3.515  n/a     place-20.rst
+place-22   6f7f8f4   global route  -4.952 / -745.7 ns     -2.883 ns  49,938    3.500  n/a     place-22.rst
+place-21   6f7f8f4   global route  -1.333 / -93.57 ns     -1.035 ns  55,187    3.503  n/a     place-21.rst
+place-21a  6f7f8f4   sign-off      -2.121 / -60.92 ns     +0.028 ns  55,187    3.496  62,039  place-21.rst
+place-21b  6f7f8f4   sign-off      -0.382 / -0.786 ns     +0.032 ns  55,187    3.496  62,850  place-21.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 Area is the design area after repair in mm2, macros included. The global
@@ -170,7 +174,14 @@ run to the global route as an experiment, with its figures as for place-18
 RTL of rtl-4 with repair after placement against 1.8 times met1's wire
 capacitance, run to the global route as an experiment beside rtl-4 and
 compared with rtl-4's global route (runs/place-20.rst); its change is not
-part of the flow.
+part of the flow. place-22 and place-21 keep the frozen die and narrow its
+core to 45% starting utilization, place-22 at the row ends only and place-21
+with the channels at 40 um (runs/place-22/row_ends.patch,
+runs/place-21/narrow_core.patch), with their figures at the global route as
+for place-18. place-21a is place-21 built in a clean clone through sign-off
+with the flow's four ECO rounds, and place-21b the same with the final stage
+taking the third round's layout, with sign-off's figures as for rtl-3
+(runs/place-21.rst); neither change is part of the flow.
 
 place-17 is an experiment on place-16's floorplan (buffers of the timing-driven
 placement passes not kept, cells on nets across a macro moved into the band),

@@ -33,7 +33,7 @@ over route-6 itself. Rows that name a test come from that test.
 | Hold at every corner | met | met in both modes at every corner, at least +0.033 ns (ff) | eco-9s |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 cycles | bench test=workload |
 | Read to LLR port | 12 cycles | 12 cycles at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
-| Starting utilization | 45% | 42.1% (44.4% before dff2df2); 45.0% in an outline derived again, not kept | floorplan check, rtl-3, place-19 |
+| Starting utilization | 45% | 42.1% (44.4% before dff2df2); 45.0% in three outlines tried and not kept | floorplan check, rtl-3, place-19, place-22, place-21 |
 | Band density at the start of placement | below 60% | 59.1% | floorplan check, rtl-3 |
 | Outline | 1.4:1, frozen | 2,437.08 x 1,740.80 um (4.242 mm2), 1.400:1 | eco-9s |
 | Cells | about 38,000 | 40,448 after synthesis; sign-off counts 37,703 logic cells | synthesis, rtl-3 |
@@ -115,10 +115,14 @@ chains, latency and four-state reset checks passed, its floorplan check is
 open on the starting utilization, and its clock report failed on its
 figures. `make handoff` in the clone gave "hand-off check: 0 findings". The
 clean runs before it, rtl-1 (09aaf69), eco-6 (721a4e3) and eco-8 (a84b694),
-are recorded in runs/rtl-1.rst, runs/eco-6.rst and runs/eco-8.rst. CI
-(`.ci/run`) passed in clean clones with an empty HOME: with the eco-9s
+are recorded in runs/rtl-1.rst, runs/eco-6.rst and runs/eco-8.rst. Two
+clean runs after it, place-21a and place-21b, built the flow with
+runs/place-21/narrow_core.patch (a core narrowed to 45% inside the frozen
+die) with an empty HOME, 8 threads and an empty build; both gave SIGNOFF
+OPEN with 21 checks passed, and the change is not kept (runs/place-21.rst).
+CI (`.ci/run`) passed in clean clones with an empty HOME: with the eco-9s
 records on 20689e5 in 10 min 19 s, and on 2beb08d in 9 min 57 s; the later
-commits change only the README.
+commits change only records and the README.
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
@@ -188,13 +192,20 @@ Open, each with its figure in signoff/pending:
   Its clock-path slew reaches 1.778 ns on core_clk. Every lane skew is within
   0.5 ns and reg_clk's slew within 0.75 ns.
 - Starting utilization. The outline was derived for 45% of the planned cell
-  area, and rtl-3 fills 42.1% of it. The outline derived again for 45%
-  (place-19, runs/place-19.rst) passes utilization, but its band is 16 um
-  lower: band density reaches 60.2%, the register port pins no longer fit
-  the west row end, and the global overflow rises from 49,022 to 67,728. It
-  is not kept. The floorplan check reads its own row in signoff/pending: a
-  failed item that the row names stays open, so that work can land with it,
-  and any other failed item fails the check.
+  area, and rtl-3 fills 42.1% of it. Three outlines at 45% were tried, none
+  kept. The outline derived again (place-19, runs/place-19.rst) has a band
+  16 um lower: band density reaches 60.2%, the register port pins no longer
+  fit the west row end, and the global overflow rises from 49,022 to 67,728.
+  The frozen die with its core narrowed at the row ends (place-22,
+  runs/place-22.rst) reaches 60.6% band density. With the channels at the
+  plan's 40 um as well (place-21, runs/place-21.rst), the floorplan check
+  passes, and a clean clone took it through sign-off: the west row ends fill
+  from 30% to 57%, reg_clk's clock-path slew reaches 3.766 ns against 0.75 ns
+  (0.565 ns on eco-9s), and the overflow, DRC and LVS shorts rise by 13%, 17%
+  and 8%; setup is -0.382 ns with the third ECO round's layout and -2.121 ns
+  with the fourth's. The floorplan check reads its own row in
+  signoff/pending: a failed item that the row names stays open, so that work
+  can land with it, and any other failed item fails the check.
 - Unit fences. The placer's regions diverge on this floorplan (GPL-0305), so
   the units' slabs steer placement by where their cells start rather than
   fencing them. The band holds 59.1% on rtl-3, but the small west slabs
