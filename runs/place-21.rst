@@ -18,7 +18,7 @@ margin of 66.24 um east of the core. The cut is taken where the placement of
 rtl-3 is least dense:
 
 - The four channels of each row go from 46.00 to 40.02 um (87 sites), the
-  plan's minimum, "so that their rows get taps". rtl-3's channels hold their
+  plan's minimum, which keeps room for taps in their rows. rtl-3's channels hold their
   cells at 23.1%. Each row segment in a channel is 35.42 or 35.88 um between
   the macros' halos, and the tapper puts a tap in every one of the 2,012
   segments (2,004 with one, 8 with two), as it did at 46 um.
@@ -36,8 +36,9 @@ and global route repeat the worktree's figure for figure.
 Placement and global route
 --------------------------
 
-Cells by region at detailed placement (centre of each cell; row ends and
-channels over both macro rows):
+Cells by region at detailed placement, from a query on the placed database
+(each cell counted by its centre; row ends and channels over both macro
+rows):
 
 ==================  ===================  ===================
 Region              rtl-3                place-21
@@ -96,13 +97,15 @@ ECO round 4        -0.354 / +0.033 ns, 1,027       -2.121 / +0.028 ns, 6,590
 Each entry is setup / hold and the router's markers after the round's route.
 
 The fourth round routed 307 nets again round the held wires and lost setup
-on 55 endpoints, so a second clone, the same with the final stage taking the third
-round's layout (ECO_ROUNDS = 3), ran `make signoff` with an empty HOME and 7
-threads from a copy of the first clone's stages up to the third round. Its own checks all passed: the floorplan check ("floorplan check
-passed"), scan shift through all twelve chains, latency and the four-state
-reset check; the clock report failed on its figures. Sign-off on each
-(SIGNOFF OPEN, 21 passed, open: routing, antenna, DRC, LVS, slack, clocks,
-electrical, in both):
+on 55 endpoints. A second clone, the same with the final stage taking the
+third round's layout (ECO_ROUNDS = 3), then ran `make signoff` with an empty
+HOME and 7 threads from a copy of the first clone's stages up to the third
+round. In both clones the own checks passed (the floorplan check gave
+"floorplan check passed", and scan shift through all twelve chains, latency
+and the four-state reset check passed), and the clock report failed on its
+figures. Sign-off gave SIGNOFF OPEN with 21 checks passed in both, with
+routing, antenna, DRC, LVS, slack, clocks and electrical open
+(runs/place-21b-signoff.txt for the second):
 
 ========================================  ==================  ==================  ==================
 Figure at ss_100C_1v60 unless named       eco-9s (kept)       place-21, round 4   place-21, round 3
@@ -132,8 +135,8 @@ eco-9s (0.565 ns), reaches 3.766 ns: its root buffer
 clkbuf_0_reg_clk_registers drives 1,074 fF against 1,017. lane_clk0's tree
 reaches 2.055 ns against 0.762 ns. DRC rises by 17%, the LVS shorts by 8%
 and the wires on the SRAMs' met1 by 26%, with the overflow. The worst setup
-path is new, from the grant queue's head register to the walker's pilot
-register, and rounds 3 and 4 share it.
+path differs from eco-9s's: it runs from the grant queue's head register to
+the walker's pilot register, in rounds 3 and 4 alike.
 
 The change is not kept. It passes the floorplan check and improves the core
 tree, the port-register skew and setup in shift, but it breaks reg_clk's

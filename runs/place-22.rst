@@ -28,8 +28,9 @@ flow).
 Result
 ------
 
-Cells by region at detailed placement (centre of each cell; row ends and
-channels over both macro rows):
+Cells by region at detailed placement, from a query on the placed database
+(each cell counted by its centre; row ends and channels over both macro
+rows):
 
 ==================  ===================  ===================
 Region              rtl-3                place-22
