@@ -121,8 +121,9 @@ runs/place-21/narrow_core.patch (a core narrowed to 45% inside the frozen
 die) with an empty HOME, 8 threads and an empty build; both gave SIGNOFF
 OPEN with 21 checks passed, and the change is not kept (runs/place-21.rst).
 CI (`.ci/run`) passed in clean clones with an empty HOME: with the eco-9s
-records on 20689e5 in 10 min 19 s, and on 2beb08d in 9 min 57 s; the later
-commits change only records and the README.
+records on 20689e5 in 10 min 19 s, on 2beb08d in 9 min 57 s, and on
+f58bb92, with the records of the three outlines at 45%, in 11 min 17 s; the
+later commits change only records and the README.
 
 Release 1.0 is commit 0e9b721, the route-6 layout with its records. `signoff
 run signoff/raritan_dmr.toml --release` on it gave SIGNOFF FAIL with 23
