@@ -34,11 +34,12 @@ final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # run-time views of the SRAM
-# the LEF gets gate areas for antenna repair and the Liberty loses the 0.04 ns pin
-# limit that stops repair_design; sign-off keeps the kit's own files
-$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+# the LEF gets gate areas for antenna repair and met4 pins cut to the depth that the
+# router can reach (flow/sram_lef.py), and the Liberty loses the 0.04 ns pin limit
+# that stops repair_design
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef flow/sram_lef.py
 	mkdir -p $(@D)
-	sed '/DIRECTION INPUT/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	python3 flow/sram_lef.py $< $@
 
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 	mkdir -p $(@D)

@@ -389,6 +389,14 @@ foreach port {reg_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     if { [llength $members] == 0 } {
       continue
     }
+    # the gates are raised to sdlclkp_4 as on core_clk: the lane FIFOs' sdlclkp_2
+    # gates drove their 20 registers at 0.79 to 0.92 ns at ss and 558 ps at tt,
+    # 440 of route-10b's 739 slew misses (runs/route-11.rst)
+    if { $kind eq "gates" } {
+      foreach iterm $members {
+        [$iterm getInst] swapMaster [master sdlclkp_4]
+      }
+    }
     lassign [centre $members] x y
     set driver [place_buffer ${port}_$kind clkbuf_16 $x $y]
     [$driver findITerm A] connect [output_net $root]

@@ -173,7 +173,11 @@ proc repair_and_legalise { port_buffers } {
     # every port meets its logic through a buffer of its own
     buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
   }
-  repair_design -slew_margin 5 -cap_margin 5
+  # no 1x buffer as a repeater: a net split by repair_design has no extracted
+  # parasitics, so the resizer sees its new pieces without wire, and route-10b's ECO
+  # left a clkbuf_1 driving 0.7 mm at 2.76 ns (runs/route-11.rst)
+  set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 0.02 -max_passes 5
   set_case_analysis 1 [get_ports test_mode]
