@@ -16,9 +16,9 @@ repair what the kit's abstract leaves out.
   beside each stub join the macro's wide met4, so a wire passing them needs met4's
   wide spacing of 0.4 um, but the router read each box on its own and spaced its
   wires 0.3 um from them, and the check that followed counted the difference.
-With the kit's LEF about 1,000 faults stayed at the pin edges to the last
-iteration of detailed routing (runs/route-10.rst); with both changes 78 were left
-after five iterations, against 1,096 with the cut pins alone (runs/route-11.rst).
+From route-10b's global route, five iterations of detailed routing left 1,277
+faults with the kit's LEF (1,044 at the pin edges), 1,243 with the cut pins alone
+(1,096) and 250 with both changes; a sixth left 91 (78) (runs/route-11.rst).
 """
 import re
 import sys

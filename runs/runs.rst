@@ -79,6 +79,8 @@ route-8    99621e6   detail route  -0.432 / -0.883 ns     -0.010 ns  0         3
 route-9    6b2e728   detail route  -0.069 / -0.241 ns     +0.024 ns  0         3.567  n/a     route-9.rst
 route-10   6b2e728   detail route  -0.050 / -0.050 ns     +0.038 ns  0         3.567  n/a     route-10.rst
 route-10b  6b2e728   sign-off      met (extracted)        met        0         n/a    n/a     route-10b.rst
+route-11   6b2e728   detail route  as route-10            as r-10    0         n/a    n/a     route-11.rst
+cts-slew   6b2e728   clock tree    not timed              not timed  not run   n/a    n/a     cts-slew.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 
@@ -89,7 +91,10 @@ overflowed, and after repair and antenna repair for route-8 to route-10,
 whose detailed routes were stopped (runs/route-8.rst, runs/route-9.rst,
 runs/route-10.rst). route-10b is route-10 with its detailed routes bounded
 to seven iterations in a copy, taken through sign-off; its timing is
-sign-off's on the extracted layout (runs/route-10b.rst).
+sign-off's on the extracted layout (runs/route-10b.rst). route-11 routed
+route-10b's global route again with changes to the SRAM's run-time LEF, and
+cts-slew built variants of the clock tree on route-10's placement; neither
+went further (runs/route-11.rst, runs/cts-slew.rst).
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which
