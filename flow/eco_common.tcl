@@ -173,11 +173,14 @@ proc repair_and_legalise { port_buffers } {
     # every port meets its logic through a buffer of its own
     buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
   }
-  # no 1x buffer as a repeater: a net split by repair_design has no extracted
-  # parasitics, so the resizer sees its new pieces without wire, and route-10b's ECO
-  # left a clkbuf_1 driving 0.7 mm at 2.76 ns (runs/route-11.rst)
-  set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+  # no 1x buffer or delay cell as a repeater: a net split by repair_design has no
+  # extracted parasitics, so the resizer sees its new pieces without wire. route-10b's
+  # ECO left a clkbuf_1 driving 0.7 mm at 2.76 ns, and with the 1x buffers left out
+  # route-12 took a chain of eight clkdlybuf4s25_1 and missed setup by 2.388 ns
+  set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+  set_dont_use [concat {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1} $delay_cells]
   repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_use $delay_cells
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 0.02 -max_passes 5
   set_case_analysis 1 [get_ports test_mode]
@@ -244,6 +247,13 @@ proc repair_and_legalise { port_buffers } {
 # moved its faults only from 35 to 22, at about a minute each (route-12)
 proc route_and_fill { step } {
   detailed_route -droute_end_iter 20 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
+
+  # antennas of the new route, as in the routing stage: route-12's route left 94
+  # nets against the routing stage's 16
+  if { [check_antennas] } {
+    repair_antennas -ratio_margin 30
+    detailed_route -droute_end_iter 20 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
+  }
   check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
