@@ -247,13 +247,6 @@ proc repair_and_legalise { port_buffers } {
 # moved its faults only from 35 to 22, at about a minute each (route-12)
 proc route_and_fill { step } {
   detailed_route -droute_end_iter 20 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
-
-  # antennas of the new route, as in the routing stage: route-12's route left 94
-  # nets against the routing stage's 16
-  if { [check_antennas] } {
-    repair_antennas -ratio_margin 30
-    detailed_route -droute_end_iter 20 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
-  }
   check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
