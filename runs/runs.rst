@@ -81,6 +81,7 @@ route-10   6b2e728   detail route  -0.050 / -0.050 ns     +0.038 ns  0         3
 route-10b  6b2e728   sign-off      met (extracted)        met        0         n/a    n/a     route-10b.rst
 route-11   6b2e728   detail route  as route-10            as r-10    0         n/a    n/a     route-11.rst
 cts-slew   6b2e728   clock tree    not timed              not timed  not run   n/a    n/a     cts-slew.rst
+route-12   6b2e728   sign-off      -0.446 / -1.982 ns     +0.031 ns  0         3.572  32      route-12.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 
@@ -94,7 +95,9 @@ to seven iterations in a copy, taken through sign-off; its timing is
 sign-off's on the extracted layout (runs/route-10b.rst). route-11 routed
 route-10b's global route again with changes to the SRAM's run-time LEF, and
 cts-slew built variants of the clock tree on route-10's placement; neither
-went further (runs/route-11.rst, runs/cts-slew.rst).
+went further (runs/route-11.rst, runs/cts-slew.rst). route-12 is the flow
+from a clean clone through sign-off; its timing is sign-off's on the extracted
+layout (runs/route-12.rst).
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which

@@ -7,72 +7,83 @@ minislot through four max-log demappers into a codeword packer that feeds the
 LDPC decoder with 6-bit LLRs. It is a flat sky130hd block at 75 MHz with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![placed layout of route-9](runs/route-9.png)
+![routed layout of route-12](runs/route-12.png)
 
-**The block is not signed off.** Release 1.0 kept the first outline, whose
-global route overflowed in every attempt (runs/first-outline.rst). The
-outline is now derived with the macros counted, as the flow's floorplan
-command and sign-off count utilization: a die of 3,320.74 x 2,371.84 um with
-the macro rows and a 595.68 um band in its southern part (doc/plan.rst). On
-it the global route has no overflow, but detailed routing keeps about 1,000
-faults where routes reach the SRAMs' met4 pins on their long edges, so no
-layout of the second outline has reached sign-off. The figures below come
-from route-10: `make signoff` in a clean clone of c512b3c with an empty HOME
-and 12 threads, stopped after 20 iterations of detailed routing
-(runs/route-10.rst). Later commits change only records, documents and
-comments.
+**The block is not signed off, and release 2.0 is not made.** The outline is
+derived with the macros counted, as the flow's floorplan command and sign-off
+count utilization: a die of 3,320.74 x 2,371.84 um with the macro rows and a
+595.68 um band in its southern part (doc/plan.rst). The first outline and
+release 1.0 are kept in runs/first-outline.rst. On the second outline the
+global route has no overflow, and since the SRAM's run-time LEF cuts its met4
+pins to the depth that the router can reach (runs/route-11.rst), the layout
+routes and reaches sign-off: SIGNOFF OPEN with 21 checks passed, every
+failure on the pending list. Setup at ss misses by 0.446 ns on 10 endpoints,
+and routing, antennas, DRC, LVS, the electrical limits and the clock trees
+stay open. `signoff run --release` was not run, since its bars allow nothing
+open.
+
+The figures below come from route-12: `make signoff` in a clean clone with an
+empty HOME (runs/route-12.rst). The stages up to detailed routing ran on
+4f08938 with 12 threads. The clone was then brought to 7043292, whose changes
+touch only the ECO stage, and the ECO stage, the final stages and sign-off ran
+on 14 threads. Later commits change only records, documents and
+signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Starting utilization, cells, taps and macros over the core | 45% | 44.8% | floorplan check, route-10 |
-| Starting utilization, cells over the core free of macros (the first outline's count) | none | 10.8% (first outline: 42.1%, or 83.1% with taps and macros) | floorplan check, route-10, rtl-3 |
-| Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-10 |
-| core_clk reach from its pin | 3.5 mm (plan) | 3,469 um | floorplan check, route-9 |
-| Global route on met1 to met4 | no overflow | no overflow, 15.0% of resources in use | route-10 |
-| Detailed route | no fault | 1,029 faults after 20 iterations, 1,027 of the 1,067 read at the sixth within 1.5 um of a macro's met4 pin edge | route-10 |
-| Core clock setup and hold at the global route, estimated parasitics | 75 MHz at ss_100C_1v60 | setup -0.050 ns (1 endpoint), hold +0.038 ns after antenna repair | route-10 |
-| Core insertion delay at the tree stage | 2.7 ns (plan), 3.0 ns at sign-off | 3.904 ns before balancing, about 4.1 ns to the latest register | route-10, route-9 |
+| Starting utilization, cells, taps and macros over the core | 45% | 44.8% | floorplan stage, route-12 |
+| Starting utilization, cells over the core free of macros (the first outline's count) | none | 10.8% (first outline: 42.1%, or 83.1% with taps and macros) | floorplan stage, route-12, rtl-3 |
+| Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-12 |
+| Global route on met1 to met4 | no overflow | no overflow, 15.18% of resources in use | route-12 |
+| Detailed route | no fault | 22 faults after the routing stage, 48 after the ECO stage's route; sign-off's router check: 33 met4 spacing and 15 met4 short markers, 8 shorts | route-12 |
+| Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | setup -0.446 ns at ss in func mode (10 endpoints), every other item met | sign-off, route-12 |
+| Electrical | SDC limits | 324 slew misses at ss (worst 3.642 ns), 9 capacitance misses | sign-off, route-12 |
+| Antennas | none | 105 nets | sign-off, route-12 |
+| DRC, kit deck | none | 32 met4 spacing (m4.2), at SRAM pin edges | sign-off, route-12 |
+| LVS | clean | 7 shorts; the 5 that the report names each join a net to an unconnected SRAM dout0 pin | sign-off, route-12 |
+| IR drop | 3% per rail | 0.034% (0.549 mV), an estimate on the typical-only SRAM model | sign-off, route-12 |
+| Clock pin slew at tt | 150 ps | 435.41 ps, 4,324 of 9,638 pins over | sign-off, route-12 |
+| core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 4.580 ns to the latest register, 1.701 ns skew (0.916 ns at tt) | clock report, route-12 |
+| Lane clock skew | 0.5 ns | at most 0.314 ns | clock report, route-12 |
+| Clock-path slew | 0.75 ns | core_clk 0.809 ns at ss, lane clocks at most 0.530 ns, reg_clk 0.616 ns | clock report, route-12 |
+| Gray pointer buses, delay and spread | 5 ns, 1.5 ns | at most 1.315 ns and 0.961 ns | clock report, route-12 |
+| Capture registers ahead of clk1 | 50 ps | at least 262 ps at ss, 84 ps at ff | clock report, route-12 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 (16,200-LLR codewords), 3,490 (1,120-LLR codewords) | bench test=workload, tests/latency |
 | Read to LLR port | 12 cycles | at most 12 at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
-| Cells | about 38,000 | 40,817 after synthesis | route-10 |
+| Cells | about 38,000 | 40,817 after synthesis | route-12 |
 
 ## Status
 
 Closed on the RTL: the reference model and the self-checking bench, mutants
-(29 of 30, control logic 20 of 20) and coverage (lines 99.2%, branches
-98.2%), the latency and read-side checks at two, four and six demappers with
-codewords of 16,200, 5,940 and 1,120 LLRs and one-minislot grants, the
-four-state reset check and lint. The walker's pacing was fixed for codeword
-ends and grant changes (design review row D7), and the demapper's metric
-gates now drive 19 to 32 flops each (row X14).
+(29 of 30, control logic 20 of 20) and coverage, the latency and read-side
+checks at two, four and six demappers with codewords of 16,200, 5,940 and
+1,120 LLRs and one-minislot grants, the four-state reset check and lint.
+Sign-off passes design, size, bench, structure, equiv, coverage, crossings,
+placement, gatesim, mutants, grid, macros, power, parasitics, corners, IR,
+constrained, exceptions, sdc, rtl and goals on route-12.
 
 Open, each in signoff/pending:
 
-- Detailed routing. The faults that stay lie at the SRAMs' met4 pins on
-  their long edges, mostly met4 spacing to the macro's own shapes. Moving the
-  supply straps off the macros, taking off the clock spacing rule and
-  allowing vias in pins did not change them, and the global router's macro
-  extension overflowed (runs/route-9.rst, runs/route-10.rst). DRC, LVS,
-  antennas, timing on extracted parasitics, the electrical limits, IR drop,
-  the clock report and the hand-off views wait for a routed layout, so
-  runs/signoff.csv and runs/clock-report.rst still hold the first outline's
-  eco-9s figures.
-- A copy of route-10 with detailed routing bounded to seven iterations
-  (route-10b, not the flow) reached sign-off. Setup and hold pass in both
-  modes at every corner on the extracted layout, and IR drop is 0.03%
-  (estimate). It leaves router faults, 545 DRC violations (438 met4 width,
-  106 met4 spacing, 1 met1 spacing) and 9 LVS shorts at the macros' pin
-  edges, 72 antenna nets, 739 slew and 4 capacitance misses at ss (the worst
-  at antenna diodes), clock pin slew of 558 ps at tt against 150 ps, and in
-  the clock report core_clk at 3.865 ns with 0.983 ns of skew and lane
-  clock slew up to 0.923 ns at ss; lane skews, Gray buses and capture lead
-  meet their limits (runs/route-10b.rst).
-- Clock trees. The fishbone tree reaches the latest core_clk register at
-  about 4.1 ns at the tree stage against the plan's 2.55 ns budget. Gated
-  register groups spread over several hundred um need two buffer levels
-  below their gate. Three variants of the tree and gate groups drawn together
-  before legalisation are recorded, none kept (runs/place-23.rst,
-  runs/route-8.rst, runs/cts-groups.rst).
+- Setup. The ECO stage repairs on the extracted route and then routes every
+  net again, and the new route undoes part of the repair: its input route
+  stood at -0.204 ns and its own at -0.446 ns. Its first attempt in route-12
+  missed by 2.388 ns through repeaters of delay cells, which the repair now
+  leaves out (runs/route-12.rst).
+- Routing, antennas and LVS. The faults left lie at the SRAM pin edges, and
+  the LVS shorts that the report names join nets to unconnected dout0 pins
+  there. The ECO stage's
+  new route leaves 105 antenna nets, since an antenna round in that stage
+  stopped on congested guides (DRT-0352).
+- DRC: 32 met4 spacing violations in the kit deck, at the SRAM pin edges.
+- Electrical: 324 slew misses at ss, the worst at SRAM address pins, and 9
+  capacitance misses.
+- Clock trees. Clock pin slew at tt is 435 ps against 150 ps. Six tree
+  variants met it at the tree stage but for 38 pins, at 0.87 ns more
+  core_clk insertion delay, which is already over its limit
+  (runs/cts-slew.rst). core_clk reaches its latest register at 4.580 ns at
+  ss with 1.701 ns of skew and 0.809 ns of clock-path slew, against 3.0, 0.6
+  and 0.75 ns; the lane clocks, Gray buses and capture lead meet their limits
+  (runs/clock-report.rst).
 - Cells: 40,817 after synthesis against about 38,000 (runs/cells-1.rst).
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
@@ -80,10 +91,18 @@ Open, each in signoff/pending:
   whose enable and data change only on the rising edge of reg_clk, so no port
   can see the half-cycle difference.
 
-CI (`.ci/run`, `make ci`) passed in clean clones with an empty HOME on
-80cd55c with 8 threads in 12 min 5 s, and on b704398 with 6 threads in
-16 min 31 s beside a sign-off run. Later commits change only records, the
-README and signoff/pending.
+`make handoff` built every view of route-12's final database under
+build/handoff (not committed). Its own check (scripts/check_handoff.py)
+leaves one finding: the ss Liberty model's clock offsets spread 0.088 ns away
+from the clock report's. The own checks under `make signoff` on route-12: the scan shift
+through all twelve chains of the final netlist, the floorplan check, the
+latency check (51 of 51, at most 12 cycles, drain at most 3,490 cycles at
+four demappers) and the four-state reset check pass; the clock report fails
+on core_clk, as above.
+
+CI (`.ci/run`, `make ci`) passed in a clean clone of 77798fd with an empty
+HOME and 3 threads, in 17 min 56 s beside route-12. Later commits change the
+ECO stage, which CI does not run, records, the README and signoff/pending.
 
 ## Using it
 
