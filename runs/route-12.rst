@@ -4,8 +4,9 @@ route-12: the second outline through sign-off
 route-12 is `make signoff` in a clean clone of 4f08938 with an empty HOME
 and 12 threads: the SRAM's run-time LEF of route-11, the lane clock gates at
 sdlclkp_4 and the ECO repairs without 1x repeaters. Before the ECO stage the
-clone was brought to a4995b9, whose changes to the flow touch only the ECO
-stage (below); the stages up to detailed routing are those of 4f08938.
+clone was brought to 5e26cbd, and later to a4995b9 and 7043292, whose
+changes to the flow touch only the ECO stage, which ran three times (below). The stages up to detailed routing are those of 4f08938
+on 12 threads; the third ECO stage and everything after it ran on 14.
 
 Stages
 ------

@@ -25,8 +25,8 @@ open.
 The figures below come from route-12: `make signoff` in a clean clone with an
 empty HOME (runs/route-12.rst). The stages up to detailed routing ran on
 4f08938 with 12 threads. The clone was then brought to 7043292, whose changes
-touch only the ECO stage, and the ECO stage, the final stages and sign-off ran
-on 14 threads. Later commits change only records, documents and
+to the flow touch only the ECO stage, and the ECO stage, the final stages and
+sign-off ran on 14 threads. Later commits change only records, documents and
 signoff/pending.
 
 | Target | Specification | Measured | Run |
@@ -35,7 +35,7 @@ signoff/pending.
 | Starting utilization, cells over the core free of macros (the first outline's count) | none | 10.8% (first outline: 42.1%, or 83.1% with taps and macros) | floorplan stage, route-12, rtl-3 |
 | Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-12 |
 | Global route on met1 to met4 | no overflow | no overflow, 15.18% of resources in use | route-12 |
-| Detailed route | no fault | 22 faults after the routing stage, 48 after the ECO stage's route; sign-off's router check: 33 met4 spacing and 15 met4 short markers, 8 shorts | route-12 |
+| Detailed route | no fault | 22 faults after the routing stage's 64 iterations (43 after its antenna round), 48 after the ECO stage's route; sign-off's router check: 33 met4 spacing and 15 met4 short markers, 8 shorts | route-12 |
 | Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | setup -0.446 ns at ss in func mode (10 endpoints), every other item met | sign-off, route-12 |
 | Electrical | SDC limits | 324 slew misses at ss (worst 3.642 ns), 9 capacitance misses | sign-off, route-12 |
 | Antennas | none | 105 nets | sign-off, route-12 |
