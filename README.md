@@ -100,9 +100,9 @@ latency check (51 of 51, at most 12 cycles, drain at most 3,490 cycles at
 four demappers) and the four-state reset check pass; the clock report fails
 on core_clk, as above.
 
-CI (`.ci/run`, `make ci`) passed in a clean clone of 77798fd with an empty
-HOME and 3 threads, in 17 min 56 s beside route-12. Later commits change the
-ECO stage, which CI does not run, records, the README and signoff/pending.
+CI (`.ci/run`, `make ci`) passed in a clean clone of b135352 with an empty
+HOME and 8 threads, in 14 min 4 s. Later commits change only the README and
+records.
 
 ## Using it
 
