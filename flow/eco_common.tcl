@@ -243,10 +243,13 @@ proc repair_and_legalise { port_buffers } {
 }
 
 # detailed route, antennas and fill
-# the route stops after iteration 20: the routing stage's last 40 iterations
-# moved its faults only from 35 to 22, at about a minute each (route-12)
+# the route stops after iteration 8. On the routing stage's wires it reached 21
+# faults at iteration 7 and 20 at iteration 16, and at iteration 17 it stopped
+# with DRT-1231 on an SRAM output pin whose access points fell outside the
+# routing window that held its pin (route-13). The full route of route-12 moved
+# from 35 to 22 faults over its last 40 iterations.
 proc route_and_fill { step } {
-  detailed_route -droute_end_iter 20 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
+  detailed_route -droute_end_iter 8 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
   check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
