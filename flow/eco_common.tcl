@@ -167,7 +167,6 @@ proc lock_placement {} {
 # taken up for the router. The stage also gives each port a buffer.
 proc repair_and_legalise { port_buffers } {
   set block [ord::get_db_block]
-  global_route -start_incremental
   unset_case_analysis [get_ports {scan_en test_mode}]
   if { $port_buffers } {
     # every port meets its logic through a buffer of its own
@@ -238,13 +237,20 @@ proc repair_and_legalise { port_buffers } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -allow_congestion
+  # the guides come from a new global route of every net. The incremental global route
+  # of route-12 and route-13's first ECO stage reported congestion that the routing
+  # stage's global route did not have (GRT-0115), and sent changed nets around the
+  # macros: place21099's net, 600 um from u_ring.u_bank5.u_sram/addr1[3], took guides
+  # about 3 mm long by the die's south and west margins and missed its slew limit by
+  # 2.9 ns. Nets that keep their wires are not routed again from these guides, since
+  # the router's first iterations route only the nets without wires.
+  global_route -allow_congestion
   puts "cells added: [expr {[llength [$block getInsts]] - $::cells_before}], nets routed again: [dict size $changed]"
 }
 
 # detailed route, antennas and fill
 # the route stops after iteration 8. On the routing stage's wires it reached 21
-# faults at iteration 7 and 20 at iteration 16, and at iteration 17 it stopped
+# faults at iteration 7 and 20 later, and at iteration 17 it stopped
 # with DRT-1231 on an SRAM output pin whose access points fell outside the
 # routing window that held its pin (route-13). The full route of route-12 moved
 # from 35 to 22 faults over its last 40 iterations.
