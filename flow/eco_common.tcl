@@ -159,31 +159,42 @@ proc lock_placement {} {
   set ::cells_before [llength [$block getInsts]]
 }
 
-# repairs on the extracted layout
+# repairs on the global route's parasitics
 # slew and capacitance first, then setup in func mode, then setup with test_mode set
 # so that the reset paths of shift mode are timed against their 10 ns, then hold
 # with scan_en free and the scan inputs given shift mode's budget. New and resized
 # cells are legalised with every other cell locked, and the wires of their nets are
 # taken up for the router. The stage also gives each port a buffer.
+# The repairs time every net on a new global route, not on the extracted layout:
+# a net that a repair splits keeps its extracted parasitics, those of the whole
+# old wire, on the piece at its driver, so the resizer saw the same slew again and
+# buffered again. route-13's first ECO stage left a chain of eight clkbuf_2 within
+# 15 um, from _29588_ (a2111oi_0) to place21518, on the worst setup path, which
+# missed by 0.574 ns; route-12's first attempt had a chain of eight
+# clkdlybuf4s25_1. On the global route the resizer routes and estimates each net
+# it changes again.
 proc repair_and_legalise { port_buffers } {
   set block [ord::get_db_block]
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  puts "timing on the global route's parasitics, before the repairs:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
   unset_case_analysis [get_ports {scan_en test_mode}]
   if { $port_buffers } {
     # every port meets its logic through a buffer of its own
     buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
   }
-  # no 1x buffer or delay cell as a repeater: a net split by repair_design has no
-  # extracted parasitics, so the resizer sees its new pieces without wire. route-10b's
-  # ECO left a clkbuf_1 driving 0.7 mm at 2.76 ns, and with the 1x buffers left out
-  # route-12 took a chain of eight clkdlybuf4s25_1 and missed setup by 2.388 ns
+  # no 1x buffer or delay cell as a repeater: route-10b's ECO left a clkbuf_1
+  # driving 0.7 mm at 2.76 ns
   set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
   set_dont_use [concat {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1} $delay_cells]
   repair_design -slew_margin 20 -cap_margin 20
   unset_dont_use $delay_cells
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 0.02 -max_passes 5
+  repair_timing -setup -setup_margin 0.1 -max_passes 5
   set_case_analysis 1 [get_ports test_mode]
-  repair_timing -setup -setup_margin 0.02 -max_passes 5
+  repair_timing -setup -setup_margin 0.1 -max_passes 5
   set_case_analysis 0 [get_ports test_mode]
   # the scan inputs' hold budget of shift mode, against each chain's clock
   set shift_sdc [open constraints/shift.sdc]
@@ -201,6 +212,9 @@ proc repair_and_legalise { port_buffers } {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.03 -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
+  puts "timing on the global route's parasitics, after the repairs:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
   # resized cells are legalised too, since a larger cell can overlap its neighbour
   foreach inst [$block getInsts] {
     set name [$inst getName]
