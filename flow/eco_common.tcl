@@ -175,16 +175,19 @@ proc lock_placement {} {
 # it changes again.
 proc repair_and_legalise { port_buffers } {
   set block [ord::get_db_block]
+  if { $port_buffers } {
+    # every port meets its logic through a buffer of its own. The buffers go in
+    # before the global route: with the global route's parasitics in place the
+    # resizer legalises each port buffer as it goes, and stopped on a floating-point
+    # exception in dpl::Opendp::pointOffMacro (route-13)
+    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+  }
   global_route -allow_congestion
   estimate_parasitics -global_routing
   puts "timing on the global route's parasitics, before the repairs:"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   unset_case_analysis [get_ports {scan_en test_mode}]
-  if { $port_buffers } {
-    # every port meets its logic through a buffer of its own
-    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
-  }
   # no 1x buffer or delay cell as a repeater: route-10b's ECO left a clkbuf_1
   # driving 0.7 mm at 2.76 ns
   set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
