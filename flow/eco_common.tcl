@@ -159,32 +159,32 @@ proc lock_placement {} {
   set ::cells_before [llength [$block getInsts]]
 }
 
-# repairs on the global route's parasitics
+# repairs on the placement's parasitics
 # slew and capacitance first, then setup in func mode, then setup with test_mode set
 # so that the reset paths of shift mode are timed against their 10 ns, then hold
 # with scan_en free and the scan inputs given shift mode's budget. New and resized
 # cells are legalised with every other cell locked, and the wires of their nets are
 # taken up for the router. The stage also gives each port a buffer.
-# The repairs time every net on a new global route, not on the extracted layout:
-# a net that a repair splits keeps its extracted parasitics, those of the whole
-# old wire, on the piece at its driver, so the resizer saw the same slew again and
-# buffered again. route-13's first ECO stage left a chain of eight clkbuf_2 within
-# 15 um, from _29588_ (a2111oi_0) to place21518, on the worst setup path, which
-# missed by 0.574 ns; route-12's first attempt had a chain of eight
-# clkdlybuf4s25_1. On the global route the resizer routes and estimates each net
-# it changes again.
+# The repairs time every net on the placement's estimates, not on the extracted
+# layout: a net that a repair splits keeps its extracted parasitics, those of the
+# whole old wire, on the piece at its driver, so the resizer saw the same slew again
+# and buffered again. route-13's first ECO stage left a chain of eight clkbuf_2
+# within 15 um, from _29588_ (a2111oi_0) to place21518, on the worst setup path,
+# which missed by 0.574 ns; route-12's first attempt had a chain of eight
+# clkdlybuf4s25_1. On estimated parasitics the resizer estimates each net it
+# changes again. The global route's parasitics were tried first and stopped the
+# stage (RSZ-0074, a net whose global route reached one of its two pins; route-13).
 proc repair_and_legalise { port_buffers } {
   set block [ord::get_db_block]
   if { $port_buffers } {
     # every port meets its logic through a buffer of its own. The buffers go in
-    # before the global route: with the global route's parasitics in place the
-    # resizer legalises each port buffer as it goes, and stopped on a floating-point
-    # exception in dpl::Opendp::pointOffMacro (route-13)
+    # before the parasitics are estimated: with the global route's parasitics in
+    # place the resizer legalised each port buffer as it went, and stopped on a
+    # floating-point exception in dpl::Opendp::pointOffMacro (route-13)
     buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
   }
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-  puts "timing on the global route's parasitics, before the repairs:"
+  estimate_parasitics -placement
+  puts "timing on the placement's parasitics, before the repairs:"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -215,7 +215,7 @@ proc repair_and_legalise { port_buffers } {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.03 -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
-  puts "timing on the global route's parasitics, after the repairs:"
+  puts "timing on the placement's parasitics, after the repairs:"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   # resized cells are legalised too, since a larger cell can overlap its neighbour
