@@ -159,34 +159,40 @@ proc lock_placement {} {
   set ::cells_before [llength [$block getInsts]]
 }
 
-# repairs on the placement's parasitics
+# repairs on the extracted layout
 # slew and capacitance first, then setup in func mode, then setup with test_mode set
 # so that the reset paths of shift mode are timed against their 10 ns, then hold
 # with scan_en free and the scan inputs given shift mode's budget. New and resized
 # cells are legalised with every other cell locked, and the wires of their nets are
 # taken up for the router. The stage also gives each port a buffer.
-# The repairs time every net on the placement's estimates, not on the extracted
-# layout: a net that a repair splits keeps its extracted parasitics, those of the
-# whole old wire, on the piece at its driver, so the resizer saw the same slew again
-# and buffered again. route-13's first ECO stage left a chain of eight clkbuf_2
-# within 15 um, from _29588_ (a2111oi_0) to place21518, on the worst setup path,
-# which missed by 0.574 ns; route-12's first attempt had a chain of eight
-# clkdlybuf4s25_1. On estimated parasitics the resizer estimates each net it
-# changes again. The global route's parasitics were tried first and stopped the
-# stage (RSZ-0074, a net whose global route reached one of its two pins; route-13).
+# The resizer estimates the nets that it changes from the placement and keeps the
+# extracted parasitics of the others. With the extracted parasitics alone, a net
+# that a repair split kept those of the whole old wire on the piece at its driver,
+# so the resizer saw the same slew again and buffered again: route-13's first ECO
+# stage left a chain of eight clkbuf_2 within 15 um, from _29588_ (a2111oi_0) to
+# place21518, on the worst setup path, which missed by 0.574 ns, and route-12's
+# first attempt a chain of eight clkdlybuf4s25_1. With the placement's estimates
+# alone the resizer saw setup at +0.380 ns and hold at +0.004 ns where the
+# extracted layout stood at -0.204 and -0.214 ns, and left both (route-13). The
+# global route's parasitics stopped the stage (RSZ-0074, a net whose global route
+# reached one of its two pins).
 proc repair_and_legalise { port_buffers } {
   set block [ord::get_db_block]
   if { $port_buffers } {
     # every port meets its logic through a buffer of its own. The buffers go in
     # before the parasitics are estimated: with the global route's parasitics in
     # place the resizer legalised each port buffer as it went, and stopped on a
-    # floating-point exception in dpl::Opendp::pointOffMacro (route-13)
+    # floating-point exception in dpl::Opendp::pointOffMacro (route-13). The port
+    # nets keep their extracted parasitics, those of the old wire.
     buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
   }
+  # the resizer estimates each net that it changes from the placement; every other
+  # net keeps its extracted parasitics, read again over the estimates
   estimate_parasitics -placement
-  puts "timing on the placement's parasitics, before the repairs:"
+  puts "timing on the placement's parasitics:"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  read_routed before
   unset_case_analysis [get_ports {scan_en test_mode}]
   # no 1x buffer or delay cell as a repeater: route-10b's ECO left a clkbuf_1
   # driving 0.7 mm at 2.76 ns
@@ -215,7 +221,7 @@ proc repair_and_legalise { port_buffers } {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.03 -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
-  puts "timing on the placement's parasitics, after the repairs:"
+  puts "timing after the repairs:"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   # resized cells are legalised too, since a larger cell can overlap its neighbour
