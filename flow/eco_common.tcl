@@ -144,13 +144,25 @@ proc insert_diodes { pins prefix } {
 }
 
 # every placed cell is locked, so that only new and resized cells move
+# a cell's master, location and the net on each of its signal pins
+proc cell_state { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
 proc lock_placement {} {
   set block [ord::get_db_block]
   remove_fillers
   set ::locked {}
   set ::was {}
   foreach inst [$block getInsts] {
-    dict set ::was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set ::was [$inst getName] [cell_state $inst]
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       dict set ::locked [$inst getName] 1
@@ -242,16 +254,26 @@ proc repair_and_legalise { port_buffers } {
   }
   global_connect
 
-  # the wires of every net on a new, resized or moved cell are taken up
+  # the wires of every net on a new, resized or moved cell, or on a cell whose pins
+  # changed nets, are taken up, with those of the nets that the cell had before.
+  # The routing stage's wires stay on every other net, so a net that lost a pin to
+  # a swap, a clone or a buffer keeps no wire to it: route-13's route stopped with
+  # DRT-0206 on net18216, whose wire ended at a pin that it no longer held.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $::was $name] || [dict get $::was $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-          dict set changed [$net getName] $net
-        }
+    set state [cell_state $inst]
+    if { [dict exists $::was $name] && [dict get $::was $name] eq $state } {
+      continue
+    }
+    set nets [dict values [lindex $state 2]]
+    if { [dict exists $::was $name] } {
+      lappend nets {*}[dict values [lindex [dict get $::was $name] 2]]
+    }
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if { $net ne "NULL" } {
+        dict set changed $net_name $net
       }
     }
   }
