@@ -260,11 +260,21 @@ proc repair_and_legalise { port_buffers } {
   # a swap, a clone or a buffer keeps no wire to it: route-13's route stopped with
   # DRT-0206 on net18216, whose wire ended at a pin that it no longer held.
   set changed {}
+  set kinds {new 0 master 0 location 0 pins 0}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [cell_state $inst]
     if { [dict exists $::was $name] && [dict get $::was $name] eq $state } {
       continue
+    }
+    if { ![dict exists $::was $name] } {
+      dict incr kinds new
+    } else {
+      foreach kind {master location pins} was [dict get $::was $name] now $state {
+        if { $was ne $now } {
+          dict incr kinds $kind
+        }
+      }
     }
     set nets [dict values [lindex $state 2]]
     if { [dict exists $::was $name] } {
@@ -291,6 +301,7 @@ proc repair_and_legalise { port_buffers } {
   # the router's first iterations route only the nets without wires.
   global_route -allow_congestion
   puts "cells added: [expr {[llength [$block getInsts]] - $::cells_before}], nets routed again: [dict size $changed]"
+  puts "cells changed: $kinds"
 }
 
 # detailed route, antennas and fill
@@ -299,8 +310,18 @@ proc repair_and_legalise { port_buffers } {
 # with DRT-1231 on an SRAM output pin whose access points fell outside the
 # routing window that held its pin (route-13). The full route of route-12 moved
 # from 35 to 22 faults over its last 40 iterations.
+# An antenna round follows, as in the routing stage: diodes at the pins that still
+# break a rule, then the router again on the nets that they join. Without it the
+# stage's route left 105 antenna nets (route-13). route-12's round stopped with
+# DRT-0352 on the guides of repair_antennas' incremental global route, which then
+# ran without -allow_congestion.
 proc route_and_fill { step } {
-  detailed_route -droute_end_iter 8 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
+  set drc_report $::env(FLOW_DIR)/logs/${step}_drc.rpt
+  detailed_route -droute_end_iter 8 -output_drc $drc_report -verbose 1
+  if { [check_antennas] } {
+    repair_antennas -ratio_margin 30 -diode_only -allow_congestion
+    detailed_route -droute_end_iter 8 -output_drc $drc_report -verbose 1
+  }
   check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
