@@ -143,7 +143,6 @@ proc insert_diodes { pins prefix } {
   puts "antenna diodes inserted: $diodes"
 }
 
-# every placed cell is locked, so that only new and resized cells move
 # a cell's master, location and the net on each of its signal pins
 proc cell_state { inst } {
   set pins {}
@@ -156,6 +155,7 @@ proc cell_state { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
 
+# every placed cell is locked, so that only new and resized cells move
 proc lock_placement {} {
   set block [ord::get_db_block]
   remove_fillers
@@ -269,16 +269,28 @@ proc repair_and_legalise { port_buffers } {
     }
     if { ![dict exists $::was $name] } {
       dict incr kinds new
+      set nets [dict values [lindex $state 2]]
     } else {
-      foreach kind {master location pins} was [dict get $::was $name] now $state {
-        if { $was ne $now } {
-          dict incr kinds $kind
+      lassign [dict get $::was $name] master location pins
+      set nets {}
+      if { $master ne [lindex $state 0] || $location ne [lindex $state 1] } {
+        # the cell's pins lie elsewhere: every net on it, before and now
+        dict incr kinds [expr {$master ne [lindex $state 0] ? "master" : "location"}]
+        lappend nets {*}[dict values $pins] {*}[dict values [lindex $state 2]]
+      } else {
+        # only the nets of the pins that changed, before and now
+        dict incr kinds pins
+        dict for {pin net_name} [lindex $state 2] {
+          if { ![dict exists $pins $pin] || [dict get $pins $pin] ne $net_name } {
+            lappend nets $net_name
+          }
+        }
+        dict for {pin net_name} $pins {
+          if { ![dict exists [lindex $state 2] $pin] || [dict get [lindex $state 2] $pin] ne $net_name } {
+            lappend nets $net_name
+          }
         }
       }
-    }
-    set nets [dict values [lindex $state 2]]
-    if { [dict exists $::was $name] } {
-      lappend nets {*}[dict values [lindex [dict get $::was $name] 2]]
     }
     foreach net_name $nets {
       set net [$block findNet $net_name]
@@ -292,14 +304,18 @@ proc repair_and_legalise { port_buffers } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # the guides come from a new global route of every net. The incremental global route
-  # of route-12 and route-13's first ECO stage reported congestion that the routing
-  # stage's global route did not have (GRT-0115), and sent changed nets around the
-  # macros: place21099's net, 600 um from u_ring.u_bank5.u_sram/addr1[3], took guides
-  # about 3 mm long by the die's south and west margins and missed its slew limit by
-  # 2.9 ns. Nets that keep their wires are not routed again from these guides, since
-  # the router's first iterations route only the nets without wires.
-  global_route -allow_congestion
+  # the guides come from a new global route of every net, at the layers' full
+  # capacity. The incremental global route of route-12 and route-13's first ECO
+  # stages sent place21099's net, 600 um from u_ring.u_bank5.u_sram/addr1[3], along
+  # guides about 3 mm long by the die's south and west margins, and it missed its
+  # slew limit by 2.9 ns. A new route at the routing stage's 20% reduction still
+  # reported congestion (GRT-0115), dropped the spacing rule of two clock rib nets
+  # (GRT-0273) and gave net26587 4.1 mm of guides for pins 364 um apart (route-13).
+  # The routing stage's wires stand for most of the demand that the reduction holds
+  # back room for, and nets that keep their wires are not routed again from these
+  # guides, since the router's first iterations route only the nets without wires.
+  set_global_routing_layer_adjustment met1-met4 0.0
+  global_route -allow_congestion -congestion_report_file $::env(FLOW_DIR)/logs/5_3_congestion.rpt
   puts "cells added: [expr {[llength [$block getInsts]] - $::cells_before}], nets routed again: [dict size $changed]"
   puts "cells changed: $kinds"
 }
@@ -310,16 +326,28 @@ proc repair_and_legalise { port_buffers } {
 # with DRT-1231 on an SRAM output pin whose access points fell outside the
 # routing window that held its pin (route-13). The full route of route-12 moved
 # from 35 to 22 faults over its last 40 iterations.
-# An antenna round follows, as in the routing stage: diodes at the pins that still
-# break a rule, then the router again on the nets that they join. Without it the
-# stage's route left 105 antenna nets (route-13). route-12's round stopped with
-# DRT-0352 on the guides of repair_antennas' incremental global route, which then
-# ran without -allow_congestion.
+# An antenna round follows: a diode beside each gate pin that still breaks a rule,
+# legalised with every other cell locked, new guides, and the router again in the
+# same session, which connects the diodes to the routed nets. Without it the
+# stage's route left 105 antenna nets (route-13). repair_antennas' own round
+# stopped twice: on DRT-0352 in route-12, and in route-13 on GRT-0183, a heap
+# underflow in the maze of its incremental global route, which had also dropped
+# the spacing rule of two clock rib nets (GRT-0273).
 proc route_and_fill { step } {
+  set block [ord::get_db_block]
   set drc_report $::env(FLOW_DIR)/logs/${step}_drc.rpt
   detailed_route -droute_end_iter 8 -output_drc $drc_report -verbose 1
-  if { [check_antennas] } {
-    repair_antennas -ratio_margin 30 -diode_only -allow_congestion
+  set pins [antenna_pins $::env(FLOW_DIR)/logs/${step}_antennas_route.rpt]
+  if { [dict size $pins] > 0 } {
+    lock_placement
+    insert_diodes $pins eco_antenna
+    detailed_placement -max_displacement {1000 200}
+    foreach inst [$block getInsts] {
+      if { [dict exists $::locked [$inst getName]] } {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    global_route -allow_congestion
     detailed_route -droute_end_iter 8 -output_drc $drc_report -verbose 1
   }
   check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt

@@ -1,0 +1,145 @@
+route-13: the ECO stage on the routing stage's wires
+====================================================
+
+route-12's ECO stage repaired the extracted layout and then routed every
+signal and clock net again, and the new route undid part of the repair: setup
+went from -0.204 ns on its input route to -0.446 ns, and the antenna nets from
+16 to 105 (runs/route-12.rst). route-13 keeps the routing stage's wires and
+routes only the nets that the repairs change.
+
+route-13 is a clean clone with an empty HOME, run with 12 threads, whose build
+folder started as a copy of route-12's. The stamps hash the content of each
+stage's inputs, and the commits of route-13 change only the ECO stage
+(flow/eco.tcl and flow/eco_common.tcl), so the stages up to detailed routing
+are route-12's, of 4f08938, and only the ECO stage and those after it ran
+again. The ECO stage ran nine times, one commit each (below).
+
+Reading the routing stage's wires back
+--------------------------------------
+
+eco-1's router stopped on wires that it read back as non-orthogonal
+(DRT-1010, runs/eco-1.rst), and since then the ECO stage had routed every net
+again. A route of route-12's routing-stage database in a fresh session, with
+two iterations, read all 50,582 routed nets without that message. Its first
+iterations left every routed net as it was and reported 618 faults, against
+the routing stage's 43:
+
+=================  =====  ===================================================
+Fault              Count  Where
+=================  =====  ===================================================
+metal spacing      614    597 on met3 and 17 on met4; 574 between pieces of
+                          one clock trunk net (core_clk feed, spine and rib
+                          nets, lane and register root nets)
+non-sufficient     2
+metal
+short              2      at SRAM dout0 pins
+=================  =====  ===================================================
+
+The router's reader takes each wire at its layer's default width and
+extension, and the trunk nets are drawn at twice the width and spacing
+(flow/cts.tcl), so their own pieces read back too close to each other. The same
+read of route-12's final database gave 625 spacing markers, most on the same
+trunk nets, where sign-off's router check had counted 48 faults in all. The
+reader would also let new wires pass the trunks at the default spacing. The
+ECO stage therefore routes the trunk nets again with the changed nets and
+keeps every other wire.
+
+ECO stages
+----------
+
+=====  =======  ================================================  ============
+Stage  Commit   Change                                            Result
+=====  =======  ================================================  ============
+a      8cfef84  wires kept; the changed and trunk nets routed      DRT-1231 at
+                again; route to iteration 20                       iteration 17
+b      b730c00  route to iteration 8                               setup -0.574
+                                                                   ns, 68
+                                                                   antenna nets
+c      8a3e304  guides from a new global route of every net        stopped by
+                                                                   hand for d
+d      71ec6d9  repairs on the global route's parasitics           floating-
+                                                                   point stop
+e      558826e  port buffers before the global route               RSZ-0074
+f      1b9b716  repairs on the placement's parasitics              setup -0.251
+                                                                   ns, hold
+                                                                   -0.214 ns
+g      c7bcfbb  repairs on the extracted parasitics, with          DRT-0206 at
+                placement estimates for the nets they change       iteration 3
+h      534159c  every net that a changed cell had or has taken     setup -0.244
+                up                                                 ns, hold
+                                                                   -0.066 ns,
+                                                                   105 antenna
+                                                                   nets
+i      65e578f  antenna round after the route (repair_antennas)   GRT-0183
+=====  =======  ================================================  ============
+
+a. The router reached 21 faults at iteration 7 and 20 later, and stopped at
+   iteration 17:
+
+   ::
+
+     [ERROR DRT-1231] Pin u_ring.u_bank2.u_sram/dout1[6] does not have access point
+
+   The router raises it when none of a pin's access points lies in the
+   routing window that holds the pin. The route now stops after iteration 8.
+
+b. The stage's extracted route missed setup by 0.574 ns (TNS -2.374 ns) and
+   left 68 antenna nets and 21 faults. Two causes were read from its
+   database:
+
+   - The worst path, u_read_side.g_demap[0].u_demap.metric_q3[1] to
+     scaled_q6[5], ran through a chain of eight clkbuf_2 (wire27370 to
+     wire27377), all within 15 um of _29588_ (a2111oi_0), at about 0.2 ns
+     each. repair_design had put them in on the extracted parasitics: a net
+     that it splits keeps the extracted parasitics of the whole old wire on
+     the piece at its driver, so the resizer saw the same slew after each
+     buffer and buffered again. route-12's first attempt had a chain of eight
+     clkdlybuf4s25_1 of the same origin.
+   - u_ring.u_bank5.u_sram/addr1[3] had a slew of 3.646 ns. Its net, from
+     place21099 (clkbuf_4) 600 um away, had global-route guides about 3 mm
+     long, by the die's south margin and the west edge, from the ECO stage's
+     incremental global route, which reported congestion (GRT-0115).
+
+c. The ECO stage's guides came from a new global route of every net. The run
+   was stopped for d before its route.
+d. The repairs ran on the global route's parasitics, so that the resizer
+   routes and estimates each net it changes again. buffer_ports stopped on a
+   floating-point exception in dpl::Opendp::pointOffMacro, called from
+   rsz::Resizer::insertBufferPostProcess.
+e. With the port buffers put in first, the global route's parasitics read
+   setup at +1.852 ns, and repair_design stopped:
+
+   ::
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_35152_/Y'
+     and net '_00044_' at grid (1376550, 1059150): found route to 1 pins, expected 2
+
+f. On the placement's parasitics the resizer read setup at +0.380 ns and hold
+   at +0.004 ns, where the extracted layout stood at -0.204 and -0.214 ns. It
+   repaired 200 slew violations and 13 hold endpoints and left the rest. The
+   extracted route: setup -0.251 ns, hold -0.214 ns, 45 antenna nets, 21
+   faults, worst slew 1.77 ns at place21683/A.
+g. The extracted parasitics were read again over the placement's estimates,
+   so that the resizer times every net on the extracted layout until it
+   changes it, and then estimates it from the placement. The resizer read
+   -0.204 and -0.214 ns again, repaired 742 slew and 5 capacitance violations
+   (311 buffers, 183 cells resized), 16 setup endpoints and 57 hold endpoints
+   (67 hold buffers), and stood at +0.096 and +0.030 ns. The route stopped at
+   iteration 3:
+
+   ::
+
+     [ERROR DRT-0206] checkConnectivity error.
+     Error: net18216 1 pin not visited #guides = 4
+
+   repair_timing had swapped pins on 6 cells. The stage took up the wires of
+   the nets on new, resized and moved cells only, so a net moved by a swap
+   kept its wire to its old pin.
+h. The stage takes up the wires of every net that a changed cell had or has.
+   It routed 5,014 nets again (2,096 cells had pins on other nets), to 24
+   faults after iteration 8. Its extracted route: setup -0.244 ns, hold
+   -0.066 ns, TNS -0.540 ns, 105 antenna nets, worst slew 2.97 ns at
+   ANTENNA_2886/DIODE and worst capacitance 0.45 pF at wire26600/X. Their net,
+   net26587, from a new repeater to a point 364 um away, has guides 4.1 mm long
+   round the south macro row. Guides over three times the pins' spread plus
+   200 um: 612 of 51,303 nets; the routing stage's guides have 526 of 50,582.
