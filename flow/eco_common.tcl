@@ -231,7 +231,7 @@ proc repair_and_legalise { port_buffers } {
     incr chain
   }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
   puts "timing after the repairs:"
   report_worst_slack -max -digits 3
@@ -326,30 +326,14 @@ proc repair_and_legalise { port_buffers } {
 # with DRT-1231 on an SRAM output pin whose access points fell outside the
 # routing window that held its pin (route-13). The full route of route-12 moved
 # from 35 to 22 faults over its last 40 iterations.
-# An antenna round follows: a diode beside each gate pin that still breaks a rule,
-# legalised with every other cell locked, new guides, and the router again in the
-# same session, which connects the diodes to the routed nets. Without it the
-# stage's route left 105 antenna nets (route-13). repair_antennas' own round
-# stopped twice: on DRT-0352 in route-12, and in route-13 on GRT-0183, a heap
-# underflow in the maze of its incremental global route, which had also dropped
-# the spacing rule of two clock rib nets (GRT-0273).
+# The stage has no antenna round after its route. repair_antennas' round stopped
+# twice: on DRT-0352 in route-12, and in route-13 on GRT-0183, a heap underflow
+# in the maze of its incremental global route, which had also dropped the spacing
+# rule of two clock rib nets (GRT-0273). A round of one diode at each violating
+# pin, new guides and the router again in the same session left the 54 antenna
+# nets as they were and the 56 diodes unconnected (route-13).
 proc route_and_fill { step } {
-  set block [ord::get_db_block]
-  set drc_report $::env(FLOW_DIR)/logs/${step}_drc.rpt
-  detailed_route -droute_end_iter 8 -output_drc $drc_report -verbose 1
-  set pins [antenna_pins $::env(FLOW_DIR)/logs/${step}_antennas_route.rpt]
-  if { [dict size $pins] > 0 } {
-    lock_placement
-    insert_diodes $pins eco_antenna
-    detailed_placement -max_displacement {1000 200}
-    foreach inst [$block getInsts] {
-      if { [dict exists $::locked [$inst getName]] } {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    global_route -allow_congestion
-    detailed_route -droute_end_iter 8 -output_drc $drc_report -verbose 1
-  }
+  detailed_route -droute_end_iter 8 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
   check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
