@@ -179,15 +179,13 @@ proc lock_placement {} {
 # taken up for the router. The stage also gives each port a buffer.
 # The resizer estimates the nets that it changes from the placement and keeps the
 # extracted parasitics of the others. With the extracted parasitics alone, a net
-# that a repair split kept those of the whole old wire on the piece at its driver,
-# so the resizer saw the same slew again and buffered again: route-13's first ECO
-# stage left a chain of eight clkbuf_2 within 15 um, from _29588_ (a2111oi_0) to
-# place21518, on the worst setup path, which missed by 0.574 ns, and route-12's
-# first attempt a chain of eight clkdlybuf4s25_1. With the placement's estimates
-# alone the resizer saw setup at +0.380 ns and hold at +0.004 ns where the
-# extracted layout stood at -0.204 and -0.214 ns, and left both (route-13). The
-# global route's parasitics stopped the stage (RSZ-0074, a net whose global route
-# reached one of its two pins).
+# that a repair splits keeps those of the whole old wire on the piece at its
+# driver. With the placement's estimates alone the resizer read setup at +0.380 ns
+# and hold at +0.004 ns where the extracted layout stood at -0.204 and -0.214 ns,
+# and left both. The global route's parasitics stopped the stage (RSZ-0074, a net
+# whose global route reached one of its two pins). repair_design still puts a
+# chain of eight clkbuf_2 behind _29588_, an a2111oi_0 whose own output slew at ss
+# is over its target at any load, on the worst setup path (route-13).
 proc repair_and_legalise { port_buffers } {
   set block [ord::get_db_block]
   if { $port_buffers } {

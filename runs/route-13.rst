@@ -71,6 +71,11 @@ h      534159c  every net that a changed cell had or has taken     setup -0.244
                                                                    105 antenna
                                                                    nets
 i      65e578f  antenna round after the route (repair_antennas)   GRT-0183
+j      3c8d983  only the nets of changed pins; guides at full     54 LVS opens
+                layer capacity; own antenna round                 at unconnected
+                                                                  diodes
+k      26e93ed  no antenna round; hold margin 0.05 ns             the product
+                                                                  run, below
 =====  =======  ================================================  ============
 
 a. The router reached 21 faults at iteration 7 and 20 later, and stopped at
@@ -90,11 +95,10 @@ b. The stage's extracted route missed setup by 0.574 ns (TNS -2.374 ns) and
    - The worst path, u_read_side.g_demap[0].u_demap.metric_q3[1] to
      scaled_q6[5], ran through a chain of eight clkbuf_2 (wire27370 to
      wire27377), all within 15 um of _29588_ (a2111oi_0), at about 0.2 ns
-     each. repair_design had put them in on the extracted parasitics: a net
-     that it splits keeps the extracted parasitics of the whole old wire on
-     the piece at its driver, so the resizer saw the same slew after each
-     buffer and buffered again. route-12's first attempt had a chain of eight
-     clkdlybuf4s25_1 of the same origin.
+     each, put in by repair_design. It was read at first as an effect of the
+     extracted parasitics: a net that the resizer splits keeps those of the
+     whole old wire on the piece at its driver. j shows another cause (below).
+     route-12's first attempt had a chain of eight clkdlybuf4s25_1.
    - u_ring.u_bank5.u_sram/addr1[3] had a slew of 3.646 ns. Its net, from
      place21099 (clkbuf_4) 600 um away, had global-route guides about 3 mm
      long, by the die's south margin and the west edge, from the ECO stage's
@@ -143,3 +147,50 @@ h. The stage takes up the wires of every net that a changed cell had or has.
    net26587, from a new repeater to a point 364 um away, has guides 4.1 mm long
    round the south macro row. Guides over three times the pins' spread plus
    200 um: 612 of 51,303 nets; the routing stage's guides have 526 of 50,582.
+i. The antenna round of the routing stage, repair_antennas and the router
+   again in the same session, with -allow_congestion and diodes only, found
+   105 nets and 202 violations, put in 566 diodes, dropped the spacing rule of
+   core_clk_rib_52_north and core_clk_rib_6_south (GRT-0273) and stopped in its
+   incremental global route:
+
+   ::
+
+     [ERROR GRT-0183] Net net24786: heap underflow during 3D maze routing.
+
+j. Three changes:
+
+   - A cell whose pins alone changed nets gives up the wires of those pins'
+     nets only, before and after. h had taken every net on such a cell, and
+     routed 5,014 nets again; j routed 1,846 (738 new cells, 191 resized,
+     2,093 with pins on other nets).
+   - The guides come from a global route at the layers' full capacity. It
+     left one gcell over, by one track, at (2318.4, 1028.1) um, where the
+     capacity is 2 (flow/logs/5_3_congestion.rpt), and dropped no spacing
+     rule.
+   - An antenna round of the stage's own: one diode_2 beside each violating
+     pin, legalised with every other cell locked, a new global route, and the
+     router again in the same session. It found 54 nets and put in 56
+     diodes. The router went from 21 to 42 faults and connected none of them:
+     sign-off found 54 LVS opens, each a net in pieces with a diode apart,
+     and 54 nets without full parasitics. check_antennas still found 54 nets:
+     where one diode had been added, the rule allowed ratios of 2,948 to
+     4,026 against partial ratios of 3,532 to 6,966 on the long wires of
+     rerouted nets. The stage's own open-net check (flow/spef_opens.py)
+     passed, since a pin that no wire reaches has no node in the SPEF for it
+     to find apart; this weakness stays.
+
+   j's other figures from sign-off: setup -0.351 ns in func mode at ss (4
+   endpoints, TNS -0.817 ns), hold -0.004 ns in shift mode at ff at
+   scan_in[10], 187 slew misses at ss (worst 1.702 ns at place24288/A) and
+   13 at tt, 17 met4 spacing and 4 short markers in the router's check, and
+   4 LVS shorts, each from a din0[18] net to the unconnected dout0[6] beside
+   it.
+
+   The worst setup path of j is b's: the chain of eight clkbuf_2 behind
+   _29588_ is there again (wire27365 to wire27372). _29588_ is an
+   a2111oi_0 whose own output slew is 0.858 ns at ss with 5 fF of load,
+   over the 0.6 ns that repair_design works to at its 20% margin, so each
+   buffer it puts behind the cell leaves the violation in place and it buffers
+   again; with the extracted parasitics alone (b) the same chain was read as a
+   stale-parasitics effect. The resizer reported +0.096 ns after its repairs
+   and the extracted route -0.351 ns; that gap was not traced.
