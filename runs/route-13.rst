@@ -194,3 +194,111 @@ j. Three changes:
    again; with the extracted parasitics alone (b) the same chain was read as a
    stale-parasitics effect. The resizer reported +0.096 ns after its repairs
    and the extracted route -0.351 ns; that gap was not traced.
+
+k, the product run
+------------------
+
+k is j without its antenna round, and with a hold margin of 0.05 ns, since
+j's route missed hold at scan_in[10] in shift mode at ff by 4 ps. Its repairs,
+on the extracted parasitics with placement estimates for the nets they
+change, found 742 slew and 5 capacitance violations (311 buffers, 183 cells
+resized), 16 setup endpoints in func mode and 2 in shift mode (4 buffers, 14
+cells resized, pins swapped on 6) and 86 hold endpoints (94 hold buffers); 765 cells were added and 1,900 nets
+routed again with the 41 trunk nets. The global route at full layer capacity
+left two gcells over by one track (flow/logs/5_3_congestion.rpt), and the
+router reached 21 faults at iteration 8. The stage's own extracted route:
+
+::
+
+  worst slack max -0.303
+  worst slack min 0.048
+  tns max -0.732
+  place24288/A                            0.75    1.70   -0.95 (VIOLATED)
+  open nets of the extracted layout (after): nets: 51330, open: 0
+
+=======================================  ==============  ==============  ==============
+ECO stage, extracted, worst over ss,     input route     route-12        route-13 (k)
+tt and ff
+=======================================  ==============  ==============  ==============
+setup                                    -0.204 ns       -0.446 ns       -0.303 ns
+setup TNS                                -0.427 ns       -1.982 ns       -0.732 ns
+hold                                     -0.214 ns       +0.031 ns       +0.048 ns
+worst slew                               1.82 ns         3.64 ns         1.70 ns
+router faults                            43              48              21
+antenna nets                             16              105             53
+nets routed again                        none            every one       1,900 and 41
+                                                                         trunks
+=======================================  ==============  ==============  ==============
+
+Sign-off
+--------
+
+`make signoff` ran with the pending rows of route-12:
+
+::
+
+  OPEN  antenna      0 of 1 items passed
+  OPEN  electrical   13 of 19 items passed
+  OPEN  slack        44 of 45 items passed
+  OPEN  clocks       38 of 40 items passed
+  OPEN  routing      4 of 7 items passed
+  OPEN  lvs          9 of 10 items passed
+  OPEN  drc          3 of 4 items passed
+  SIGNOFF OPEN raritan_dmr (not signed off): 21 passed; open: routing, antenna,
+  drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+  levels, faults, record
+
+Worst slack per mode and corner, extracted, with OCV:
+
+=====  ============  ==========  ==========
+Mode   Corner        Setup (ns)  Hold (ns)
+=====  ============  ==========  ==========
+func   ss_100C_1v60  -0.303      +0.272
+func   tt_025C_1v80  +3.169      +0.110
+func   ff_n40C_1v95  +4.190      +0.048
+shift  ss_100C_1v60  +2.604      +0.306
+shift  tt_025C_1v80  +3.918      +0.110
+shift  ff_n40C_1v95  +4.328      +0.048
+=====  ============  ==========  ==========
+
+===========================  ==================================  ==================================
+Check                        route-12                            route-13
+===========================  ==================================  ==================================
+slack                        setup -0.446 ns, 10 endpoints       setup -0.303 ns, 4 endpoints
+routing                      33 met4 spacing, 15 short           17 met4 spacing, 4 short markers,
+                             markers, 8 shorts                   4 shorts
+lvs                          7 shorts                            4 shorts, each from a din0[18]
+                                                                 net to the unconnected dout0[6]
+                                                                 or dout0[8] beside it
+drc                          32 m4.2                             17 m4.2, at SRAM pin edges
+antenna                      105 nets                            53 nets
+electrical                   324 slew misses at ss (worst        182 slew misses at ss (worst
+                             3.642 ns), 87 at tt, 33 at ff;      1.705 ns), 29 at tt, 1 at ff;
+                             9 capacitance misses                no capacitance miss
+clocks                       clock pin slew at tt 435.41 ps,     431.42 ps, 4,325 pins
+                             4,324 of 9,638 pins
+===========================  ==================================  ==================================
+
+IR drop is 0.034% (0.551 mV), an estimate on the typical-only SRAM model.
+Sign-off counts 55,002 placed cells without fill and taps and 46.8%
+utilization at the end, with 3.94 m of signal wire. The own checks under
+`make signoff`: scan shift through all twelve chains, the floorplan check,
+the latency check (51 of 51) and the four-state reset check pass; the clock
+report fails on core_clk: 4.632 ns to its latest register at ss, 1.709 ns of
+skew (0.915 ns at tt) and 0.822 ns of clock-path slew (runs/clock-report.rst).
+The routed layout is runs/route-13.png, written by flow/image.tcl from the
+final database and reduced to 40% with ImageMagick.
+
+What limits the misses that stay:
+
+- Setup: k's worst path is b's and j's. Upsizing _29588_ or keeping
+  repair_design off a net whose driver cannot meet the slew target at any
+  load was not tried.
+- Antennas: the 53 nets are nets that the stage routes again. Their long
+  wires need more than one diode each; repair_antennas sizes the repair
+  itself but stopped in its incremental global route (i), and a repair of
+  the stage's own with several diodes per pin, in a session of its own so
+  that the router reads the diodes' nets without wires, was not tried.
+- Routing, LVS and DRC: the markers and the LVS shorts lie at the SRAM pin
+  edges, as in route-12; the shorts are at dout0 pins next to din0[18], which
+  the run-time LEF cuts like every other long-edge pin.

@@ -7,47 +7,49 @@ minislot through four max-log demappers into a codeword packer that feeds the
 LDPC decoder with 6-bit LLRs. It is a flat sky130hd block at 75 MHz with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![routed layout of route-12](runs/route-12.png)
+![routed layout of route-13](runs/route-13.png)
 
 **The block is not signed off, and release 2.0 is not made.** The outline is
 derived with the macros counted, as the flow's floorplan command and sign-off
 count utilization: a die of 3,320.74 x 2,371.84 um with the macro rows and a
 595.68 um band in its southern part (doc/plan.rst). The first outline and
 release 1.0 are kept in runs/first-outline.rst. On the second outline the
-global route has no overflow, and since the SRAM's run-time LEF cuts its met4
-pins to the depth that the router can reach (runs/route-11.rst), the layout
-routes and reaches sign-off: SIGNOFF OPEN with 21 checks passed, every
-failure on the pending list. Setup at ss misses by 0.446 ns on 10 endpoints,
-and routing, antennas, DRC, LVS, the electrical limits and the clock trees
-stay open. `signoff run --release` was not run, since its bars allow nothing
-open.
+global route has no overflow, the SRAM's run-time LEF cuts its met4 pins to
+the depth that the router can reach (runs/route-11.rst), and the ECO stage
+keeps the routing stage's wires and routes only the nets that its repairs
+change (runs/route-13.rst). Sign-off gives SIGNOFF OPEN, every failure on the
+pending list. Setup at ss misses by 0.303 ns on 4 endpoints, and routing,
+antennas, DRC, LVS, slew and the clock trees stay open. `signoff run
+--release` was not run, since its bars allow nothing open.
 
-The figures below come from route-12: `make signoff` in a clean clone with an
-empty HOME (runs/route-12.rst). The stages up to detailed routing ran on
-4f08938 with 12 threads. The clone was then brought to 7043292, whose changes
-to the flow touch only the ECO stage, and the ECO stage, the final stages and
-sign-off ran on 14 threads. Later commits change only records, documents and
-signoff/pending.
+The figures below come from route-13 (runs/route-13.rst): `make signoff` in a
+clean clone of 26e93ed with an empty HOME and 12 threads, whose build folder
+started as a copy of route-12's. The stages hash the content of their inputs,
+and the commits after route-12 change only the ECO stage, so the stages up to
+detailed routing are route-12's, run on 4f08938 with 12 threads
+(runs/route-12.rst); the ECO stage, the final stages, sign-off and the own
+checks ran on 26e93ed. Later commits change only comments, records,
+documents and signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Starting utilization, cells, taps and macros over the core | 45% | 44.8% | floorplan stage, route-12 |
 | Starting utilization, cells over the core free of macros (the first outline's count) | none | 10.8% (first outline: 42.1%, or 83.1% with taps and macros) | floorplan stage, route-12, rtl-3 |
-| Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-12 |
+| Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-13 |
 | Global route on met1 to met4 | no overflow | no overflow, 15.18% of resources in use | route-12 |
-| Detailed route | no fault | 22 faults after the routing stage's 64 iterations (43 after its antenna round), 48 after the ECO stage's route; sign-off's router check: 33 met4 spacing and 15 met4 short markers, 8 shorts | route-12 |
-| Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | setup -0.446 ns at ss in func mode (10 endpoints), every other item met | sign-off, route-12 |
-| Electrical | SDC limits | 324 slew misses at ss (worst 3.642 ns), 9 capacitance misses | sign-off, route-12 |
-| Antennas | none | 105 nets | sign-off, route-12 |
-| DRC, kit deck | none | 32 met4 spacing (m4.2), at SRAM pin edges | sign-off, route-12 |
-| LVS | clean | 7 shorts; the 5 that the report names each join a net to an unconnected SRAM dout0 pin | sign-off, route-12 |
-| IR drop | 3% per rail | 0.034% (0.549 mV), an estimate on the typical-only SRAM model | sign-off, route-12 |
-| Clock pin slew at tt | 150 ps | 435.41 ps, 4,324 of 9,638 pins over | sign-off, route-12 |
-| core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 4.580 ns to the latest register, 1.701 ns skew (0.916 ns at tt) | clock report, route-12 |
-| Lane clock skew | 0.5 ns | at most 0.314 ns | clock report, route-12 |
-| Clock-path slew | 0.75 ns | core_clk 0.809 ns at ss, lane clocks at most 0.530 ns, reg_clk 0.616 ns | clock report, route-12 |
-| Gray pointer buses, delay and spread | 5 ns, 1.5 ns | at most 1.315 ns and 0.961 ns | clock report, route-12 |
-| Capture registers ahead of clk1 | 50 ps | at least 262 ps at ss, 84 ps at ff | clock report, route-12 |
+| Detailed route | no fault | 22 faults after the routing stage's 64 iterations (43 after its antenna round), 21 after the ECO stage's route; sign-off's router check: 17 met4 spacing and 4 met4 short markers, 4 shorts | route-13 |
+| Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | setup -0.303 ns at ss in func mode (4 endpoints, TNS -0.732 ns), every other item met | sign-off, route-13 |
+| Electrical | SDC limits | 182 slew misses at ss (worst 1.705 ns), 29 at tt and 1 at ff; no capacitance miss | sign-off, route-13 |
+| Antennas | none | 53 nets | sign-off, route-13 |
+| DRC, kit deck | none | 17 met4 spacing (m4.2), at SRAM pin edges | sign-off, route-13 |
+| LVS | clean | 4 shorts, each joining a din0[18] net to the unconnected dout0[6] or dout0[8] beside it | sign-off, route-13 |
+| IR drop | 3% per rail | 0.034% (0.551 mV), an estimate on the typical-only SRAM model | sign-off, route-13 |
+| Clock pin slew at tt | 150 ps | 431.42 ps, 4,325 of 9,638 pins over | sign-off, route-13 |
+| core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 4.632 ns to the latest register, 1.709 ns skew (0.915 ns at tt) | clock report, route-13 |
+| Lane clock skew | 0.5 ns | at most 0.309 ns | clock report, route-13 |
+| Clock-path slew | 0.75 ns | core_clk 0.822 ns at ss, lane clocks at most 0.531 ns, reg_clk 0.614 ns | clock report, route-13 |
+| Gray pointer buses, delay and spread | 5 ns, 1.5 ns | at most 1.316 ns and 0.959 ns | clock report, route-13 |
+| Capture registers ahead of clk1 | 50 ps | at least 266 ps at ss, 85 ps at ff | clock report, route-13 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 (16,200-LLR codewords), 3,490 (1,120-LLR codewords) | bench test=workload, tests/latency |
 | Read to LLR port | 12 cycles | at most 12 at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
 | Cells | about 38,000 | 40,817 after synthesis | route-12 |
@@ -60,28 +62,27 @@ checks at two, four and six demappers with codewords of 16,200, 5,940 and
 1,120 LLRs and one-minislot grants, the four-state reset check and lint.
 Sign-off passes design, size, bench, structure, equiv, coverage, crossings,
 placement, gatesim, mutants, grid, macros, power, parasitics, corners, IR,
-constrained, exceptions, sdc, rtl and goals on route-12.
+constrained, exceptions, sdc and rtl on route-13.
 
 Open, each in signoff/pending:
 
-- Setup. The ECO stage repairs on the extracted route and then routes every
-  net again, and the new route undoes part of the repair: its input route
-  stood at -0.204 ns and its own at -0.446 ns. Its first attempt in route-12
-  missed by 2.388 ns through repeaters of delay cells, which the repair now
-  leaves out (runs/route-12.rst).
-- Routing, antennas and LVS. The faults left lie at the SRAM pin edges, and
-  the LVS shorts that the report names join nets to unconnected dout0 pins
-  there. The ECO stage's
-  new route leaves 105 antenna nets, since an antenna round in that stage
-  stopped on congested guides (DRT-0352).
-- DRC: 32 met4 spacing violations in the kit deck, at the SRAM pin edges.
-- Electrical: 324 slew misses at ss, the worst at SRAM address pins, and 9
-  capacitance misses.
-- Clock trees. Clock pin slew at tt is 435 ps against 150 ps. Six tree
+- Setup: -0.303 ns on 4 endpoints of one demapper's scaled-metric stage.
+  repair_design puts a chain of eight clkbuf_2 behind _29588_, an a2111oi_0
+  whose own output slew at ss is over the 0.6 ns that the repair works to at
+  any load, and each buffer leaves the violation in place (runs/route-13.rst).
+  route-12, which routed every net again in its ECO stage, missed by 0.446 ns.
+- Routing, LVS and DRC. The faults left lie at the SRAM pin edges; the four
+  LVS shorts join din0[18] nets to the unconnected dout0 pins beside them.
+- Antennas: 53 nets, on the nets that the ECO stage routes again, whose
+  guides run long round the macro rows. The ECO stage has no antenna round:
+  repair_antennas stopped on DRT-0352 (route-12) and GRT-0183 (route-13), and
+  a round of the stage's own left its diodes unconnected (route-13).
+- Slew: 182 misses at ss, the worst at the inputs of repeaters on long nets.
+- Clock trees. Clock pin slew at tt is 431 ps against 150 ps. Six tree
   variants met it at the tree stage but for 38 pins, at 0.87 ns more
   core_clk insertion delay, which is already over its limit
-  (runs/cts-slew.rst). core_clk reaches its latest register at 4.580 ns at
-  ss with 1.701 ns of skew and 0.809 ns of clock-path slew, against 3.0, 0.6
+  (runs/cts-slew.rst). core_clk reaches its latest register at 4.632 ns at
+  ss with 1.709 ns of skew and 0.822 ns of clock-path slew, against 3.0, 0.6
   and 0.75 ns; the lane clocks, Gray buses and capture lead meet their limits
   (runs/clock-report.rst).
 - Cells: 40,817 after synthesis against about 38,000 (runs/cells-1.rst).
@@ -91,18 +92,11 @@ Open, each in signoff/pending:
   whose enable and data change only on the rising edge of reg_clk, so no port
   can see the half-cycle difference.
 
-`make handoff` built every view of route-12's final database under
-build/handoff (not committed). Its own check (scripts/check_handoff.py)
-leaves one finding: the ss Liberty model's clock offsets spread 0.088 ns away
-from the clock report's. The own checks under `make signoff` on route-12: the scan shift
-through all twelve chains of the final netlist, the floorplan check, the
-latency check (51 of 51, at most 12 cycles, drain at most 3,490 cycles at
-four demappers) and the four-state reset check pass; the clock report fails
-on core_clk, as above.
+HANDOFF_STATUS
 
-CI (`.ci/run`, `make ci`) passed in a clean clone of b135352 with an empty
-HOME and 8 threads, in 14 min 4 s. Later commits change only the README and
-records.
+CI (`.ci/run`, `make ci`) passed in a clean clone of 9d02e45 with an empty
+HOME and 3 threads, in 19 min. Later commits change only records, documents,
+the README and signoff/pending.
 
 ## Using it
 
