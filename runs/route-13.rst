@@ -183,8 +183,7 @@ j. Three changes:
    endpoints, TNS -0.817 ns), hold -0.004 ns in shift mode at ff at
    scan_in[10], 187 slew misses at ss (worst 1.702 ns at place24288/A) and
    13 at tt, 17 met4 spacing and 4 short markers in the router's check, and
-   4 LVS shorts, each from a din0[18] net to the unconnected dout0[6] beside
-   it.
+   4 LVS shorts between din0 nets and unconnected dout0 pins.
 
    The worst setup path of j is b's: the chain of eight clkbuf_2 behind
    _29588_ is there again (wire27365 to wire27372). _29588_ is an
@@ -267,9 +266,10 @@ Check                        route-12                            route-13
 slack                        setup -0.446 ns, 10 endpoints       setup -0.303 ns, 4 endpoints
 routing                      33 met4 spacing, 15 short           17 met4 spacing, 4 short markers,
                              markers, 8 shorts                   4 shorts
-lvs                          7 shorts                            4 shorts, each from a din0[18]
-                                                                 net to the unconnected dout0[6]
-                                                                 or dout0[8] beside it
+lvs                          7 shorts                            4 shorts: din0[18] to the
+                                                                 unconnected dout0[6] on banks
+                                                                 5, 8 and 9, din0[22] to dout0[8]
+                                                                 on bank 8
 drc                          32 m4.2                             17 m4.2, at SRAM pin edges
 antenna                      105 nets                            53 nets
 electrical                   324 slew misses at ss (worst        182 slew misses at ss (worst
@@ -300,5 +300,5 @@ What limits the misses that stay:
   the stage's own with several diodes per pin, in a session of its own so
   that the router reads the diodes' nets without wires, was not tried.
 - Routing, LVS and DRC: the markers and the LVS shorts lie at the SRAM pin
-  edges, as in route-12; the shorts are at dout0 pins next to din0[18], which
-  the run-time LEF cuts like every other long-edge pin.
+  edges, as in route-12; the shorts join din0 nets to unconnected dout0
+  pins, which the run-time LEF cuts like every other long-edge pin.

@@ -16,8 +16,8 @@ count utilization: a die of 3,320.74 x 2,371.84 um with the macro rows and a
 release 1.0 are kept in runs/first-outline.rst. On the second outline the
 global route has no overflow, the SRAM's run-time LEF cuts its met4 pins to
 the depth that the router can reach (runs/route-11.rst), and the ECO stage
-keeps the routing stage's wires and routes only the nets that its repairs
-change (runs/route-13.rst). Sign-off gives SIGNOFF OPEN, every failure on the
+keeps the routing stage's wires and routes again only the nets that its
+repairs change and the clock trunk nets (runs/route-13.rst). Sign-off gives SIGNOFF OPEN, every failure on the
 pending list. Setup at ss misses by 0.303 ns on 4 endpoints, and routing,
 antennas, DRC, LVS, slew and the clock trees stay open. `signoff run
 --release` was not run, since its bars allow nothing open.
@@ -42,7 +42,7 @@ documents and signoff/pending.
 | Electrical | SDC limits | 182 slew misses at ss (worst 1.705 ns), 29 at tt and 1 at ff; no capacitance miss | sign-off, route-13 |
 | Antennas | none | 53 nets | sign-off, route-13 |
 | DRC, kit deck | none | 17 met4 spacing (m4.2), at SRAM pin edges | sign-off, route-13 |
-| LVS | clean | 4 shorts, each joining a din0[18] net to the unconnected dout0[6] or dout0[8] beside it | sign-off, route-13 |
+| LVS | clean | 4 shorts: three din0[18] nets joined to the unconnected dout0[6] pins and one din0[22] net to dout0[8] | sign-off, route-13 |
 | IR drop | 3% per rail | 0.034% (0.551 mV), an estimate on the typical-only SRAM model | sign-off, route-13 |
 | Clock pin slew at tt | 150 ps | 431.42 ps, 4,325 of 9,638 pins over | sign-off, route-13 |
 | core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 4.632 ns to the latest register, 1.709 ns skew (0.915 ns at tt) | clock report, route-13 |
@@ -72,7 +72,7 @@ Open, each in signoff/pending:
   any load, and each buffer leaves the violation in place (runs/route-13.rst).
   route-12, which routed every net again in its ECO stage, missed by 0.446 ns.
 - Routing, LVS and DRC. The faults left lie at the SRAM pin edges; the four
-  LVS shorts join din0[18] nets to the unconnected dout0 pins beside them.
+  LVS shorts join din0 nets of three SRAMs to unconnected dout0 pins.
 - Antennas: 53 nets, on the nets that the ECO stage routes again, whose
   guides run long round the macro rows. The ECO stage has no antenna round:
   repair_antennas stopped on DRT-0352 (route-12) and GRT-0183 (route-13), and
@@ -88,11 +88,22 @@ Open, each in signoff/pending:
 - Cells: 40,817 after synthesis against about 38,000 (runs/cells-1.rst).
 - The locked limits give 76,000 planned cells, twice the specification's
   38,000.
+- The ECO stage's own open-net check (flow/spef_opens.py) does not see a pin
+  that no wire reaches, since such a pin has no node in the SPEF: it passed
+  route-13's run j, whose 54 diodes sign-off's LVS and parasitics checks found
+  unconnected (runs/route-13.rst).
 - One mutant survives. It inverts the clock of one profile staging register,
   whose enable and data change only on the rising edge of reg_clk, so no port
   can see the half-cycle difference.
 
-HANDOFF_STATUS
+`make handoff` built every view of route-13's final database under
+build/handoff (not committed). Its own check (scripts/check_handoff.py)
+leaves one finding: the ss Liberty model's clock offsets spread 0.060 ns away
+from the clock report's. The own checks under `make signoff` on route-13: the
+scan shift through all twelve chains of the final netlist, the floorplan
+check, the latency check (51 of 51, at most 12 cycles, drain at most 3,490
+cycles at four demappers) and the four-state reset check pass; the clock
+report fails on core_clk, as above.
 
 CI (`.ci/run`, `make ci`) passed in a clean clone of 9d02e45 with an empty
 HOME and 3 threads, in 19 min. Later commits change only records, documents,
