@@ -155,6 +155,51 @@ proc cell_state { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
 
+# repeaters that repair_design stacks behind a driver whose own output slew is over
+# its target at any load: each new buffer leaves the violation in place, and the
+# resizer buffers again. route-13's runs b, j and k had eight clkbuf_2 within 15 um
+# behind _29588_ (a2111oi_0), 1.8 ns on the worst setup path. A new buffer that
+# takes its input from a driver within 20 um and drives one pin within 20 um
+# serves no wire, and is taken out again.
+proc remove_stacked_repeaters {} {
+  set block [ord::get_db_block]
+  set near 20000
+  set stacked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $::was [$inst getName]] || ![[$inst getMaster] isCoreAutoPlaceable] } {
+      continue
+    }
+    set a [$inst findITerm A]
+    set x [$inst findITerm X]
+    if { $a eq "NULL" || $x eq "NULL" || [$a getNet] eq "NULL" || [$x getNet] eq "NULL" } {
+      continue
+    }
+    set in_pins [[$a getNet] getITerms]
+    set out_pins [[$x getNet] getITerms]
+    if { [llength $in_pins] != 2 || [llength $out_pins] != 2
+         || [llength [[$a getNet] getBTerms]] != 0 || [llength [[$x getNet] getBTerms]] != 0 } {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set close 1
+    foreach pin [concat $in_pins $out_pins] {
+      if { [$pin getInst] ne $inst } {
+        lassign [[$pin getInst] getLocation] px py
+        if { abs($px - $bx) + abs($py - $by) > $near } {
+          set close 0
+        }
+      }
+    }
+    if { $close } {
+      lappend stacked [$inst getName]
+    }
+  }
+  puts "stacked repeaters taken out: [llength $stacked]"
+  if { [llength $stacked] > 0 } {
+    remove_buffers [get_cells $stacked]
+  }
+}
+
 # every placed cell is locked, so that only new and resized cells move
 proc lock_placement {} {
   set block [ord::get_db_block]
@@ -210,6 +255,7 @@ proc repair_and_legalise { port_buffers } {
   set_dont_use [concat {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1} $delay_cells]
   repair_design -slew_margin 20 -cap_margin 20
   unset_dont_use $delay_cells
+  remove_stacked_repeaters
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 0.1 -max_passes 5
   set_case_analysis 1 [get_ports test_mode]
