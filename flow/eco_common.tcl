@@ -196,7 +196,14 @@ proc remove_stacked_repeaters {} {
   }
   puts "stacked repeaters taken out: [llength $stacked]"
   if { [llength $stacked] > 0 } {
-    remove_buffers [get_cells $stacked]
+    # given no cell that it can find, remove_buffers takes out every buffer of the
+    # design (route-13), so the count is checked
+    set before [llength [$block getInsts]]
+    remove_buffers $stacked
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if { $removed != [llength $stacked] } {
+      error "remove_buffers took out $removed cells for [llength $stacked] stacked repeaters"
+    }
   }
 }
 
