@@ -196,10 +196,11 @@ proc remove_stacked_repeaters {} {
   }
   puts "stacked repeaters taken out: [llength $stacked]"
   if { [llength $stacked] > 0 } {
-    # given no cell that it can find, remove_buffers takes out every buffer of the
-    # design (route-13), so the count is checked
+    # each cell goes to remove_buffers as an argument of its own: given a list in
+    # one argument it found no cell, and then took out every buffer of the design,
+    # 650 (route-13), so the count is checked
     set before [llength [$block getInsts]]
-    remove_buffers $stacked
+    remove_buffers {*}$stacked
     set removed [expr {$before - [llength [$block getInsts]]}]
     if { $removed != [llength $stacked] } {
       error "remove_buffers took out $removed cells for [llength $stacked] stacked repeaters"
