@@ -22,16 +22,16 @@ slew on every clock.
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 Clock      Mode   Corner        Sinks  Earliest  Latest        Mean   Skew          Slew
 =========  =====  ============  =====  ========  ============  =====  ============  ============
-core_clk   func   ss_100C_1v60  7370   2.645     4.632 (fail)  3.356  1.709 (fail)  0.822 (fail)
-core_clk   func   tt_025C_1v80  7370   1.502     2.576         1.877  0.915 (fail)  0.570
-core_clk   func   ff_n40C_1v95  7370   1.018     1.691         1.251  0.567         0.426
-core_clk   shift  ss_100C_1v60  7370   2.645     4.632 (fail)  3.356  1.709 (fail)  0.822 (fail)
-core_clk   shift  tt_025C_1v80  7370   1.502     2.576         1.877  0.915 (fail)  0.570
-core_clk   shift  ff_n40C_1v95  7370   1.018     1.691         1.251  0.567         0.426
-lane_clk0  func   ss_100C_1v60  230    1.717     2.079         1.913  0.182         0.486
+core_clk   func   ss_100C_1v60  7370   2.646     4.634 (fail)  3.364  1.710 (fail)  0.821 (fail)
+core_clk   func   tt_025C_1v80  7370   1.502     2.577         1.881  0.916 (fail)  0.570
+core_clk   func   ff_n40C_1v95  7370   1.018     1.692         1.254  0.567         0.425
+core_clk   shift  ss_100C_1v60  7370   2.646     4.634 (fail)  3.364  1.710 (fail)  0.821 (fail)
+core_clk   shift  tt_025C_1v80  7370   1.502     2.577         1.881  0.916 (fail)  0.570
+core_clk   shift  ff_n40C_1v95  7370   1.018     1.692         1.254  0.567         0.425
+lane_clk0  func   ss_100C_1v60  230    1.716     2.079         1.913  0.182         0.486
 lane_clk0  func   tt_025C_1v80  230    0.965     1.149         1.061  0.082         0.291
 lane_clk0  func   ff_n40C_1v95  230    0.651     0.772         0.714  0.052         0.207
-lane_clk0  shift  ss_100C_1v60  230    1.717     2.079         1.913  0.182         0.486
+lane_clk0  shift  ss_100C_1v60  230    1.716     2.079         1.913  0.182         0.486
 lane_clk0  shift  tt_025C_1v80  230    0.965     1.149         1.061  0.082         0.291
 lane_clk0  shift  ff_n40C_1v95  230    0.651     0.772         0.714  0.052         0.207
 lane_clk1  func   ss_100C_1v60  230    1.852     2.341         2.009  0.294         0.506
@@ -40,24 +40,24 @@ lane_clk1  func   ff_n40C_1v95  230    0.688     0.861         0.746  0.100     
 lane_clk1  shift  ss_100C_1v60  230    1.852     2.341         2.009  0.294         0.506
 lane_clk1  shift  tt_025C_1v80  230    1.029     1.289         1.114  0.152         0.300
 lane_clk1  shift  ff_n40C_1v95  230    0.688     0.861         0.746  0.100         0.214
-lane_clk2  func   ss_100C_1v60  230    1.822     2.323         1.990  0.309         0.531
+lane_clk2  func   ss_100C_1v60  230    1.822     2.323         1.990  0.310         0.531
 lane_clk2  func   tt_025C_1v80  230    1.003     1.276         1.102  0.168         0.318
 lane_clk2  func   ff_n40C_1v95  230    0.673     0.855         0.741  0.112         0.226
-lane_clk2  shift  ss_100C_1v60  230    1.822     2.323         1.990  0.309         0.531
+lane_clk2  shift  ss_100C_1v60  230    1.822     2.323         1.990  0.310         0.531
 lane_clk2  shift  tt_025C_1v80  230    1.003     1.276         1.102  0.168         0.318
 lane_clk2  shift  ff_n40C_1v95  230    0.673     0.855         0.741  0.112         0.226
-lane_clk3  func   ss_100C_1v60  230    1.631     2.045         1.857  0.242         0.489
-lane_clk3  func   tt_025C_1v80  230    0.922     1.133         1.033  0.114         0.295
+lane_clk3  func   ss_100C_1v60  230    1.631     2.046         1.857  0.242         0.489
+lane_clk3  func   tt_025C_1v80  230    0.922     1.133         1.034  0.114         0.295
 lane_clk3  func   ff_n40C_1v95  230    0.625     0.763         0.697  0.073         0.210
-lane_clk3  shift  ss_100C_1v60  230    1.631     2.045         1.857  0.242         0.489
-lane_clk3  shift  tt_025C_1v80  230    0.922     1.133         1.033  0.114         0.295
+lane_clk3  shift  ss_100C_1v60  230    1.631     2.046         1.857  0.242         0.489
+lane_clk3  shift  tt_025C_1v80  230    0.922     1.133         1.034  0.114         0.295
 lane_clk3  shift  ff_n40C_1v95  230    0.625     0.763         0.697  0.073         0.210
-reg_clk    func   ss_100C_1v60  1368   2.310     3.793         2.825  1.240         0.614
-reg_clk    func   tt_025C_1v80  1368   1.297     2.086         1.575  0.652         0.374
-reg_clk    func   ff_n40C_1v95  1368   0.872     1.372         1.049  0.408         0.264
-reg_clk    shift  ss_100C_1v60  1368   2.310     3.793         2.825  1.240         0.614
-reg_clk    shift  tt_025C_1v80  1368   1.297     2.086         1.575  0.652         0.374
-reg_clk    shift  ff_n40C_1v95  1368   0.872     1.372         1.049  0.408         0.264
+reg_clk    func   ss_100C_1v60  1368   2.307     3.792         2.824  1.243         0.614
+reg_clk    func   tt_025C_1v80  1368   1.296     2.086         1.575  0.654         0.374
+reg_clk    func   ff_n40C_1v95  1368   0.871     1.372         1.049  0.410         0.264
+reg_clk    shift  ss_100C_1v60  1368   2.307     3.792         2.824  1.243         0.614
+reg_clk    shift  tt_025C_1v80  1368   1.296     2.086         1.575  0.654         0.374
+reg_clk    shift  ff_n40C_1v95  1368   0.871     1.372         1.049  0.410         0.264
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 
 Balance figure
@@ -69,9 +69,9 @@ insertion delay in functional mode, and the core_clk port budgets count from it.
 ============  =============================
 Corner        Mean core_clk insertion delay
 ============  =============================
-ss_100C_1v60  3.356
-tt_025C_1v80  1.877
-ff_n40C_1v95  1.251
+ss_100C_1v60  3.364
+tt_025C_1v80  1.881
+ff_n40C_1v95  1.254
 ============  =============================
 
 Gray-coded pointers
@@ -87,20 +87,20 @@ Bus                Mode   Delay ss  Delay tt  Delay ff  Spread ss  Spread tt  Sp
 =================  =====  ========  ========  ========  =========  =========  =========
 lane0 wr_ptr_gray  func   0.964     0.506     0.333     0.388      0.222      0.156
 lane0 wr_ptr_gray  shift  0.964     0.506     0.333     0.388      0.222      0.156
-lane0 rd_ptr_gray  func   0.959     0.500     0.331     0.439      0.260      0.181
-lane0 rd_ptr_gray  shift  0.959     0.500     0.331     0.439      0.260      0.181
+lane0 rd_ptr_gray  func   0.959     0.500     0.331     0.439      0.260      0.182
+lane0 rd_ptr_gray  shift  0.959     0.500     0.331     0.439      0.260      0.182
 lane1 wr_ptr_gray  func   0.925     0.480     0.317     0.375      0.208      0.146
 lane1 wr_ptr_gray  shift  0.925     0.480     0.317     0.375      0.208      0.146
 lane1 rd_ptr_gray  func   1.260     0.631     0.399     0.705      0.375      0.249
 lane1 rd_ptr_gray  shift  1.260     0.631     0.399     0.705      0.375      0.249
 lane2 wr_ptr_gray  func   0.953     0.500     0.330     0.407      0.228      0.159
 lane2 wr_ptr_gray  shift  0.953     0.500     0.330     0.407      0.228      0.159
-lane2 rd_ptr_gray  func   1.316     0.672     0.423     0.959      0.523      0.341
-lane2 rd_ptr_gray  shift  1.316     0.672     0.423     0.959      0.523      0.341
+lane2 rd_ptr_gray  func   1.316     0.672     0.423     0.957      0.522      0.341
+lane2 rd_ptr_gray  shift  1.316     0.672     0.423     0.957      0.522      0.341
 lane3 wr_ptr_gray  func   0.913     0.466     0.303     0.392      0.214      0.147
 lane3 wr_ptr_gray  shift  0.913     0.466     0.303     0.392      0.214      0.147
-lane3 rd_ptr_gray  func   1.240     0.617     0.389     0.835      0.441      0.296
-lane3 rd_ptr_gray  shift  1.240     0.617     0.389     0.835      0.441      0.296
+lane3 rd_ptr_gray  func   1.240     0.617     0.389     0.836      0.441      0.296
+lane3 rd_ptr_gray  shift  1.240     0.617     0.389     0.836      0.441      0.296
 =================  =====  ========  ========  ========  =========  =========  =========
 
 Capture registers against clk1

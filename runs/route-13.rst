@@ -12,7 +12,9 @@ folder started as a copy of route-12's. The stamps hash the content of each
 stage's inputs, and the commits of route-13 change only the ECO stage
 (flow/eco.tcl and flow/eco_common.tcl), so the stages up to detailed routing
 are route-12's, of 4f08938, and only the ECO stage and those after it ran
-again. The ECO stage ran nine times, one commit each (below).
+again. The ECO stage ran fourteen times, one commit each (below); runs a to k
+ran in one clone, and l in a second, whose build folder started as a copy of
+the first one's.
 
 Reading the routing stage's wires back
 --------------------------------------
@@ -74,8 +76,10 @@ i      65e578f  antenna round after the route (repair_antennas)   GRT-0183
 j      3c8d983  only the nets of changed pins; guides at full     54 LVS opens
                 layer capacity; own antenna round                 at unconnected
                                                                   diodes
-k      26e93ed  no antenna round; hold margin 0.05 ns             the product
-                                                                  run, below
+k      26e93ed  no antenna round; hold margin 0.05 ns             setup -0.303
+                                                                  ns, below
+l      65d0f06  stacked repeaters taken out after repair_design   the product
+                (6940822 and 609644c stopped, below)              run, below
 =====  =======  ================================================  ============
 
 a. The router reached 21 faults at iteration 7 and 20 later, and stopped at
@@ -194,8 +198,8 @@ j. Three changes:
    stale-parasitics effect. The resizer reported +0.096 ns after its repairs
    and the extracted route -0.351 ns; that gap was not traced.
 
-k, the product run
-------------------
+k
+-
 
 k is j without its antenna round, and with a hold margin of 0.05 ns, since
 j's route missed hold at scan_in[10] in shift mode at ff by 4 ps. Its repairs,
@@ -289,12 +293,103 @@ skew (0.915 ns at tt) and 0.822 ns of clock-path slew (runs/clock-report.rst).
 The routed layout is runs/route-13.png, written by flow/image.tcl from the
 final database and reduced to 40% with ImageMagick.
 
+l, the product run
+------------------
+
+repair_design stacks repeaters behind a driver whose own output slew is over
+its target at any load, and each leaves the violation in place: k's worst
+path held eight clkbuf_2 within 15 um behind _29588_ (a2111oi_0), 1.8 ns of
+delay. l takes out, after repair_design, every new buffer whose input comes
+from a driver within 20 um and which drives one pin within 20 um, since it
+serves no wire. Two commits stopped before the route:
+
+- 6940822 gave remove_buffers the cells as objects from get_cells, which it
+  read as one name that it did not find (STA-0349), and it then took out
+  every buffer that the stage had put in, 650 of them
+  (``[INFO RSZ-0026] Removed 650 buffers.``). The run was stopped.
+- 609644c gave it the names as one argument, with the same result; the count
+  check that this commit added stopped the stage:
+  ``remove_buffers took out 650 cells for 13 stacked repeaters``.
+
+65d0f06 passes each name as an argument of its own. The stage took out 13
+stacked repeaters (wire27362 to wire27372 behind _29588_, and wire27193 and
+wire27122), and the resizer then found 14 setup endpoints in func mode and 1
+in shift mode (3 buffers, 12 cells resized, pins swapped on 4) and 86 hold
+endpoints (94 hold buffers). 751 cells were added and 1,873 nets routed again
+with the 41 trunk nets; the router reached 21 faults at iteration 8. The
+stage's own extracted route:
+
+::
+
+  worst slack max -0.107
+  worst slack min 0.047
+  tns max -0.221
+  place24288/A                            0.75    1.70   -0.95 (VIOLATED)
+  open nets of the extracted layout (after): nets: 51316, open: 0
+
+The worst setup path now runs from u_read_side.u_packer.head[1] through a
+tree of eight buffers (place25442 to place25464, fanouts 9 to 18) to a mux4
+and on to g_out_group[1].stored_output[12]: the packer's select fanout, with
+repeaters from the stages before routing.
+
+`make signoff` on l ran with the pending rows of k:
+
+::
+
+  OPEN  antenna      0 of 1 items passed
+  OPEN  electrical   13 of 19 items passed
+  OPEN  slack        44 of 45 items passed
+  OPEN  clocks       38 of 40 items passed
+  OPEN  routing      4 of 7 items passed
+  OPEN  lvs          9 of 10 items passed
+  OPEN  drc          3 of 4 items passed
+  SIGNOFF OPEN raritan_dmr (not signed off): 21 passed; open: routing, antenna,
+  drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+  levels, faults, record
+
+Worst slack per mode and corner, extracted, with OCV:
+
+=====  ============  ==========  ==========
+Mode   Corner        Setup (ns)  Hold (ns)
+=====  ============  ==========  ==========
+func   ss_100C_1v60  -0.107      +0.272
+func   tt_025C_1v80  +3.170      +0.109
+func   ff_n40C_1v95  +4.191      +0.047
+shift  ss_100C_1v60  +2.608      +0.314
+shift  tt_025C_1v80  +3.914      +0.109
+shift  ff_n40C_1v95  +4.327      +0.047
+=====  ============  ==========  ==========
+
+===========================  ==============================  ==============================
+Check                        k                               l
+===========================  ==============================  ==============================
+slack                        setup -0.303 ns, 4 endpoints    setup -0.107 ns, 6 endpoints,
+                                                             TNS -0.221 ns
+routing                      17 met4 spacing, 4 short        the same
+                             markers, 4 shorts
+lvs                          4 shorts                        the same 4 shorts
+drc                          17 m4.2                         17 m4.2
+antenna                      53 nets                         55 nets
+electrical                   182 slew misses at ss           181 slew misses at ss (worst
+                                                             1.705 ns), 29 at tt, 1 at ff
+clocks                       431.42 ps at tt                 431.75 ps at tt, 4,325 pins
+===========================  ==============================  ==============================
+
+IR drop is 0.034% (0.551 mV), an estimate on the typical-only SRAM model.
+Sign-off counts 54,988 placed cells without fill and taps and 46.8%
+utilization at the end, with 3.94 m of signal wire. The routed layout is
+runs/route-13.png, written by flow/image.tcl from l's final database and
+reduced to 40% with ImageMagick. The own checks under `make signoff`: scan
+shift through all twelve chains, the floorplan check, the latency check (51
+of 51) and the four-state reset check pass; the clock report fails on
+core_clk: 4.634 ns to its latest register at ss, 1.710 ns of skew (0.916 ns
+at tt) and 0.821 ns of clock-path slew (runs/clock-report.rst).
+
 What limits the misses that stay:
 
-- Setup: k's worst path is b's and j's. Upsizing _29588_ or keeping
-  repair_design off a net whose driver cannot meet the slew target at any
-  load was not tried.
-- Antennas: the 53 nets are nets that the stage routes again. Their long
+- Setup: the packer's select fanout tree from head[1]; no repair on it was
+  tried in the ECO stage beyond the resizer's own moves.
+- Antennas: the 55 nets are nets that the stage routes again. Their long
   wires need more than one diode each; repair_antennas sizes the repair
   itself but stopped in its incremental global route (i), and a repair of
   the stage's own with several diodes per pin, in a session of its own so
@@ -302,3 +397,5 @@ What limits the misses that stay:
 - Routing, LVS and DRC: the markers and the LVS shorts lie at the SRAM pin
   edges, as in route-12; the shorts join din0 nets to unconnected dout0
   pins, which the run-time LEF cuts like every other long-edge pin.
+- Slew: the worst misses are at the inputs of repeaters on long nets that
+  the ECO stage does not route again.

@@ -82,7 +82,7 @@ route-10b  6b2e728   sign-off      met (extracted)        met        0         n
 route-11   6b2e728   detail route  as route-10            as r-10    0         n/a    n/a     route-11.rst
 cts-slew   6b2e728   clock tree    not timed              not timed  not run   n/a    n/a     cts-slew.rst
 route-12   6b2e728   sign-off      -0.446 / -1.982 ns     +0.031 ns  0         3.572  32      route-12.rst
-route-13   6b2e728   sign-off      -0.303 / -0.732 ns     +0.048 ns  0         3.572  17      route-13.rst
+route-13   6b2e728   sign-off      -0.107 / -0.221 ns     +0.047 ns  0         3.572  17      route-13.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 
@@ -100,7 +100,7 @@ went further (runs/route-11.rst, runs/cts-slew.rst). route-12 is the flow
 from a clean clone through sign-off; its timing is sign-off's on the extracted
 layout (runs/route-12.rst). route-13 is route-12's layout up to detailed
 routing with an ECO stage that keeps the routing stage's wires, through
-sign-off; the row gives its product run k (runs/route-13.rst).
+sign-off; the row gives its product run l (runs/route-13.rst).
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which

@@ -7,7 +7,7 @@ minislot through four max-log demappers into a codeword packer that feeds the
 LDPC decoder with 6-bit LLRs. It is a flat sky130hd block at 75 MHz with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![routed layout of route-13](runs/route-13.png)
+![routed layout of route-13, run l](runs/route-13.png)
 
 **The block is not signed off, and release 2.0 is not made.** The outline is
 derived with the macros counted, as the flow's floorplan command and sign-off
@@ -18,18 +18,18 @@ global route has no overflow, the SRAM's run-time LEF cuts its met4 pins to
 the depth that the router can reach (runs/route-11.rst), and the ECO stage
 keeps the routing stage's wires and routes again only the nets that its
 repairs change and the clock trunk nets (runs/route-13.rst). Sign-off gives SIGNOFF OPEN, every failure on the
-pending list. Setup at ss misses by 0.303 ns on 4 endpoints, and routing,
+pending list. Setup at ss misses by 0.107 ns on 6 endpoints, and routing,
 antennas, DRC, LVS, slew and the clock trees stay open. `signoff run
 --release` was not run, since its bars allow nothing open.
 
-The figures below come from route-13 (runs/route-13.rst): `make signoff` in a
-clean clone of 26e93ed with an empty HOME and 12 threads, whose build folder
-started as a copy of route-12's. The stages hash the content of their inputs,
-and the commits after route-12 change only the ECO stage, so the stages up to
-detailed routing are route-12's, run on 4f08938 with 12 threads
+The figures below come from route-13's run l (runs/route-13.rst): `make
+signoff` in a clean clone of 65d0f06 with an empty HOME and 12 threads, whose
+build folder started as a copy of route-12's. The stages hash the content of
+their inputs, and the commits after route-12 change only the ECO stage, so the
+stages up to detailed routing are route-12's, run on 4f08938 with 12 threads
 (runs/route-12.rst); the ECO stage, the final stages, sign-off and the own
-checks ran on 26e93ed. Later commits change only comments, records,
-documents and signoff/pending.
+checks ran on 65d0f06. Later commits change only records, documents, the
+README and signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,17 +38,17 @@ documents and signoff/pending.
 | Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-13 |
 | Global route on met1 to met4 | no overflow | no overflow, 15.18% of resources in use | route-12 |
 | Detailed route | no fault | 22 faults after the routing stage's 64 iterations (43 after its antenna round), 21 after the ECO stage's route; sign-off's router check: 17 met4 spacing and 4 met4 short markers, 4 shorts | route-13 |
-| Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | setup -0.303 ns at ss in func mode (4 endpoints, TNS -0.732 ns), every other item met | sign-off, route-13 |
-| Electrical | SDC limits | 182 slew misses at ss (worst 1.705 ns), 29 at tt and 1 at ff; no capacitance miss | sign-off, route-13 |
-| Antennas | none | 53 nets | sign-off, route-13 |
+| Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | setup -0.107 ns at ss in func mode (6 endpoints, TNS -0.221 ns), every other item met | sign-off, route-13 |
+| Electrical | SDC limits | 181 slew misses at ss (worst 1.705 ns), 29 at tt and 1 at ff; no capacitance miss | sign-off, route-13 |
+| Antennas | none | 55 nets | sign-off, route-13 |
 | DRC, kit deck | none | 17 met4 spacing (m4.2), at SRAM pin edges | sign-off, route-13 |
 | LVS | clean | 4 shorts: three din0[18] nets joined to the unconnected dout0[6] pins and one din0[22] net to dout0[8] | sign-off, route-13 |
 | IR drop | 3% per rail | 0.034% (0.551 mV), an estimate on the typical-only SRAM model | sign-off, route-13 |
-| Clock pin slew at tt | 150 ps | 431.42 ps, 4,325 of 9,638 pins over | sign-off, route-13 |
-| core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 4.632 ns to the latest register, 1.709 ns skew (0.915 ns at tt) | clock report, route-13 |
-| Lane clock skew | 0.5 ns | at most 0.309 ns | clock report, route-13 |
-| Clock-path slew | 0.75 ns | core_clk 0.822 ns at ss, lane clocks at most 0.531 ns, reg_clk 0.614 ns | clock report, route-13 |
-| Gray pointer buses, delay and spread | 5 ns, 1.5 ns | at most 1.316 ns and 0.959 ns | clock report, route-13 |
+| Clock pin slew at tt | 150 ps | 431.75 ps, 4,325 of 9,638 pins over | sign-off, route-13 |
+| core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 4.634 ns to the latest register, 1.710 ns skew (0.916 ns at tt) | clock report, route-13 |
+| Lane clock skew | 0.5 ns | at most 0.310 ns | clock report, route-13 |
+| Clock-path slew | 0.75 ns | core_clk 0.821 ns at ss, lane clocks at most 0.531 ns, reg_clk 0.614 ns | clock report, route-13 |
+| Gray pointer buses, delay and spread | 5 ns, 1.5 ns | at most 1.316 ns and 0.957 ns | clock report, route-13 |
 | Capture registers ahead of clk1 | 50 ps | at least 266 ps at ss, 85 ps at ff | clock report, route-13 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 (16,200-LLR codewords), 3,490 (1,120-LLR codewords) | bench test=workload, tests/latency |
 | Read to LLR port | 12 cycles | at most 12 at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
@@ -62,27 +62,29 @@ checks at two, four and six demappers with codewords of 16,200, 5,940 and
 1,120 LLRs and one-minislot grants, the four-state reset check and lint.
 Sign-off passes design, size, bench, structure, equiv, coverage, crossings,
 placement, gatesim, mutants, grid, macros, power, parasitics, corners, IR,
-constrained, exceptions, sdc and rtl on route-13.
+constrained, exceptions, sdc, rtl and goals on route-13.
 
 Open, each in signoff/pending:
 
-- Setup: -0.303 ns on 4 endpoints of one demapper's scaled-metric stage.
-  repair_design puts a chain of eight clkbuf_2 behind _29588_, an a2111oi_0
-  whose own output slew at ss is over the 0.6 ns that the repair works to at
-  any load, and each buffer leaves the violation in place (runs/route-13.rst).
-  route-12, which routed every net again in its ECO stage, missed by 0.446 ns.
+- Setup: -0.107 ns on 6 endpoints, from the packer's head pointer through an
+  eight-level buffer tree of its select fanout to the output group's
+  registers. The ECO stage now takes out the repeaters that repair_design
+  stacks behind a driver whose own output slew it cannot bring to target:
+  eight clkbuf_2 behind _29588_ (a2111oi_0) had held 1.8 ns of run k's worst
+  path, at -0.303 ns (runs/route-13.rst). route-12, which routed every net
+  again in its ECO stage, missed by 0.446 ns.
 - Routing, LVS and DRC. The faults left lie at the SRAM pin edges; the four
   LVS shorts join din0 nets of three SRAMs to unconnected dout0 pins.
-- Antennas: 53 nets, on the nets that the ECO stage routes again, whose
+- Antennas: 55 nets, on the nets that the ECO stage routes again, whose
   guides run long round the macro rows. The ECO stage has no antenna round:
   repair_antennas stopped on DRT-0352 (route-12) and GRT-0183 (route-13), and
   a round of the stage's own left its diodes unconnected (route-13).
-- Slew: 182 misses at ss, the worst at the inputs of repeaters on long nets.
-- Clock trees. Clock pin slew at tt is 431 ps against 150 ps. Six tree
+- Slew: 181 misses at ss, the worst at the inputs of repeaters on long nets.
+- Clock trees. Clock pin slew at tt is 432 ps against 150 ps. Six tree
   variants met it at the tree stage but for 38 pins, at 0.87 ns more
   core_clk insertion delay, which is already over its limit
-  (runs/cts-slew.rst). core_clk reaches its latest register at 4.632 ns at
-  ss with 1.709 ns of skew and 0.822 ns of clock-path slew, against 3.0, 0.6
+  (runs/cts-slew.rst). core_clk reaches its latest register at 4.634 ns at
+  ss with 1.710 ns of skew and 0.821 ns of clock-path slew, against 3.0, 0.6
   and 0.75 ns; the lane clocks, Gray buses and capture lead meet their limits
   (runs/clock-report.rst).
 - Cells: 40,817 after synthesis against about 38,000 (runs/cells-1.rst).
@@ -96,7 +98,7 @@ Open, each in signoff/pending:
   whose enable and data change only on the rising edge of reg_clk, so no port
   can see the half-cycle difference.
 
-`make handoff` built every view of route-13's final database under
+`make handoff` built every view of route-13's final database (run l) under
 build/handoff (not committed). Its own check (scripts/check_handoff.py)
 leaves one finding: the ss Liberty model's clock offsets spread 0.060 ns away
 from the clock report's. The own checks under `make signoff` on route-13: the
@@ -105,8 +107,8 @@ check, the latency check (51 of 51, at most 12 cycles, drain at most 3,490
 cycles at four demappers) and the four-state reset check pass; the clock
 report fails on core_clk, as above.
 
-CI (`.ci/run`, `make ci`) passed in a clean clone of 9d02e45 with an empty
-HOME and 3 threads, in 19 min. Later commits change only records, documents,
+CI (`.ci/run`, `make ci`) passed in a clean clone of 65d0f06 with an empty
+HOME and 3 threads, in 17 min. Later commits change only records, documents,
 the README and signoff/pending.
 
 ## Using it
