@@ -52,7 +52,7 @@ README and signoff/pending.
 | Capture registers ahead of clk1 | 50 ps | at least 266 ps at ss, 85 ps at ff | clock report, route-13 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 (16,200-LLR codewords), 3,490 (1,120-LLR codewords) | bench test=workload, tests/latency |
 | Read to LLR port | 12 cycles | at most 12 at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency |
-| Cells | about 38,000 | 40,817 after synthesis | route-12 |
+| Cells | about 38,000; locked limit 38,000, so sign-off's size check allows 57,000 | 40,817 after synthesis | route-12 |
 
 ## Status
 
@@ -88,8 +88,6 @@ Open, each in signoff/pending:
   and 0.75 ns; the lane clocks, Gray buses and capture lead meet their limits
   (runs/clock-report.rst).
 - Cells: 40,817 after synthesis against about 38,000 (runs/cells-1.rst).
-- The locked limits give 76,000 planned cells, twice the specification's
-  38,000.
 - The ECO stage's own open-net check (flow/spef_opens.py) does not see a pin
   that no wire reaches, since such a pin has no node in the SPEF: it passed
   route-13's run j, whose 54 diodes sign-off's LVS and parasitics checks found
