@@ -59,8 +59,10 @@ proc port_delay { line } {
 }
 
 # kept lines
-# clocks, uncertainty, case analysis at the ports and port delays; anything that names
-# an inner pin, cell or net, and the block's own environment, derates and limits, is left out
+# clocks, uncertainty, case analysis at the ports, port delays and the exceptions that
+# name only ports and clocks, such as those of the asynchronous reset pins; anything that
+# names an inner pin, cell or net, and the block's own environment, derates and limits,
+# is left out
 set input [open $written]
 set text [string map [list "\\\n" ""] [read $input]]
 close $input
@@ -79,7 +81,8 @@ foreach line [split $text "\n"] {
       incr kept
     }
   } elseif { $command in {create_clock create_generated_clock set_propagated_clock set_clock_uncertainty
-                           set_clock_groups set_case_analysis set_clock_transition}
+                           set_clock_groups set_case_analysis set_clock_transition
+                           set_false_path set_max_delay set_min_delay set_multicycle_path}
              && ![regexp {get_pins|get_cells|get_nets} $line] } {
     puts $output $line
     incr kept

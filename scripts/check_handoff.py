@@ -11,6 +11,7 @@ DESIGN = "raritan_dmr"
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MODES = ["func", "shift"]
+RESETS = ["rst_core_n", "rst_reg_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
 CLOCKS = ["core_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3", "reg_clk"]
 METALS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 EDGES = [
@@ -234,6 +235,13 @@ def check_sdc(views, signals):
         unknown = sorted(name for name in names if name not in signals)
         if unknown:
             finding(f"{path.name}: ports not in the LEF: {unknown[:5]}")
+        for port in RESETS:
+            exceptions = [line.split()[0] + (" -hold" if " -hold" in line else "")
+                          for line in text.splitlines()
+                          if re.search(rf"get_ports \{{?[^\]]*\b{port}\b", line)
+                          and line.startswith(("set_false_path", "set_max_delay"))]
+            if "set_false_path -hold" not in exceptions or not {"set_max_delay", "set_false_path"} & set(exceptions):
+                finding(f"{path.name}: reset pin {port} is timed as a synchronous input ({exceptions or 'no exception'})")
         delays = len(re.findall(r"^set_(input|output)_delay ", text, re.M))
         print(f"sdc {mode}: {len(clocks)} clocks, {delays} port delays")
 
