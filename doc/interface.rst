@@ -129,13 +129,17 @@ The write side starts a frame at a frame-start marker. The frame is refused
 (FRAMES_REFUSED, sticky FRAME_REFUSED) when no table set is valid, when the
 marker's spacing differs from the applied spacing, or when a spacing change is
 pending. A pending spacing change is applied at a frame start when the ring
-is empty (no frame stored or being written), and that frame is then taken
-under the new spacing. A frame start that arrives while a frame is being
+is empty (no frame stored or being written; a frame that this frame start
+abandons does not count), and that frame is then taken under the new
+spacing. A frame start that arrives while a frame is being
 written abandons that frame. Every abandon, whether from such a frame start or
 from deskew, counts in FRAMES_ABANDONED and sets FRAME_ABANDONED. Symbols
 outside a frame are discarded. Symbol-start markers are not checked against
 the frame's number or spacing, and each symbol is taken as N samples of the
-applied spacing.
+applied spacing. Every symbol of a frame must carry the spacing of its frame
+start. A symbol of the other spacing inside a frame is stored without an
+error as N samples of the applied spacing, and the frames after it are not
+affected.
 
 The accepted frame is tagged with the table set in force at its frame start
 and uses that set's exclusion map. Subcarrier i of a symbol (i = 0 to N - 1) is
@@ -279,6 +283,7 @@ Register map
 ------------
 
 cfg_addr is a word address. Addresses not listed read as 0 and ignore writes.
+Bits without a field, and COMMIT, read 0.
 
 =============  ====================  ======  =========================================
 Address        Register              Access  Contents
@@ -321,8 +326,8 @@ holds them until cfg_ack is high. cfg_ack is high for one cycle, two cycles
 after the request is first seen, with cfg_rdata valid in that cycle for a
 read. More exactly, if the rising edge E is the first to sample cfg_req high,
 cfg_ack is driven high by edge E+2 and low again by edge E+3. The host must
-lower cfg_req in the cycle after cfg_ack. cfg_rdata is 0 in every other
-cycle.
+lower cfg_req in the cycle after cfg_ack. cfg_rdata is 0 in every cycle but
+the cfg_ack cycle of a read.
 
 **Tables.** Profiles, pilot patterns, exclusion map and spacing are written
 into staging registers and handed over by writing COMMIT. COMMIT_BUSY is set
@@ -334,7 +339,8 @@ force and neither set is valid, so the first hand-over goes to set B. It
 copies a hand-over into the set
 that is not in force, but only when no frame being written or stored is tagged
 with that set. It then makes that set the one in force and valid, takes the
-spacing as pending when it differs from the applied one, and clears
+spacing as pending when it differs from the applied one, withdraws a pending
+change when it equals it, and clears
 COMMIT_BUSY. A COMMIT written while the core is in reset is ignored. A frame keeps the set it was tagged
 with until it is released.
 
@@ -351,16 +357,17 @@ one presented earlier waits.
 =================  ========================================================
 Reset alone        Effect
 =================  ========================================================
-rst_laneN_n        lane N unlocks (LANE_LOSS is set) and its buffer
-                   empties; deskew sees a lost lane, abandons the frame
-                   being written and waits for a frame start
+rst_laneN_n        lane N unlocks (LANE_LOSS is set if it was locked) and
+                   its buffer empties; deskew sees a lost lane, abandons
+                   the frame being written and waits for a frame start
 rst_core_n         all frames, grants, LLRs in flight, counters and both
                    table sets are cleared (TABLES_VALID is 0 until the next
-                   COMMIT); all four buffers empty and drop lane words
-                   without LANE_FULL until the reset ends; lane lock is
-                   kept;
-                   a hand-over in progress is cancelled (COMMIT_BUSY
-                   clears)
+                   COMMIT); the applied spacing returns to 50 kHz (STATUS
+                   bit 3 is 0); the lost flags clear, and the first frame
+                   start after the reset marks no number lost; all four
+                   buffers empty and drop lane words without LANE_FULL
+                   until the reset ends; lane lock is kept; a hand-over in
+                   progress is cancelled (COMMIT_BUSY clears)
 rst_reg_n          registers, staging, sticky bits and enables return to
                    reset values; a hand-over in progress is cancelled and
                    the core goes on with the set in force; the counters,
@@ -384,4 +391,5 @@ Ring writes and reads never meet on one address: a frame's slots are read
 only once it is stored and written again only after release. Grant arrival
 and service are independent, with the queue full shown by grant_ready. A
 register access and a hand-over in progress meet only on the staging
-registers, with the outcome given above.
+registers, with the outcome given above. A frame whose frame start meets a
+hand-over takes either set, whole.

@@ -208,7 +208,7 @@ Codeword ends add partial beats. The grant gives six codewords of 16,200 LLRs
 110,592 - 6 x 16,200 = 13,392 LLRs (418 full beats and one of 16 LLRs). That
 is 6 x 507 + 419 = 3,461 beats. The port cannot finish in fewer than 3,461
 cycles, and 39 cycles remain for bubbles in the walk. The testbench's workload
-reports the measured figure as ``drain_cycles``. It has not been measured yet.
+reports the measured figure as ``drain_cycles``.
 
 Crossings and resets
 --------------------
