@@ -21,7 +21,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SIGNOFF := signoff/raritan_dmr.toml
 PLACED ?= $(FLOW_DIR)/3_4_detail_place.odb
 
-.PHONY: synth floorplan global-place place cts route eco final gds handoff clock-report early check-floorplan scan-shift report ci signoff FORCE
+.PHONY: synth floorplan global-place place cts route eco final gds handoff clock-report sram-pin-slew early check-floorplan scan-shift report ci signoff FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -289,11 +289,26 @@ clock-report: $(FLOW_DIR)/6_final.odb
 	grep -h ' fail$$\| unread$$' $(CLOCK_REPORT)/*.txt || true
 	exit $$status
 
+# SRAM address and mask pins
+# their transition at each corner against the 0.04 ns that the macro's tables reach; a
+# measurement for the waiver in signoff/raritan_dmr.toml, not a check with a bound
+SRAM_PIN_SLEW := build/sram-pin-slew
+sram-pin-slew: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(SRAM_PIN_SLEW)
+	for corner in $(CORNERS_ALL); do
+	  LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
+	  NETLIST=$(FLOW_DIR)/6_final.v SPEF=$(PARASITICS)/$$corner.spef SDC="constraints/func.sdc constraints/crossings.sdc" \
+	  CORNER=$$corner OUT=$(SRAM_PIN_SLEW)/$$corner.txt \
+	    sta -no_init -exit scripts/sram_pin_slew.tcl > $(SRAM_PIN_SLEW)/$$corner.log 2>&1
+	done
+	cat $(SRAM_PIN_SLEW)/*.txt
+
 signoff: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(LOGS)
 	status=0
 	signoff run $(SIGNOFF) --record -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=1
 	$(MAKE) clock-report || status=1
+	$(MAKE) sram-pin-slew || status=1
 	$(MAKE) scan-shift PLACED=$(FLOW_DIR)/6_final.odb || status=1
 	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb || status=1
 	sh tests/latency/run.sh || status=1
