@@ -99,7 +99,9 @@ slip position, takes the next nibble as INFO and then the symbol's N samples.
 A locked lane then expects idles or SYNC0. Any other nibble, or a SYNC1 or
 TYPE nibble that does not match, is a loss of lock: the lane returns to the
 search and sets its LANE_LOSS sticky bit. A false lock inside sample data is
-lost at the next marker check.
+lost at the next marker check, unless it falls at the lane's true slip
+position and its N samples end in the idles before a marker. The lane then
+stays locked, and deskew discards the false marker and the nibbles after it.
 
 **Elastic buffer.** Each lane writes markers (one entry each) and sample
 nibbles into a 16-entry buffer that the core reads. Idles are not written.
@@ -121,6 +123,15 @@ lane, or a lane in reset abandons the frame being written, adds one to
 DESKEW_ERRORS and returns deskew to the wait for a frame start. While deskew
 waits, nothing is counted, and every buffer is flushed as long as any lane is
 unlocked.
+
+In the wait, a lane that presents a frame-start marker is held for at most 48
+core_clk cycles (about ten nibble periods) while the other lanes catch up.
+After that the head of every lane is discarded and the wait goes on, so a
+marker that the other lanes cannot match never fills a buffer or meets the
+next frame start. Markers that reach deskew more than 48 cycles apart are
+therefore never joined. The frame whose frame-start marker a lane locks on
+may be lost, because that marker can reach some buffers before all four lanes
+are seen locked and be flushed there.
 
 Ring write
 ----------

@@ -55,6 +55,31 @@ module dmr_deskew (
   assign step_ok = aligned && all_locked && all_present && same_kind && !any_err && (!head_marker[0] || same_marker);
   assign step_error = aligned && (!all_locked || (all_present && !step_ok));
 
+  // frame-start hold limit
+  localparam int HOLD_CYCLES = 48;
+
+  logic       holding;
+  logic [5:0] hold_count;
+  logic       hold_expired;
+
+  assign holding = !aligned && all_locked && |head_frame_start && !(&head_frame_start);
+
+  // every head is dropped after 48 cycles, about ten nibbles of skew, because a marker written
+  // around the moment of lock, or a false one, has no partner and would hold its lane until the
+  // buffer fills or the next frame start meets it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      hold_expired <= 1'b0;
+    end else if (holding && !hold_expired) begin
+      hold_count <= hold_count + 6'd1;
+      hold_expired <= hold_count == 6'(HOLD_CYCLES - 1);
+    end else begin
+      hold_count <= '0;
+      hold_expired <= 1'b0;
+    end
+  end
+
   always_comb begin
     if (aligned) begin
       rd_en = all_locked && all_present ? 4'hF : 4'h0;
@@ -62,6 +87,8 @@ module dmr_deskew (
       rd_en = ~rd_empty;
     end else if (&head_frame_start) begin
       rd_en = 4'hF;
+    end else if (hold_expired) begin
+      rd_en = ~rd_empty;
     end else begin
       rd_en = ~rd_empty & ~head_frame_start;
     end

@@ -357,6 +357,8 @@ module tb_lane_chain;
     end
   endfunction
 
+  int idle_floor = 8;
+
   task automatic send_frame(input logic [3:0] number, input bit wide, input int symbols,
                             input int fault_symbol, input int fault_lane, input int fault_kind);
     int samples;
@@ -381,7 +383,7 @@ module tb_lane_chain;
           push_nibble(lane, nibble);
         end
       end
-      idles = 8 + int'($urandom % 16);
+      idles = idle_floor + int'($urandom % 16);
       for (int lane = 0; lane < 4; lane++) begin
         for (int i = 0; i < idles; i++) begin
           push_nibble(lane, fault && lane == fault_lane && fault_kind == FAULT_GAP && i == 3 ? 4'h3 : 4'h0);
@@ -531,6 +533,28 @@ module tb_lane_chain;
     expect_equal("frame_valid after release", frame_valid, 0);
   endtask
 
+  // releases every stored frame until the given number is stored, and returns the numbers seen
+  task automatic serve_until(input string name, input logic [3:0] number, output logic [15:0] seen);
+    int cycles;
+
+    seen = '0;
+    cycles = 0;
+    while (!(frame_valid && frame_number == number) && cycles < 400000) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+      if (frame_valid) begin
+        seen[frame_number] = 1'b1;
+        if (frame_number != number) begin
+          release_frame();
+        end
+      end
+    end
+    if (!(frame_valid && frame_number == number)) begin
+      $display("MISMATCH %s: frame %0d not stored", name, number);
+      errors = errors + 1;
+    end
+  endtask
+
   task automatic step_done(input string name);
     $display("step %s: errors so far %0d, full drops %0d %0d %0d %0d, losses %0d %0d %0d %0d, deskew errors %0d", name, errors,
              full_count[0], full_count[1], full_count[2], full_count[3], loss_count[0], loss_count[1], loss_count[2], loss_count[3], deskew_error_count);
@@ -544,6 +568,9 @@ module tb_lane_chain;
   int locks_before;
   logic [31:0] before_word;
   logic [31:0] after_word;
+  logic [15:0] seen_numbers;
+  int stored_before;
+  int relock_stored;
 
   initial begin
     lost_expected = '0;
@@ -751,20 +778,77 @@ module tb_lane_chain;
     lost_expected[7] = 1'b0;
     expect_equal("lane 2 losses with a false lock", loss_count[2] - losses_before, 2);
     expect_equal("lane 2 locks with a false lock", lock_count[2] - locks_before, 2);
-    if (full_count[2] == full_before[2]) begin
-      $display("MISMATCH lane 2: false frame start held without full drops");
-      errors = errors + 1;
-    end
+    expect_equal("lane 2 full drops with a false lock", full_count[2], full_before[2]);
     check_record("frame 7", 7, 16, 0, 31, lost_expected);
     check_contents("frame 7", 16, 1'b1, exclude_a, 1'b0);
     step_done("14 false lock");
 
+    // lane 0 relocks on the marker of frame 8 while lane 2 leads the others by three nibbles,
+    // so that only lane 2's copy of that marker arrives before all four lock bits are high
+    release_frame();
+    drain_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      full_before[lane] = full_count[lane];
+    end
+    stored_before = stored_count;
+    rst_lane_n[0] = 1'b0;
+    #1000;
+    rst_lane_n[0] = 1'b1;
+    #3000;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2) begin
+        for (int i = 0; i < 3; i++) begin
+          push_nibble(lane, 4'h0);
+        end
+      end
+    end
+    fork
+      begin
+        send_frame(4'd8, 1'b1, 18, -1, 0, FAULT_NONE);
+        send_frame(4'd9, 1'b1, 18, -1, 0, FAULT_NONE);
+        send_frame(4'd10, 1'b1, 18, -1, 0, FAULT_NONE);
+      end
+      serve_until("frame 10 after a relock", 4'd10, seen_numbers);
+    join
+    repeat (2) @(posedge core_clk);
+    relock_stored = stored_count - stored_before;
+    expect_equal("frame 9 after a relock", seen_numbers[9], 1);
+    expect_equal("frames stored after a relock", relock_stored, 2 + int'(seen_numbers[8]));
+    check_contents("frame 10 after a relock", int'(frame_base), 1'b1, exclude_a, 1'b0);
+    for (int lane = 1; lane < 4; lane++) begin
+      expect_equal($sformatf("lane %0d full drops after a relock", lane), full_count[lane], full_before[lane]);
+    end
+    step_done("15 relock before a frame start");
+
+    // lane 1 loses lock on a bad SYNC1 and locks on a false 50 kHz frame start whose 256 samples
+    // end in the idles, so it stays locked and only its false marker reaches the buffer
+    release_frame();
+    staged_spacing = 1'b0;
+    losses_before = loss_count[1];
+    locks_before = lock_count[1];
+    for (int lane = 0; lane < 4; lane++) begin
+      full_before[lane] = full_count[lane];
+    end
+    idle_floor = 16;
+    send_frame(4'd11, 1'b0, 4, 2, 1, FAULT_FAKE);
+    idle_floor = 8;
+    send_frame(4'd12, 1'b0, 36, -1, 0, FAULT_NONE);
+    serve_until("frame 12 after a false lock", 4'd12, seen_numbers);
+    expect_equal("lane 1 losses with a lasting false lock", loss_count[1] - losses_before, 1);
+    expect_equal("lane 1 locks with a lasting false lock", lock_count[1] - locks_before, 1);
+    expect_equal("frame 11 stored", seen_numbers[11], 0);
+    check_contents("frame 12 after a false lock", int'(frame_base), 1'b0, exclude_a, 1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_equal($sformatf("lane %0d full drops with a lasting false lock", lane), full_count[lane], full_before[lane]);
+    end
+    step_done("16 lasting false lock");
+
     // totals
-    expect_equal("frames stored", stored_count, 9);
+    expect_equal("frames stored", stored_count, 10 + relock_stored);
     expect_equal("frames overflowed", overflow_count, 1);
-    expect_equal("frames abandoned", abandoned_count, 7);
+    expect_equal("frames abandoned", abandoned_count, 8);
     expect_equal("frames refused", refused_count, 3);
-    expect_equal("deskew errors", deskew_error_count, 7);
+    expect_equal("deskew errors", deskew_error_count, 9);
 
     if (errors == 0) begin
       $display("PASS tb_lane_chain");
