@@ -179,6 +179,7 @@ report: $(PLACED)
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	sh tests/unit/grant_queue/run.sh
+	sh tests/rdc/run.sh
 	$(MAKE) global-place
 	$(MAKE) early PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb
 	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb
@@ -298,4 +299,5 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) check-floorplan PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb || status=1
 	sh tests/latency/run.sh || status=1
 	sh tests/reset_x/run.sh || status=1
+	sh tests/rdc/run.sh || status=1
 	exit $$status
