@@ -372,9 +372,10 @@ reset of either side clears both ends. A hand-over is copied at the fourth
 rising edge of core_clk after the reg_clk edge that raises cfg_ack for its
 COMMIT, or at the first later edge at which the set that is not in force is
 free. The copied set is made valid and in force at the third core_clk edge
-after the copy. A register-port reset asserted before that edge cancels the
-hand-over and the set in force stays as it was, while one asserted after it
-leaves the new set in force. The set in force is therefore never one whose
+after the copy. A register-port reset asserted before the first core_clk edge
+after the copy cancels the hand-over and the set in force stays as it was. One
+asserted after that edge leaves the new set in force, and one asserted at that
+edge has one of these two outcomes. The set in force is therefore never one whose
 copy a reset has cut.
 
 Orders that are free

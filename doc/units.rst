@@ -53,7 +53,10 @@ crossing: ``xrst_lane_n[N]`` and ``xrst_core_lane_n[N]`` from
 ``rst_laneN_n & rst_core_n``, and ``xrst_reg_core_n`` and ``xrst_core_reg_n``
 from ``rst_reg_n & rst_core_n``, into the reg_clk and core_clk domains, and
 ``xrst_reg_lane_n[N]`` from ``rst_laneN_n & rst_reg_n`` into reg_clk for the
-lane-full toggles. All are made by dmr_reset_sync.
+lane-full toggles. All are made by dmr_reset_sync. The table sets take
+``xrst_core_reg_n`` through a dmr_sync as a synchronous cancel of the
+hand-over, so the hand-over's state and the set in force change only on a
+core_clk edge.
 
 Internal interfaces
 -------------------

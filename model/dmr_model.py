@@ -552,6 +552,9 @@ RESET_ALL = 0x3F
 # core_clk edges from the reg_clk edge that raises cfg_ack of a COMMIT to the edge that
 # puts the copied set in force, when that set is free: the copy at the fourth, then three
 HANDOVER_APPLY_EDGES = 7
+# the cancel of a register-port reset reaches the hand-over through two core_clk flops,
+# so only a reset asserted before the first edge after the copy cancels it
+HANDOVER_CANCEL_EDGES = 5
 RESET_FIRST_ACCESS = 0x100
 RESET_GRANT = 0x200
 
@@ -735,8 +738,8 @@ class Case:
                  | (edges << 16))
         self.command(OP_COMMIT_RESET, flags, length_ns, grant or 0)
 
-        # a register-port reset before the set is in force cancels the hand-over
-        if mask & RESET_CORE or edges >= HANDOVER_APPLY_EDGES:
+        # a register-port reset before the first edge after the copy cancels the hand-over
+        if mask & RESET_CORE or edges >= HANDOVER_CANCEL_EDGES:
             self.core.write(REG_COMMIT, 1)
         self.apply_reset(mask, grant)
 

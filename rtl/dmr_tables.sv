@@ -37,9 +37,21 @@ module dmr_tables (
 
   dmr_sync u_request_sync (
     .clk   (clk),
-    .rst_n (xrst_n),
+    .rst_n (rst_n),
     .d     (xfer_req_toggle),
     .q     (request_sync)
+  );
+
+  // register-port reset as a synchronous cancel
+  // the crossing reset clears without a clock, so it reaches the hand-over only
+  // through two flops, and apply and the set in force then change on one edge
+  logic cancel_n;
+
+  dmr_sync u_cancel_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (xrst_n),
+    .q     (cancel_n)
   );
 
   // hand-over sequence
@@ -55,15 +67,19 @@ module dmr_tables (
 
   assign target_set = ~in_force_set;
   assign target_in_use = (writing_valid & (writing_set == target_set)) | (frame_valid & (frame_set == target_set));
-  assign copy = (state == WAIT_FREE) & ~target_in_use;
+  assign copy = cancel_n & (state == WAIT_FREE) & ~target_in_use;
   assign copy_a = copy & (target_set == 1'b0);
   assign copy_b = copy & (target_set == 1'b1);
-  assign apply = (state == SETTLE) & (settle_count == 2'd2);
+  assign apply = cancel_n & (state == SETTLE) & (settle_count == 2'd2);
 
-  // a register-port reset during the settle cycles cancels the hand-over,
-  // because the staged data may have been cut while it was being copied
-  always_ff @(posedge clk or negedge xrst_n) begin
-    if (!xrst_n) begin
+  // a register-port reset up to the first edge after the copy cancels the
+  // hand-over, because the staged data may have been cut while it was copied
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      settle_count <= 2'd0;
+      xfer_ack_toggle <= 1'b0;
+    end else if (!cancel_n) begin
       state <= IDLE;
       settle_count <= 2'd0;
       xfer_ack_toggle <= 1'b0;

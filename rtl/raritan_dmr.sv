@@ -72,7 +72,10 @@ module raritan_dmr #(
 
   // crossing resets, one per end
   logic       xrst_reg_core_n;
+  // also sampled by the table sets as a synchronous cancel
+  /* verilator lint_off SYNCASYNCNET */
   logic       xrst_core_reg_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [3:0] xrst_lane_n;
   logic [3:0] xrst_core_lane_n;
   logic [3:0] xrst_reg_lane_n;

@@ -191,12 +191,12 @@ class Resets(unittest.TestCase):
         case.commit_reset(mask, edges)
         return before, case.core.read(model.REG_STATUS) & 0x7
 
-    def test_register_reset_cancels_before_the_set_is_in_force(self):
-        before, status = self.status(model.RESET_REG, model.HANDOVER_APPLY_EDGES - 1)
+    def test_register_reset_cancels_before_the_edge_after_the_copy(self):
+        before, status = self.status(model.RESET_REG, model.HANDOVER_CANCEL_EDGES - 1)
         self.assertEqual(status, 0x4 | (before << 1))
 
-    def test_register_reset_keeps_a_set_in_force(self):
-        before, status = self.status(model.RESET_REG, model.HANDOVER_APPLY_EDGES)
+    def test_register_reset_after_the_copy_leaves_the_new_set(self):
+        before, status = self.status(model.RESET_REG, model.HANDOVER_CANCEL_EDGES)
         self.assertEqual(status, 0x4 | ((1 - before) << 1))
 
     def test_core_reset_clears_both_sets(self):

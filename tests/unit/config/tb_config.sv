@@ -377,11 +377,10 @@ module tb_config;
     #1;
     check("lookup set A", {lookup_cw_length, lookup_scale, 7'd0, lookup_bits_per_axis}, {14'h40, 8'h77, 7'd0, 3'd3});
 
-    // a register-port reset in the settle window cancels the hand-over
+    // a register-port reset before the first edge after the copy cancels the hand-over
     write_register(12'h004, 32'h1);
     previous_set = in_force_set;
     wait (u_tables.state == u_tables.SETTLE);
-    @(posedge core_clk);
     #1;
     rst_reg_n = 1'b0;
     #1000;
