@@ -342,9 +342,13 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through two flip-flops of
-its own clock. The minimum reset pulse is 1 us. A port accepts no transfer
-while the logic behind it is in reset: grant_ready and llr_valid are low while
-the core is in reset, and cfg_ack while the register port is. The first
+its own clock. Each end of an elastic buffer takes the other domain's reset
+through two flip-flops of its own clock, asserted as well as released, so
+buffer N empties on its read side at the second or third core_clk edge after
+rst_laneN_n falls, and on its write side at the second or third lane_clkN edge
+after rst_core_n falls. The minimum reset pulse is 1 us. A port accepts no
+transfer while the logic behind it is in reset: grant_ready and llr_valid are
+low while the core is in reset, and cfg_ack while the register port is. The first
 access after a reset is taken two cycles after the pin rises at the earliest;
 one presented earlier waits.
 

@@ -49,14 +49,22 @@ Resets
 
 The top makes one synchronized reset per domain (``rst_core_sync_n``,
 ``rst_lane_sync_n[N]``, ``rst_reg_sync_n``) and one for each end of each
-crossing: ``xrst_lane_n[N]`` and ``xrst_core_lane_n[N]`` from
-``rst_laneN_n & rst_core_n``, and ``xrst_reg_core_n`` and ``xrst_core_reg_n``
-from ``rst_reg_n & rst_core_n``, into the reg_clk and core_clk domains, and
+crossing. ``xrst_reg_core_n`` and ``xrst_core_reg_n`` come from
+``rst_reg_n & rst_core_n``, into the reg_clk and core_clk domains, and
 ``xrst_reg_lane_n[N]`` from ``rst_laneN_n & rst_reg_n`` into reg_clk for the
-lane-full toggles. All are made by dmr_reset_sync. The table sets take
+lane-full toggles. These are made by dmr_reset_sync. The table sets take
 ``xrst_core_reg_n`` through a dmr_sync as a synchronous cancel of the
 hand-over, so the hand-over's state and the set in force change only on a
 core_clk edge.
+
+The two ends of elastic buffer N are reset from their own domain's
+synchronized reset and from the other domain's pin through a dmr_sync of their
+own clock: ``xrst_lane_n[N]`` is ``rst_lane_sync_n[N]`` with ``rst_core_n``
+taken into lane_clkN, and ``xrst_core_lane_n[N]`` is ``rst_core_sync_n`` with
+``rst_laneN_n`` taken into core_clk. A lane reset therefore clears the read
+pointers on a core_clk edge, where the read enables of the other buffers and
+deskew see it, and a core reset clears the write pointers on a lane_clkN edge,
+where the lane's full flag is sampled. In test mode both come from the pins.
 
 Internal interfaces
 -------------------

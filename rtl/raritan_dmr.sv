@@ -9,12 +9,16 @@ module raritan_dmr #(
   input  logic [3:0]   lane_data1,
   input  logic [3:0]   lane_data2,
   input  logic [3:0]   lane_data3,
+  // the reset pins are also sampled as data where a buffer end takes the other
+  // domain's reset through flops of its own clock
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_lane0_n,
   input  logic         rst_lane1_n,
   input  logic         rst_lane2_n,
   input  logic         rst_lane3_n,
   input  logic         core_clk,
   input  logic         rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         grant_valid,
   input  logic [63:0]  grant_data,
   output logic         grant_ready,
@@ -102,19 +106,30 @@ module raritan_dmr #(
       .rst_out_n (rst_lane_sync_n[lane])
     );
 
-    dmr_reset_sync u_reset_lane_core (
-      .clk       (lane_clk[lane]),
-      .rst_in_n  (rst_lane_n[lane] & rst_core_n),
-      .test_mode (test_mode),
-      .rst_out_n (xrst_lane_n[lane])
+    // buffer ends
+    // each end takes the other domain's reset through two flops of its own clock,
+    // so its pointers clear on an edge and neither the other buffers' read
+    // enables nor the lane's full flag see a pointer half cleared
+    logic lane_core_reset_n;
+    logic core_lane_reset_n;
+
+    dmr_sync u_reset_lane_core (
+      .clk   (lane_clk[lane]),
+      .rst_n (rst_lane_sync_n[lane]),
+      .d     (rst_core_n),
+      .q     (lane_core_reset_n)
     );
 
-    dmr_reset_sync u_reset_core_lane (
-      .clk       (core_clk),
-      .rst_in_n  (rst_lane_n[lane] & rst_core_n),
-      .test_mode (test_mode),
-      .rst_out_n (xrst_core_lane_n[lane])
+    dmr_sync u_reset_core_lane (
+      .clk   (core_clk),
+      .rst_n (rst_core_sync_n),
+      .d     (rst_lane_n[lane]),
+      .q     (core_lane_reset_n)
     );
+
+    // scan drives both ends straight from the pins
+    assign xrst_lane_n[lane] = test_mode ? rst_lane_n[lane] & rst_core_n : rst_lane_sync_n[lane] & lane_core_reset_n;
+    assign xrst_core_lane_n[lane] = test_mode ? rst_lane_n[lane] & rst_core_n : rst_core_sync_n & core_lane_reset_n;
 
     dmr_reset_sync u_reset_reg_lane (
       .clk       (reg_clk),
