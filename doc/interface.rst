@@ -359,9 +359,13 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through two flip-flops of
-its own clock. The minimum reset pulse is 1 us. A port accepts no transfer
-while the logic behind it is in reset: grant_ready and llr_valid are low while
-the core is in reset, and cfg_ack while the register port is. The first
+its own clock. Each end of an elastic buffer takes the other domain's reset
+through two flip-flops of its own clock, asserted as well as released, so
+buffer N empties on its read side at the second or third core_clk edge after
+rst_laneN_n falls, and on its write side at the second or third lane_clkN edge
+after rst_core_n falls. The minimum reset pulse is 1 us. A port accepts no
+transfer while the logic behind it is in reset: grant_ready and llr_valid are
+low while the core is in reset, and cfg_ack while the register port is. The first
 access after a reset is taken two cycles after the pin rises at the earliest;
 one presented earlier waits.
 
@@ -390,9 +394,10 @@ reset of either side clears both ends. A hand-over is copied at the fourth
 rising edge of core_clk after the reg_clk edge that raises cfg_ack for its
 COMMIT, or at the first later edge at which the set that is not in force is
 free. The copied set is made valid and in force at the third core_clk edge
-after the copy. A register-port reset asserted before that edge cancels the
-hand-over and the set in force stays as it was, while one asserted after it
-leaves the new set in force. The set in force is therefore never one whose
+after the copy. A register-port reset asserted before the first core_clk edge
+after the copy cancels the hand-over and the set in force stays as it was. One
+asserted after that edge leaves the new set in force, and one asserted at that
+edge has one of these two outcomes. The set in force is therefore never one whose
 copy a reset has cut.
 
 Orders that are free
