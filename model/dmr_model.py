@@ -424,6 +424,7 @@ class Core:
                 self.lost[missed] = True
                 missed = (missed + 1) & 15
         self.previous_number = number
+
         if self.pending_spacing is not None and self.stored is None:
             self.spacing = self.pending_spacing
             self.pending_spacing = None
@@ -527,6 +528,9 @@ OP_OUTAGE = 0x12
 OP_RESET_AT = 0x13
 OP_DAMAGE = 0x14
 OP_COMMIT_RESET = 0x15
+OP_SKEW = 0x16
+OP_RESET_READ = 0x17
+OP_PART = 0x18
 OP_END = 0xFF
 
 DAMAGE_NONE = 0
@@ -605,37 +609,62 @@ class Case:
         if self.core.busy:
             raise ValueError(f"{self.name}: the hand-over cannot finish at this point")
 
-    def check_counters(self):
+    def check_counters(self, skip=()):
         self.wait_ns(1500)
         for number, name in enumerate(COUNTERS):
-            self.read(REG_FRAMES_STORED + number, 0xFFFF)
+            if name not in skip:
+                self.read(REG_FRAMES_STORED + number, 0xFFFF)
 
     def check_status(self, lanes=0xF):
         self.read(REG_STATUS, 0xD)
         self.command(OP_READ, REG_STATUS, lanes << 4, 0xF0)
 
-    def end_with_counters(self, sticky_mask=0xFFFF, timeout_us=3000):
+    def settle(self, sticky_mask=0xFFFF, timeout_us=3000, skip=()):
         self.advance(10 ** 9)
         self.drain(timeout_us)
-        self.check_counters()
+        self.check_counters(skip)
         self.read(REG_STICKY, sticky_mask)
         self.check_status()
+
+    def end_with_counters(self, sticky_mask=0xFFFF, timeout_us=3000, skip=()):
+        self.settle(sticky_mask, timeout_us, skip)
         self.command(OP_END)
+
+    def reset_read(self, address, mask=MASK32, expect=None):
+        # the read is held through a register-port reset and taken after it
+        self.core.reset_reg()
+        if expect is None:
+            expect = self.core.read(address)
+        self.command(OP_RESET_READ, address, expect & mask, mask)
+
+    def part(self, name):
+        # the bench names the part in its messages
+        text = name.encode()[:15].rjust(15, b"\0")
+        value = int.from_bytes(text, "big")
+        self.command(OP_PART, value >> 96, value >> 64, value)
 
     # lanes
 
-    def frame(self, number, spacing=0, seed=None, damage=DAMAGE_NONE, lane=0, symbol=0, outcome="stored", sticky=0):
+    def frame(self, number, spacing=0, seed=None, damage=DAMAGE_NONE, lane=0, symbol=0, outcome="stored", sticky=0,
+              sent=0):
+        # a frame that sends fewer symbols than K is cut by the next frame start or a reset
         if seed is None:
             seed = (len(self.frames) * 7919 + number * 104729 + sum(self.name.encode())) & 0xFFFF
+        if sent and outcome == "stored":
+            raise ValueError(f"{self.name}: a frame cut short is never stored")
         start = self.tick
-        self.tick += SPACINGS[spacing]["K"]
+        self.tick += sent or SPACINGS[spacing]["K"]
         self.frames.append({
             "number": number, "spacing": spacing, "seed": seed, "start": start,
             "end": self.tick, "outcome": outcome, "damage_symbol": symbol,
             "sticky": sticky | (sticky_lane_loss(lane) if damage in (DAMAGE_LOCK, DAMAGE_TYPE) else 0),
         })
-        self.command(OP_FRAME, number | (spacing << 4) | (damage << 8) | (lane << 12) | (symbol << 16), seed)
+        self.command(OP_FRAME, number | (spacing << 4) | (damage << 8) | (lane << 12) | (symbol << 16), seed, sent)
         return len(self.frames) - 1
+
+    def skew(self, lane, nibbles):
+        # lane words of later symbols start this many lane cycles late
+        self.command(OP_SKEW, lane, nibbles)
 
     def damage(self, frame_index, symbol, kind, lane, sticky=0):
         frame = self.frames[frame_index]
@@ -659,7 +688,7 @@ class Case:
                 if frame["outcome"] == "stored" and frame["end"] <= tick:
                     events.append((frame["end"], 0, index, "end"))
                 cut_at = frame["start"] + frame["damage_symbol"]
-                if frame["outcome"] != "stored" and cut_at < tick:
+                if frame["outcome"] not in ("stored", "cut") and cut_at < tick:
                     events.append((cut_at, 2, index, "damage"))
         events.sort()
         for number, (position, _, index, kind) in enumerate(events):

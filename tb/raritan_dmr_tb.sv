@@ -27,6 +27,9 @@ module raritan_dmr_tb;
   localparam int OP_RESET_AT = 8'h13;
   localparam int OP_DAMAGE = 8'h14;
   localparam int OP_COMMIT_RESET = 8'h15;
+  localparam int OP_SKEW = 8'h16;
+  localparam int OP_RESET_READ = 8'h17;
+  localparam int OP_PART = 8'h18;
   localparam int OP_END = 8'hFF;
 
   localparam int DAMAGE_LOCK = 1;
@@ -122,6 +125,7 @@ module raritan_dmr_tb;
   bit    random_inputs = 1'b0;
   int    errors = 0;
   string first_error = "";
+  string part = "";
   longint core_cycle = 0;
 
   // verdict
@@ -135,6 +139,9 @@ module raritan_dmr_tb;
   endfunction
 
   function automatic void fail(input string message);
+    if (part != "") begin
+      message = {part, ": ", message};
+    end
     errors++;
     if (errors == 1) begin
       first_error = message;
@@ -205,6 +212,7 @@ module raritan_dmr_tb;
   int          tick_damage_lane [TICK_DEPTH];
   int          outage_from [4] = '{-1, -1, -1, -1};
   int          outage_to [4] = '{-1, -1, -1, -1};
+  int          lane_skew [4] = '{0, 0, 0, 0};
 
   initial begin
     wait (lanes_running);
@@ -226,6 +234,7 @@ module raritan_dmr_tb;
     int         next_tick = 0;
     int         samples = 256;
     int         slip;
+    int         delay = 0;
     logic [3:0] previous = 4'd0;
 
     initial begin
@@ -241,7 +250,10 @@ module raritan_dmr_tb;
       if (random_inputs) begin
         nibble = 4'($urandom);
       end else begin
-        if (position < 0 && next_tick < symbols_started) begin
+        if (position < 0 && next_tick < symbols_started && delay < lane_skew[lane]) begin
+          delay = delay + 1;
+        end else if (position < 0 && next_tick < symbols_started) begin
+          delay = 0;
           tick = next_tick;
           next_tick = next_tick + 1;
           if (tick_symbol[tick] && !(tick >= outage_from[lane] && tick < outage_to[lane])) begin
@@ -634,6 +646,45 @@ module raritan_dmr_tb;
     release_reset(flags);
   endtask
 
+  // a read presented while rst_reg_n is low and held until it is acknowledged
+  task automatic reset_read(input logic [11:0] address, output logic [31:0] read_data);
+    int      edges;
+    realtime asserted;
+    @(posedge reg_clk);
+    #1;
+    rst_reg_n = 1'b0;
+    asserted = $realtime;
+    @(posedge reg_clk);
+    cfg_busy = 1'b1;
+    cfg_req <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr <= address;
+    cfg_wdata <= 32'd0;
+
+    // the pin rises 1 ns after a reg_clk edge, as it fell
+    #(asserted + 1000.0 - $realtime);
+    reg_edges_after_reset = 0;
+    rst_reg_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+      if (edges > 200) begin
+        fail($sformatf("no cfg_ack for the read of %03h held through rst_reg_n", address));
+        break;
+      end
+    end while (!cfg_ack);
+    if (cfg_ack && edges < 2) begin
+      fail($sformatf("an access was taken %0d reg_clk cycles after rst_reg_n rose", edges));
+    end
+    $display("cfg_ack of the read of %03h held through rst_reg_n seen at reg_clk edge %0d after the pin rose",
+             address, edges);
+    read_data = cfg_rdata;
+    cfg_req <= 1'b0;
+    @(posedge reg_clk);
+    cfg_busy = 1'b0;
+  endtask
+
   // stimulus
   logic [127:0] stimulus [STIMULUS_DEPTH + 1];
 
@@ -645,9 +696,14 @@ module raritan_dmr_tb;
     #(offset_ns);
   endtask
 
-  task automatic queue_frame(input logic [23:0] a, input logic [31:0] seed);
+  task automatic queue_frame(input logic [23:0] a, input logic [31:0] seed, input int sent);
     int symbols;
     symbols = a[4] ? 18 : 36;
+
+    // a frame cut short sends only its first symbols
+    if (sent > 0 && sent < symbols) begin
+      symbols = sent;
+    end
     for (int s = 0; s < symbols; s++) begin
       tick_symbol[queued_ticks] = 1'b1;
       tick_number[queued_ticks] = a[3:0];
@@ -721,7 +777,7 @@ module raritan_dmr_tb;
           end
         end while (value[0]);
       end
-      OP_FRAME: queue_frame(a, b);
+      OP_FRAME: queue_frame(a, b, int'(c[15:0]));
       OP_GAP: begin
         for (int n = 0; n < int'(a); n++) begin
           tick_symbol[queued_ticks] = 1'b0;
@@ -780,6 +836,23 @@ module raritan_dmr_tb;
         apply_reset(int'(a[11:0]), 1000.0, c);
       end
       OP_COMMIT_RESET: commit_reset(int'(a[15:0]), int'(a[23:16]), real'(b), c);
+      OP_SKEW: lane_skew[a[1:0]] = int'(b);
+      OP_RESET_READ: begin
+        reset_read(a[11:0], value);
+        if ((value & c[31:0]) != b) begin
+          fail($sformatf("register %03h read %08h in the first access after rst_reg_n, expected %08h under mask %08h",
+                         a[11:0], value, b, c[31:0]));
+        end
+      end
+      OP_PART: begin
+        part = "";
+        for (int k = 14; k >= 0; k--) begin
+          if (command[8 * k +: 8] != 8'd0) begin
+            part = {part, string'(command[8 * k +: 8])};
+          end
+        end
+        $display("part %s", part);
+      end
       OP_RANDOM: run_random(real'(b));
       OP_IRQ: begin
         #200;
