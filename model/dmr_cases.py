@@ -1,7 +1,7 @@
 from dmr_model import (
     Case, SPACINGS, quiet_seed, profile_value, grant_word,
     RESET_ALL, RESET_CORE, RESET_REG, reset_lane as lane_reset, profile_readback,
-    REG_GRANTS_DONE, COUNTERS,
+    REG_GRANTS_DONE, REG_FRAMES_REFUSED, COUNTERS,
     READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH,
     DAMAGE_LOCK, DAMAGE_INFO, DAMAGE_TYPE,
     REG_STATUS, REG_STICKY, REG_IRQ_ENABLE, REG_PROFILE, REG_PILOT, REG_EXCLUDE, REG_SPACING,
@@ -516,8 +516,39 @@ def grants():
     case.grant(6, 27, 2, 0xA62, 8, last=False)
     case.grant(6, 31, 0, 0xA63, 12, last=False)
     case.grant(6, 40, 1, 0xA64, 8)
+    case.settle()
+    stale_lost_flag(case)
     case.end_with_counters()
     return case
+
+
+def stale_lost_flag(case):
+    # number 2 is flagged lost at bring-up; sixteen frames later frame 2's grants reach the
+    # head before its frame start, right behind the empty grant of an idle frame 1
+    case.part("stale_lost_flag")
+    case.reset(RESET_CORE)
+    refused = case.frame(2, sent=1, outcome="cut")
+    case.sync(refused, 0, offset_ns=3000)
+    case.read(REG_FRAMES_REFUSED, 0xFFFF, expect=1)
+    case.tables(uniform(2, 0, 24, 1500))
+    case.read(REG_STATUS, 0x5, expect=0x4)
+    for number in list(range(3, 16)) + [0]:
+        case.frame(number, sent=1, outcome="cut")
+    idle = case.frame(1)
+    case.frame(2)
+    following = case.frame(3)
+    case.sync(idle, 1)
+    case.grant(1, 0, 0, 0xC10, 0)
+    case.grant(2, 0, 4, 0xC21, 0, last=False)
+    case.grant(2, 4, 4, 0xC22, 0, last=False)
+    case.grant(2, 8, 4, 0xC23, 0)
+    case.sync(following, 1)
+    case.grant(3, 0, 2, 0xC31, 0, last=False)
+    case.grant(3, 30, 2, 0xC32, 0)
+    case.advance(10 ** 9)
+    counters = case.core.counters
+    if (counters["GRANTS_DONE"], counters["GRANTS_DISCARDED"], counters["FRAMES_OVERFLOW"]) != (6, 0, 0):
+        raise ValueError(f"{case.name}: the model does not serve frames 2 and 3")
 
 
 def table_changes():

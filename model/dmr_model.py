@@ -425,6 +425,8 @@ class Core:
                 missed = (missed + 1) & 15
         self.previous_number = number
 
+        # grants come in frame order, so a grant for the next number is for the coming frame
+        self.lost[(number + 1) & 15] = False
         if self.pending_spacing is not None and self.stored is None:
             self.spacing = self.pending_spacing
             self.pending_spacing = None

@@ -169,6 +169,22 @@ class GrantQueue(unittest.TestCase):
         self.assertEqual(core.counters["FRAMES_REFUSED"], 1)
         self.assertTrue(core.lost[0])
 
+    def test_stale_flag_is_cleared_for_the_coming_frame(self):
+        core = model.Core()
+        self.assertFalse(core.frame_start(2, 0, 2))
+        core.write(model.REG_COMMIT, 1)
+        for number in list(range(3, 16)) + [0]:
+            self.assertTrue(core.frame_start(number, 0, number))
+        self.assertTrue(core.lost[2])
+        self.assertTrue(core.frame_start(1, 0, 1))
+        self.assertFalse(core.lost[2])
+        core.frame_end()
+        core.grant(model.grant_word(1, 0, 0, 1, 0, True))
+        core.grant(model.grant_word(2, 0, 4, 2, 0, True))
+        core.service()
+        self.assertEqual(len(core.queue), 1)
+        self.assertEqual(core.counters["GRANTS_DISCARDED"], 0)
+
     def test_handover_waits_for_a_set_in_use(self):
         self.store(1)
         self.core.write(model.REG_COMMIT, 1)
