@@ -321,8 +321,24 @@ def reset_core_reg():
     case.read(REG_PROFILE + 3)
     case.read(REG_STATUS, 0x5)
     case.grant(6, 20, 3, 0x631, 7)
+    case.settle()
+    register_reset_reads(case)
     case.end_with_counters()
     return case
+
+
+def register_reset_reads(case):
+    # a read presented during a register-port reset and held is answered from the core's
+    # counters and set in force, never from reset values of the register port's copy
+    case.part("reg_reset_read")
+    case.reset(RESET_CORE)
+    refused = case.frame(7, sent=1, outcome="cut")
+    case.sync(refused, 0, offset_ns=3000)
+    case.tables(mixed_profiles(2))
+    case.reset_read(REG_FRAMES_REFUSED, 0xFFFF, expect=1)
+    case.reset_read(REG_STATUS, expect=0xF6)
+    if case.core.read(REG_STATUS) | 0xF0 != 0xF6 or case.core.read(REG_FRAMES_REFUSED) != 1:
+        raise ValueError(f"{case.name}: the model disagrees with the expected reads")
 
 
 def reset_sweep():
