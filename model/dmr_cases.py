@@ -1,7 +1,7 @@
 from dmr_model import (
     Case, SPACINGS, quiet_seed, profile_value, grant_word,
     RESET_ALL, RESET_CORE, RESET_REG, reset_lane as lane_reset, profile_readback,
-    REG_GRANTS_DONE, REG_FRAMES_REFUSED, COUNTERS,
+    REG_GRANTS_DONE, REG_FRAMES_REFUSED, COUNTERS, lane_nibbles, symbol_samples,
     READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH,
     DAMAGE_LOCK, DAMAGE_INFO, DAMAGE_TYPE,
     REG_STATUS, REG_STICKY, REG_IRQ_ENABLE, REG_PROFILE, REG_PILOT, REG_EXCLUDE, REG_SPACING,
@@ -51,6 +51,32 @@ def quiet_everywhere(seed, places):
         if found == seed:
             return seed
         seed = found
+
+
+def marker_offsets(nibbles):
+    # bit offsets of every SYNC0, SYNC1, TYPE pattern, aligned or not
+    bits = []
+    for nibble in nibbles:
+        bits.extend((nibble >> (3 - k)) & 1 for k in range(4))
+    found = []
+    for start in range(len(bits) - 11):
+        values = [int("".join(str(b) for b in bits[start + 4 * k:start + 4 * k + 4]), 2) for k in range(3)]
+        if values[0] == 0xE and values[1] == 0x4 and values[2] in (1, 2, 5, 6):
+            found.append(start)
+    return found
+
+
+def false_frame_start(seed, symbol, lane, first, last):
+    # a seed whose samples on this lane hold an aligned frame-start marker at a nibble from
+    # first to last of the symbol, and no other marker pattern up to 20 nibbles past it
+    while True:
+        nibbles = lane_nibbles(lane, 0, 0, symbol_samples(seed, symbol, 0))
+        offsets = marker_offsets(nibbles[4:last + 24])
+        if len(offsets) == 1 and offsets[0] % 4 == 0:
+            position = 4 + offsets[0] // 4
+            if first <= position <= last and nibbles[position + 2] == 2:
+                return seed, position, nibbles[position + 3]
+        seed = (seed + 1) & 0xFFFF
 
 
 def exclusion(seed, count, spacing):
@@ -252,8 +278,76 @@ def reset_lane():
             case.check_status(lanes=0xF)
             if index == 2:
                 buffer_sweep(case, index, 21, RESET_CORE | lane_reset(2))
-    case.end_with_counters(sticky_mask=0xFFFF & ~LANE_STICKY)
+    case.settle(sticky_mask=0xFFFF & ~LANE_STICKY)
+    false_lock(case)
+    relock_skew(case)
+
+    # a frame whose marker reached the other buffers before the relock may be lost
+    case.end_with_counters(sticky_mask=0xFFFF & ~LANE_STICKY, skip=("FRAMES_ABANDONED",))
     return case
+
+
+def check_lane_full(case, reset_lanes):
+    full = sum(sticky_lane_full(lane) for lane in range(4) if not reset_lanes & lane_reset(lane))
+    case.read(REG_STICKY, full, expect=0)
+    case.write(REG_STICKY, LANE_STICKY)
+
+
+def relock_skew(case):
+    # lane 0 is reset in the idles and locks on the next frame start while the other lanes
+    # are skewed against it, so that marker reaches some buffers before lane 0's lock is seen
+    case.part("relock_skew")
+    case.write(REG_STICKY, LANE_STICKY)
+    skews = [(4, 0, 4, 4), (4, 4, 4, 0), (4, 0, 0, 4), (2, 4, 0, 3), (3, 3, 0, 3)]
+    before = case.frame(8, sent=1, outcome="abandoned", symbol=1)
+    numbers = [(9, 10), (11, 12), (13, 14), (4, 5)]
+    for trial, skew in enumerate(skews):
+        for lane, nibbles in enumerate(skew):
+            case.skew(lane, nibbles)
+        final = trial == len(skews) - 1
+        relock, taken = (1, 2) if final else numbers[trial]
+        case.gap(1)
+        case.frame(relock, sent=1, outcome="missed")
+        if final:
+            after = case.frame(taken)
+        else:
+            after = case.frame(taken, sent=1, outcome="abandoned", symbol=1)
+        case.reset_at(lane_reset(0), before, 1, 20)
+        case.sync(after, 0, offset_ns=3000)
+        check_lane_full(case, lane_reset(0))
+        before = after
+
+    # the last frame after the relock is stored and served
+    case.grant(2, 0, 3, 0xD21, 2, last=False)
+    case.grant(2, 20, 2, 0xD22, 6)
+    case.advance(case.frames[after]["end"])
+    case.drain(500)
+    for lane in range(4):
+        case.skew(lane, 0)
+
+
+def false_lock(case):
+    # a lane released from reset inside sample data locks at its true slip on samples that
+    # read as a frame-start marker, and every later marker checks out at that slip
+    case.part("false_lock")
+    lane = 2
+    seed, _, info = false_frame_start(0x0700, 1, lane, 12, 19)
+    number = 6 if info != 6 else 7
+    cut = case.frame(5, seed=seed, sent=2, outcome="abandoned", symbol=0)
+    taken = case.frame(number)
+
+    # the reset ends about six nibbles into symbol 1, before the false marker
+    symbol_nibbles = case.symbol_ns[0] * 1000 // FAST_LANE_PS
+    case.reset_at(lane_reset(lane), cut, 0, symbol_nibbles + 6 - 1000 * 1000 // FAST_LANE_PS)
+    case.sync(taken, 0, offset_ns=3000)
+    check_lane_full(case, lane_reset(lane))
+
+    # the next real frame start is taken
+    case.sync(taken, 1)
+    case.grant(number, 1, 3, 0xD61, 4, last=False)
+    case.grant(number, 30, 2, 0xD62, 11)
+    case.advance(case.frames[taken]["end"])
+    case.drain(500)
 
 
 def buffer_sweep(case, index, first, mask):
