@@ -273,7 +273,21 @@ LLR is lost.
 **Throughput.** With four demappers and llr_ready high, the LLRs of a stored
 50 kHz frame at 4096-QAM without exclusions or pilots, served by one grant of
 32 minislots with L = 16200, leave in at most 3,500 cycles from the first beat
-to the last.
+to the last. The same frame drains as given below for each DEMAPPERS value.
+When frames follow back to back at the full lane rate, the next frame is kept
+only if the frame's first grant arrives within the wait given, counted in
+core_clk cycles from the cycle in which the frame is stored (the earliest grant
+is a wait of 1). A longer wait overflows the next frame. The figures are
+measured on the RTL with the testbench (runs/throughput.rst).
+
+=========  ==============  ==============  ====================  ====================
+DEMAPPERS  Drain, L=16200  Drain, L=1120   Wait, 50 kHz          Wait, 25 kHz
+                                           (L=16200 / L=1120)    (L=16200 / L=1120)
+=========  ==============  ==============  ====================  ====================
+2          4,613           4,704           271 / 179             233 / 141
+4          3,464           3,489           1,421 / 1,396         1,383 / 1,358
+6          3,590           3,718           1,296 / 1,168         1,258 / 1,130
+=========  ==============  ==============  ====================  ====================
 
 Profiles
 --------

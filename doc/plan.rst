@@ -95,7 +95,11 @@ cycles at the full lane rate (20 us at the channel's rate of 12.8 Msamples/s).
 A 25 kHz symbol takes 516 lane clocks or 2,419 core cycles. The four spare
 slots at 50 kHz therefore last at least 4 x 1,219 = 4,875 cycles and the two
 at 25 kHz at least 2 x 2,419 = 4,838 cycles, against a drain of 3,500 cycles.
-The remaining 1,338 cycles or more cover the wait for the frame's grants.
+The rest covers the wait for the frame's grants. Measured at the full lane
+rate, the first grant may come up to 1,421 cycles after the frame is stored at
+50 kHz and 1,383 at 25 kHz with four demappers (L = 16,200), and only 271 and
+233 with two, whose drain is 4,613 cycles (Interface, section Codewords and the
+LLR port).
 
 Writes use port 0 and reads port 1 of every macro. Reads and writes never meet
 on one address, because a frame's slots are read only after its K-th symbol is
