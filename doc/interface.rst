@@ -335,7 +335,7 @@ copies a hand-over into the set
 that is not in force, but only when no frame being written or stored is tagged
 with that set. It then makes that set the one in force and valid, takes the
 spacing as pending when it differs from the applied one, and clears
-COMMIT_BUSY. A COMMIT written while the core is in reset is ignored. A frame keeps the set it was tagged
+COMMIT_BUSY. A frame keeps the set it was tagged
 with until it is released.
 
 Resets
@@ -345,8 +345,19 @@ Each reset is asserted asynchronously and released through two flip-flops of
 its own clock. The minimum reset pulse is 1 us. A port accepts no transfer
 while the logic behind it is in reset: grant_ready and llr_valid are low while
 the core is in reset, and cfg_ack while the register port is. The first
-access after a reset is taken two cycles after the pin rises at the earliest;
-one presented earlier waits.
+grant after rst_core_n is taken two cycles after the pin rises at the earliest,
+and one presented earlier waits.
+
+After rst_reg_n the register port takes no access until the core's status has
+been copied to it once, so that the counters and STATUS read as in the core. A
+request presented earlier waits, and the first access is taken (edge E in
+Register map, Access) at the seventh rising edge of reg_clk after the pin rises
+at the earliest and at the tenth at the latest. The register port goes on
+taking accesses while the core alone is in reset. Its copy of the counters and
+of the core's STATUS fields returns to reset values by the fifth rising edge of
+reg_clk after rst_core_n falls. A COMMIT written while the core is in reset is
+ignored, and so may be one taken at any of the first four rising edges of
+reg_clk after rst_core_n rises. Later ones are handled as usual.
 
 =================  ========================================================
 Reset alone        Effect

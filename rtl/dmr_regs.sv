@@ -16,6 +16,8 @@ module dmr_regs (
   output logic [127:0] xfer_pilots,
   output logic [511:0] xfer_exclude,
   output logic         xfer_spacing,
+  output logic         crossing_ready,
+  input  logic         status_valid,
   input  logic         status_ack_toggle,
   input  logic [127:0] status_counters,
   input  logic [4:0]   status_events,
@@ -43,7 +45,7 @@ module dmr_regs (
       request_taken <= 1'b0;
       access <= 1'b0;
     end else begin
-      request_sample <= cfg_req;
+      request_sample <= cfg_req & status_valid;
       request_taken <= request_sample;
       access <= request_sample & ~request_taken;
     end
@@ -81,7 +83,17 @@ module dmr_regs (
   assign sel_pilot = in_map & (block == 3'd2) & (word < 4'd4);
   assign sel_exclude = in_map & (block == 3'd3);
 
-  // commit handshake, held in reset with the core
+  // core crossing seen at reg_clk edges
+  // a core reset clears the core's end of the crossings at any moment, so the
+  // register port takes it through two flops and clears its own end at an edge
+  dmr_sync u_crossing_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (xrst_n),
+    .q     (crossing_ready)
+  );
+
+  // commit handshake
   logic commit_busy;
   logic staging_write;
   logic staging_blocked;
@@ -92,8 +104,10 @@ module dmr_regs (
   assign staging_blocked = staging_write & commit_busy;
   assign staging_load = write_access & ~commit_busy;
 
-  always_ff @(posedge clk or negedge xrst_n) begin
-    if (!xrst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xfer_req_toggle <= 1'b0;
+    end else if (!crossing_ready) begin
       xfer_req_toggle <= 1'b0;
     end else if (write_access & sel_commit & write_data[0] & ~commit_busy) begin
       xfer_req_toggle <= ~xfer_req_toggle;
@@ -210,32 +224,46 @@ module dmr_regs (
   logic [3:0] lane_full;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_full
+    logic       lane_ready;
     logic       toggle_sync;
     logic       toggle_previous;
+    logic       toggle_older;
     logic [1:0] settle;
+
+    dmr_sync u_lane_reset_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (xrst_lane_n[lane]),
+      .q     (lane_ready)
+    );
 
     dmr_sync u_toggle_sync (
       .clk   (clk),
-      .rst_n (xrst_lane_n[lane]),
+      .rst_n (rst_n),
       .d     (lane_full_toggle[lane]),
       .q     (toggle_sync)
     );
 
-    // the lane side may keep its toggle through a register-port reset, so the
-    // first value through the synchronizer is taken as the reference, not an event
-    always_ff @(posedge clk or negedge xrst_lane_n[lane]) begin
-      if (!xrst_lane_n[lane]) begin
+    // a lane reset clears the lane's toggle, so the toggle is compared one flop
+    // later than lane_ready falls, and the first value after either reset is
+    // taken as the reference, not an event
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         toggle_previous <= 1'b0;
+        toggle_older <= 1'b0;
         settle <= 2'd0;
       end else begin
         toggle_previous <= toggle_sync;
-        if (settle != 2'd3) begin
+        toggle_older <= toggle_previous;
+        if (!lane_ready) begin
+          settle <= 2'd0;
+        end else if (settle != 2'd3) begin
           settle <= settle + 2'd1;
         end
       end
     end
 
-    assign lane_full[lane] = (settle == 2'd3) & (toggle_sync != toggle_previous);
+    assign lane_full[lane] = lane_ready & (settle == 2'd3) & (toggle_previous != toggle_older);
   end
 
   // sticky bits and interrupt

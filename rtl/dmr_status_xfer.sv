@@ -15,13 +15,15 @@ module dmr_status_xfer (
   input  logic         spacing,
   input  logic         xfer_ack_toggle,
   input  logic         reg_clk,
-  input  logic         xrst_reg_n,
+  input  logic         rst_reg_n,
+  input  logic         crossing_ready,
   output logic [127:0] status_counters,
   output logic [4:0]   status_events,
   output logic         status_in_force_set,
   output logic         status_tables_valid,
   output logic         status_spacing,
-  output logic         status_ack_toggle
+  output logic         status_ack_toggle,
+  output logic         status_valid
 );
 
   logic [7:0] events;
@@ -97,8 +99,14 @@ module dmr_status_xfer (
   end
 
   // held until the register side answers
-  always_ff @(posedge core_clk) begin
-    if (take_snapshot) begin
+  // cleared with the core's end of the handshake, so that a reset never loads
+  // half of a snapshot from registers that are clearing
+  always_ff @(posedge core_clk or negedge xrst_core_n) begin
+    if (!xrst_core_n) begin
+      snapshot_counters <= '0;
+      snapshot_events <= 5'd0;
+      snapshot_flags <= 4'd0;
+    end else if (take_snapshot) begin
       for (int index = 0; index < 8; index++) begin
         snapshot_counters[16*index +: 16] <= counter[index];
       end
@@ -109,19 +117,26 @@ module dmr_status_xfer (
 
   // register end of the handshake
   logic request_sync;
-  logic snapshot_arrived;
+  logic arrived;
+  logic arrived_previous;
+  logic take_copy;
 
   dmr_sync u_request_sync (
     .clk   (reg_clk),
-    .rst_n (xrst_reg_n),
+    .rst_n (rst_reg_n),
     .d     (request_toggle),
     .q     (request_sync)
   );
 
-  assign snapshot_arrived = (request_sync != answer_toggle);
+  assign arrived = (request_sync != answer_toggle);
 
-  always_ff @(posedge reg_clk or negedge xrst_reg_n) begin
-    if (!xrst_reg_n) begin
+  // a core reset also moves request_toggle, so a snapshot is taken only once it
+  // has been seen for two cycles, by which time crossing_ready has fallen
+  assign take_copy = arrived & arrived_previous & crossing_ready;
+
+  always_ff @(posedge reg_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      arrived_previous <= 1'b0;
       answer_toggle <= 1'b0;
       status_counters <= '0;
       status_events <= 5'd0;
@@ -130,8 +145,16 @@ module dmr_status_xfer (
       status_spacing <= 1'b0;
       status_ack_toggle <= 1'b0;
     end else begin
+      arrived_previous <= arrived;
       status_events <= 5'd0;
-      if (snapshot_arrived) begin
+      if (!crossing_ready) begin
+        answer_toggle <= 1'b0;
+        status_counters <= '0;
+        status_in_force_set <= 1'b0;
+        status_tables_valid <= 1'b0;
+        status_spacing <= 1'b0;
+        status_ack_toggle <= 1'b0;
+      end else if (take_copy) begin
         answer_toggle <= request_sync;
         status_counters <= snapshot_counters;
         status_events <= snapshot_events;
@@ -139,6 +162,25 @@ module dmr_status_xfer (
         status_tables_valid <= snapshot_flags[1];
         status_spacing <= snapshot_flags[2];
         status_ack_toggle <= snapshot_flags[3];
+      end
+    end
+  end
+
+  // first copy after a register-port reset
+  // the copy's reset values are the core's own while the core is in reset,
+  // which shows as crossing_ready still low three cycles after this reset ends
+  logic [1:0] startup;
+
+  always_ff @(posedge reg_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      startup <= 2'd0;
+      status_valid <= 1'b0;
+    end else begin
+      if (startup != 2'd3) begin
+        startup <= startup + 2'd1;
+      end
+      if (take_copy | ((startup == 2'd3) & ~crossing_ready)) begin
+        status_valid <= 1'b1;
       end
     end
   end

@@ -443,6 +443,8 @@ module raritan_dmr #(
   logic         status_tables_valid;
   logic         status_spacing;
   logic         status_ack_toggle;
+  logic         status_valid;
+  logic         crossing_ready;
 
   dmr_status_xfer u_status (
     .core_clk            (core_clk),
@@ -461,13 +463,15 @@ module raritan_dmr #(
     .spacing             (spacing),
     .xfer_ack_toggle     (xfer_ack_toggle),
     .reg_clk             (reg_clk),
-    .xrst_reg_n          (xrst_reg_core_n),
+    .rst_reg_n           (rst_reg_sync_n),
+    .crossing_ready      (crossing_ready),
     .status_counters     (status_counters),
     .status_events       (status_events),
     .status_in_force_set (status_in_force_set),
     .status_tables_valid (status_tables_valid),
     .status_spacing      (status_spacing),
-    .status_ack_toggle   (status_ack_toggle)
+    .status_ack_toggle   (status_ack_toggle),
+    .status_valid        (status_valid)
   );
 
   // register port
@@ -489,6 +493,8 @@ module raritan_dmr #(
     .xfer_pilots         (xfer_pilots),
     .xfer_exclude        (xfer_exclude),
     .xfer_spacing        (xfer_spacing),
+    .crossing_ready      (crossing_ready),
+    .status_valid        (status_valid),
     .status_ack_toggle   (status_ack_toggle),
     .status_counters     (status_counters),
     .status_events       (status_events),

@@ -44,6 +44,8 @@ module tb_config;
   logic         status_tables_valid;
   logic         status_spacing;
   logic         status_ack_toggle;
+  logic         status_valid;
+  logic         crossing_ready;
   logic [3:0]   lane_locked = 4'd0;
   logic [3:0]   lane_full_toggle = 4'd0;
   logic [7:0]   events = 8'd0;
@@ -81,6 +83,8 @@ module tb_config;
     .xfer_pilots         (xfer_pilots),
     .xfer_exclude        (xfer_exclude),
     .xfer_spacing        (xfer_spacing),
+    .crossing_ready      (crossing_ready),
+    .status_valid        (status_valid),
     .status_ack_toggle   (status_ack_toggle),
     .status_counters     (status_counters),
     .status_events       (status_events),
@@ -136,13 +140,15 @@ module tb_config;
     .spacing             (staged_spacing),
     .xfer_ack_toggle     (xfer_ack_toggle),
     .reg_clk             (reg_clk),
-    .xrst_reg_n          (xrst_reg_core_n),
+    .rst_reg_n           (rst_reg_sync_n),
+    .crossing_ready      (crossing_ready),
     .status_counters     (status_counters),
     .status_events       (status_events),
     .status_in_force_set (status_in_force_set),
     .status_tables_valid (status_tables_valid),
     .status_spacing      (status_spacing),
-    .status_ack_toggle   (status_ack_toggle)
+    .status_ack_toggle   (status_ack_toggle),
+    .status_valid        (status_valid)
   );
 
   int errors = 0;
