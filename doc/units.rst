@@ -55,7 +55,11 @@ crossing. ``xrst_reg_core_n`` and ``xrst_core_reg_n`` come from
 lane-full toggles. These are made by dmr_reset_sync. The table sets take
 ``xrst_core_reg_n`` through a dmr_sync as a synchronous cancel of the
 hand-over, so the hand-over's state and the set in force change only on a
-core_clk edge.
+core_clk edge. The register port takes ``xrst_reg_core_n`` and
+``xrst_reg_lane_n[N]`` through a dmr_sync each and clears its ends of the
+table, status and lane-full crossings on a reg_clk edge; everything else in
+dmr_regs and the register end of dmr_status_xfer is reset by
+``rst_reg_sync_n`` alone.
 
 The two ends of elastic buffer N are reset from their own domain's
 synchronized reset and from the other domain's pin through a dmr_sync of their
