@@ -124,14 +124,20 @@ DESKEW_ERRORS and returns deskew to the wait for a frame start. While deskew
 waits, nothing is counted, and every buffer is flushed as long as any lane is
 unlocked.
 
-In the wait, a lane that presents a frame-start marker is held for at most 48
-core_clk cycles (about ten nibble periods) while the other lanes catch up.
-After that the head of every lane is discarded and the wait goes on, so a
-marker that the other lanes cannot match never fills a buffer or meets the
-next frame start. Markers that reach deskew more than 48 cycles apart are
-therefore never joined. The frame whose frame-start marker a lane locks on
-may be lost, because that marker can reach some buffers before all four lanes
-are seen locked and be flushed there.
+In the wait, a lane that presents a frame-start marker is held while the other
+lanes catch up. The hold counts the entries discarded on the lowest-numbered
+lane without a frame-start marker at its head, and after the eighth the head
+of every lane is discarded and the wait goes on. A marker that the other lanes
+cannot match is therefore dropped within about eight nibble periods of sample
+data and never meets the next frame start. The hold is counted in entries
+rather than core_clk cycles because a held buffer fills at its lane rate.
+Idles are not written, so a lagging lane discards nothing in the idles before
+its marker, and the skew that the wait absorbs is bounded by the depth of the
+buffers, as it is in lock-step. Only where fewer idles than the skew precede a
+frame start can the count reach eight before the last lane presents its
+marker, and that frame start is then lost. The frame whose frame-start marker
+a lane locks on may also be lost, because that marker can reach some buffers
+before all four lanes are seen locked and be flushed there.
 
 Ring write
 ----------

@@ -56,24 +56,37 @@ module dmr_deskew (
   assign step_error = aligned && (!all_locked || (all_present && !step_ok));
 
   // frame-start hold limit
-  localparam int HOLD_CYCLES = 48;
+  localparam int HOLD_ENTRIES = 8;
 
   logic       holding;
-  logic [5:0] hold_count;
+  logic       passed;
+  logic [2:0] hold_count;
   logic       hold_expired;
 
   assign holding = !aligned && all_locked && |head_frame_start && !(&head_frame_start);
 
-  // every head is dropped after 48 cycles, about ten nibbles of skew, because a marker written
-  // around the moment of lock, or a false one, has no partner and would hold its lane until the
-  // buffer fills or the next frame start meets it
+  // entries passed on the first lane without a frame start
+  always_comb begin
+    passed = 1'b0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (!head_frame_start[lane]) begin
+        passed = !rd_empty[lane];
+      end
+    end
+  end
+
+  // the hold is counted in entries, not core_clk cycles, because a held buffer fills at its lane
+  // rate. A marker written around the moment of lock, or a false one, has no partner, so every
+  // head is dropped after eight entries, while the held buffers still have room.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
       hold_expired <= 1'b0;
     end else if (holding && !hold_expired) begin
-      hold_count <= hold_count + 6'd1;
-      hold_expired <= hold_count == 6'(HOLD_CYCLES - 1);
+      if (passed) begin
+        hold_count <= hold_count + 3'd1;
+        hold_expired <= hold_count == 3'(HOLD_ENTRIES - 1);
+      end
     end else begin
       hold_count <= '0;
       hold_expired <= 1'b0;
