@@ -157,10 +157,15 @@ at 25 kHz. At most one stored frame exists at a time, since two frames need
 more slots than the ring has.
 
 **Lost frames.** The read side keeps a lost flag for each of the 16 frame
-numbers. The flag of F is set when frame F is dropped, abandoned or refused,
-and cleared when frame F is accepted. At a frame start with number F after one
-with number P, the numbers P+1 to F-1 (modulo 16) are marked lost, since those
-frames were missed. When F equals P the other fifteen numbers are marked.
+numbers. The flag of F is set when frame F is dropped or abandoned. A frame
+start with number F sets the flag of F when the frame is refused and clears it
+when the frame is accepted. At a frame start with number F after one with
+number P, the numbers P+1 to F-1 (modulo 16) are marked lost, since those
+frames were missed. When F equals P the other fifteen numbers are marked. The
+frame start then clears the flag of F+1, even when it has just marked that
+number, because the grants queued behind frame F's are for the coming frame
+F+1. A grant for F+1 therefore waits at the head for that frame, and the loss
+of an earlier frame with the same number never discards it.
 
 Grants
 ------

@@ -176,7 +176,12 @@ module dmr_ring_write (
   assign overflow = writing && symbol_start && frame_has_room && !slot_free;
 
   // lost flags, the accepted frame number wins over the losses of this cycle
+  // a frame start clears the flag of the next number last, because the grants
+  // queued behind its own are for the coming frame with that number
   logic [15:0] lost_next;
+  logic [3:0]  coming_number;
+
+  assign coming_number = ds_info + 4'd1;
 
   always_comb begin
     lost_next = lost_flags;
@@ -186,6 +191,7 @@ module dmr_ring_write (
     if (frame_start) begin
       lost_next = lost_next | missed;
       lost_next[ds_info] = refuse;
+      lost_next[coming_number] = 1'b0;
     end
   end
 
