@@ -292,6 +292,8 @@ The bring-up order is as follows.
    EXCLUDE15.
 #. Write 1 to COMMIT.
 #. Poll STATUS until COMMIT_BUSY (bit 0) is 0. TABLES_VALID (bit 2) is then 1.
+   A COMMIT taken within four reg_clk cycles of the end of a core reset may be
+   ignored, and TABLES_VALID then stays 0, so software writes COMMIT again.
 #. Enable the grant block. Frames that start before the tables are valid are
    refused and counted in FRAMES_REFUSED.
 
