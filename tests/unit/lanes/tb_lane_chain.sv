@@ -573,6 +573,7 @@ module tb_lane_chain;
   int relock_stored;
 
   initial begin
+    // every frame start F clears the flag of F + 1 after its own marks
     lost_expected = '0;
     exclude_a[0] = 1'b1;
     exclude_a[5] = 1'b1;
@@ -727,6 +728,7 @@ module tb_lane_chain;
     end
     expect_equal("lane 3 full drops", full_count[3], full_before[3]);
     send_frame(4'd4, 1'b1, 18, -1, 0, FAULT_NONE);
+    lost_expected[5] = 1'b0;
     wait_count("frame 4 stored", STORED, 8);
     lost_expected[4] = 1'b0;
     check_record("frame 4", 4, 18, 0, 31, lost_expected);
@@ -736,6 +738,7 @@ module tb_lane_chain;
     // a 50 kHz marker under the applied 25 kHz spacing
     release_frame();
     send_frame(4'd5, 1'b0, 2, -1, 0, FAULT_NONE);
+    lost_expected[6] = 1'b0;
     wait_count("frame 5 refused", REFUSED, 3);
     lost_expected[5] = 1'b1;
     drain_lanes();
@@ -771,9 +774,11 @@ module tb_lane_chain;
       full_before[lane] = full_count[lane];
     end
     send_frame(4'd6, 1'b1, 18, 14, 2, FAULT_FAKE);
+    lost_expected[7] = 1'b0;
     wait_count("frame 6 abandoned", ABANDONED, 7);
     lost_expected[6] = 1'b1;
     send_frame(4'd7, 1'b1, 18, -1, 0, FAULT_NONE);
+    lost_expected[8] = 1'b0;
     wait_count("frame 7 stored", STORED, 9);
     lost_expected[7] = 1'b0;
     expect_equal("lane 2 losses with a false lock", loss_count[2] - losses_before, 2);
