@@ -178,7 +178,12 @@ report: $(PLACED)
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	sh tests/lint/run.sh
+	python3 -m unittest tests/model/test_dmr_model.py
 	sh tests/unit/grant_queue/run.sh
+	sh tests/unit/config/run.sh
+	sh tests/unit/lanes/run.sh
+	sh tests/unit/demap/run.sh
 	sh tests/rdc/run.sh
 	$(MAKE) global-place
 	$(MAKE) early PLACED=$(FLOW_DIR)/3_2_scan_stitch.odb

@@ -117,7 +117,7 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the grant queue proof, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, lint, the reference model's unit tests, the grant queue proof, the unit benches of the register port, lane chain and demapper, the reset-domain check, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, a database per stage under build/flow |
 | `make route`, `make eco`, `make gds` | global and detailed route, the ECO stage on the routed and extracted layout, fill and GDS |
 | `make handoff` | the hand-off views of the final database under build/handoff (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and their checks; doc/integration.rst describes them |
