@@ -5,7 +5,7 @@ from dmr_model import (
     READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH,
     DAMAGE_LOCK, DAMAGE_INFO, DAMAGE_TYPE,
     REG_STATUS, REG_STICKY, REG_IRQ_ENABLE, REG_PROFILE, REG_PILOT, REG_EXCLUDE, REG_SPACING,
-    REG_COMMIT, REG_FRAMES_STORED,
+    REG_COMMIT, REG_FRAMES_STORED, REG_GRANTS_DISCARDED,
     STICKY_RING_OVERFLOW, STICKY_FRAME_ABANDONED, STICKY_GRANT_DISCARDED,
     STICKY_GRANT_REJECTED, STICKY_STAGING_BLOCKED, sticky_lane_full, sticky_lane_loss,
 )
@@ -520,7 +520,8 @@ def reset_sweep():
 
 
 def overflow():
-    case = Case("overflow", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25, "ring overflow and recovery")
+    case = Case("overflow", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
+                "ring overflow and recovery, lost flags of repeated and refused numbers")
     case.reset(RESET_ALL, first_access=False)
     case.tables(uniform(2, 0, 20, 3000))
     case.ready(READY_HIGH)
@@ -540,8 +541,50 @@ def overflow():
     case.grant(2, 0, 4, 0x821, 0, last=False)
     case.ready(READY_RANDOM)
     case.grant(2, 28, 4, 0x822, 0)
+    case.settle()
+    case.ready(READY_HIGH)
+    repeated_number(case)
+    refused_number(case)
     case.end_with_counters()
     return case
+
+
+def repeated_number(case):
+    # a repeated number marks the other fifteen lost, and the frame start then clears the
+    # next number, so a grant for it waits at the head for that frame
+    case.part("repeated_number")
+    case.frame(5, sent=1, outcome="cut")
+    repeated = case.frame(5, sent=1, outcome="cut")
+    coming = case.frame(6)
+    case.sync(repeated, 0, offset_ns=3000)
+    case.grant(6, 0, 4, 0xE61, 1, last=False)
+    case.grant(6, 4, 4, 0xE62, 2, last=False)
+    case.grant(6, 8, 4, 0xE63, 3)
+    case.advance(case.frames[coming]["end"])
+    case.drain(500)
+
+
+def refused_number(case):
+    # the refusal sets the flag of 11, so a grant for it is discarded while the ring is empty;
+    # frame start 9 is skipped, and only frame start 10 can clear that flag before the grants
+    # of the coming frame 11 reach the head
+    case.part("refused_number")
+    refused = case.frame(11, spacing=1, sent=1, outcome="cut")
+    case.frame(8, sent=1, outcome="cut")
+    before = case.frame(10, sent=1, outcome="cut")
+    case.frame(11)
+    case.sync(refused, 0, offset_ns=3000)
+    case.grant(11, 0, 3, 0xEB0, 4, last=False)
+    case.wait_ns(1500)
+    case.read(REG_GRANTS_DISCARDED, 0xFFFF)
+    case.sync(before, 0, offset_ns=3000)
+    case.grant(11, 0, 4, 0xEB1, 6, last=False)
+    case.grant(11, 4, 4, 0xEB2, 7, last=False)
+    case.grant(11, 8, 4, 0xEB3, 8)
+    case.advance(10 ** 9)
+    counters = case.core.counters
+    if (counters["GRANTS_DONE"], counters["GRANTS_DISCARDED"], counters["FRAMES_OVERFLOW"]) != (9, 2, 1):
+        raise ValueError(f"{case.name}: the model does not serve the frames after the lost numbers")
 
 
 def lane_errors():
