@@ -305,15 +305,41 @@ module raritan_dmr_tb;
   logic [63:0] grant_queue [$];
   int          core_edges_after_reset = 1000;
   int          reg_edges_after_reset = 1000;
+  bit          grant_held = 1'b0;
+  int          held_grants = 0;
+  int          held_grant_first = 1000;
+  int          held_grant_last = 0;
 
   always @(posedge core_clk) begin
+    int edge_number;
     if (core_edges_after_reset < 1000) begin
       core_edges_after_reset <= core_edges_after_reset + 1;
     end
     if (random_inputs) begin
       grant_valid <= 1'($urandom);
       grant_data <= {$urandom, $urandom};
+      grant_held = 1'b0;
     end else begin
+      // a grant presented while rst_core_n is low must be taken by the fourth edge after the pin rises
+      edge_number = core_edges_after_reset + 1;
+      if (!rst_core_n && grant_valid) begin
+        grant_held = 1'b1;
+      end else if (grant_held && rst_core_n && grant_valid && grant_ready) begin
+        grant_held = 1'b0;
+        held_grants++;
+        held_grant_first = edge_number < held_grant_first ? edge_number : held_grant_first;
+        held_grant_last = edge_number > held_grant_last ? edge_number : held_grant_last;
+        if (checking && edge_number > 4) begin
+          fail($sformatf("a grant held through rst_core_n was taken at core_clk edge %0d after the pin rose",
+                         edge_number));
+        end
+      end else if (grant_held && rst_core_n && edge_number >= 4) begin
+        grant_held = 1'b0;
+        if (checking) begin
+          fail("a grant held through rst_core_n was not taken by the fourth core_clk edge after the pin rose");
+        end
+      end
+
       if (grant_valid && grant_ready) begin
         if (checking && core_edges_after_reset < 2) begin
           fail($sformatf("a grant was taken %0d core cycles after rst_core_n rose", core_edges_after_reset));
@@ -898,6 +924,10 @@ module raritan_dmr_tb;
       if (ack_cycles_seen[n]) begin
         $display("cfg_ack seen %0d reg_clk edges after cfg_req was driven", n);
       end
+    end
+    if (held_grants > 0) begin
+      $display("%0d grants held through rst_core_n taken at core_clk edges %0d to %0d after the pin rose",
+               held_grants, held_grant_first, held_grant_last);
     end
     if (drain_cycles >= 0) begin
       $display("FIGURE drain_cycles %0d", drain_cycles);
