@@ -296,18 +296,20 @@ clock-report: $(FLOW_DIR)/6_final.odb
 	exit $$status
 
 # SRAM address and mask pins
-# their transition at each corner against the 0.04 ns that the macro's tables reach; a
-# measurement for the waiver in signoff/raritan_dmr.toml, not a check with a bound
+# their worst transition at each corner, for the waiver in signoff/raritan_dmr.toml; a
+# corner fails when a pin lies beyond the 0.04 ns that the macro's tables reach
 SRAM_PIN_SLEW := build/sram-pin-slew
 sram-pin-slew: $(FLOW_DIR)/6_final.odb
 	mkdir -p $(SRAM_PIN_SLEW)
+	status=0
 	for corner in $(CORNERS_ALL); do
 	  LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
 	  NETLIST=$(FLOW_DIR)/6_final.v SPEF=$(PARASITICS)/$$corner.spef SDC="constraints/func.sdc constraints/crossings.sdc" \
 	  CORNER=$$corner OUT=$(SRAM_PIN_SLEW)/$$corner.txt \
-	    sta -no_init -exit scripts/sram_pin_slew.tcl > $(SRAM_PIN_SLEW)/$$corner.log 2>&1
+	    sta -no_init -exit scripts/sram_pin_slew.tcl > $(SRAM_PIN_SLEW)/$$corner.log 2>&1 || status=1
+	  cat $(SRAM_PIN_SLEW)/$$corner.txt || status=1
 	done
-	cat $(SRAM_PIN_SLEW)/*.txt
+	exit $$status
 
 signoff: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(LOGS)

@@ -11,9 +11,11 @@ foreach sdc $::env(SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# a pin without a figure fails the run, as does a group that matches no pin
+# a pin without a figure fails the run, as does a group that matches no pin or a pin
+# beyond the 0.04 ns that the macro's tables reach
 set out [open $::env(OUT) w]
 set failures 0
+set beyond 0
 foreach group {addr0 addr1 wmask0} {
   set pins [get_pins u_ring.u_bank*.u_sram/$group*]
   if { [llength $pins] == 0 } {
@@ -33,6 +35,7 @@ foreach group {addr0 addr1 wmask0} {
     }
     if { $slew > 0.04 } {
       incr over
+      incr beyond
     }
     if { $slew > $worst } {
       set worst $slew
@@ -44,5 +47,9 @@ foreach group {addr0 addr1 wmask0} {
 close $out
 if { $failures } {
   puts "sram pin slew: $failures figures unread"
+  exit 1
+}
+if { $beyond } {
+  puts "sram pin slew: $beyond pins beyond the macro's 0.04 ns table"
   exit 1
 }
