@@ -139,6 +139,10 @@ marker, and that frame start is then lost. The frame whose frame-start marker
 a lane locks on may also be lost, because that marker can reach some buffers
 before all four lanes are seen locked and be flushed there.
 
+The lanes may be skewed against each other by up to 12 nibbles, in the wait
+and in lock-step. At 13 the buffer of a lane that runs ahead fills, and the
+frame is abandoned (runs/skew.rst).
+
 Ring write
 ----------
 
