@@ -5,7 +5,7 @@ from dmr_model import (
     READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH,
     DAMAGE_LOCK, DAMAGE_INFO, DAMAGE_TYPE,
     REG_STATUS, REG_STICKY, REG_IRQ_ENABLE, REG_PROFILE, REG_PILOT, REG_EXCLUDE, REG_SPACING,
-    REG_COMMIT, REG_FRAMES_STORED, REG_GRANTS_DISCARDED,
+    REG_COMMIT, REG_FRAMES_STORED, REG_GRANTS_DISCARDED, REG_DESKEW_ERRORS,
     STICKY_RING_OVERFLOW, STICKY_FRAME_ABANDONED, STICKY_GRANT_DISCARDED,
     STICKY_GRANT_REJECTED, STICKY_STAGING_BLOCKED, sticky_lane_full, sticky_lane_loss,
 )
@@ -26,6 +26,11 @@ HANDOVER_SWEEP_EDGES = 24
 
 # llr_ready high in three cycles of four, at random
 READY_BUSY = 4
+
+# lane cycles by which a frame-start marker trails the other lanes' with no idles before it;
+# the late lane then passes about six sample entries in the hold, not ten, because a marker's
+# four nibbles make one entry
+HOLD_LAG = 10
 
 
 def uniform(m, pilot, scale, length):
@@ -589,7 +594,7 @@ def refused_number(case):
 
 def lane_errors():
     case = Case("lane_errors", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
-                "loss of lock, corrupted markers and a lane outage")
+                "loss of lock, corrupted markers, a lane outage and a late lane at a frame start")
     case.reset(RESET_ALL, first_access=False)
     case.tables(mixed_profiles(2))
     case.write(REG_IRQ_ENABLE, 0xFF00)
@@ -629,8 +634,35 @@ def lane_errors():
             case.read(REG_STICKY, 0xFFFF)
     case.sync(5, 2)
     case.read(REG_STICKY, 0xF000)
+    case.settle(sticky_mask=0x00FF)
+    deskew_hold(case)
     case.end_with_counters(sticky_mask=0x00FF)
     return case
+
+
+def deskew_hold(case):
+    # lane 3 sends the last symbol before a frame start late enough to fill the idles, so it
+    # still passes samples while the other lanes hold their frame-start markers in the wait
+    case.part("deskew_hold")
+    case.write(REG_STICKY, LANE_STICKY)
+    cut = case.frame(6, sent=3, damage=DAMAGE_INFO, lane=1, symbol=1, outcome="abandoned")
+    taken = case.frame(7)
+    idles = case.symbol_ns[0] * 1000 // FAST_LANE_PS - SPACINGS[0]["N"] - 4
+    case.sync(cut, 1)
+    case.skew(3, idles + HOLD_LAG)
+    case.sync(cut, 2)
+    case.skew(3, 0)
+    case.read(REG_DESKEW_ERRORS, 0xFFFF)
+
+    # the frame start is taken after the hold, with no lane full and no further deskew error
+    case.sync(taken, 1)
+    case.read(REG_DESKEW_ERRORS, 0xFFFF)
+    case.check_status()
+    case.read(REG_STICKY, LANE_STICKY, expect=0)
+    case.grant(7, 0, 2, 0xD71, 3, last=False)
+    case.grant(7, 26, 3, 0xD72, 9)
+    case.advance(case.frames[taken]["end"])
+    case.drain(500)
 
 
 def grants():
