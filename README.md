@@ -121,13 +121,16 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 | `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, a database per stage under build/flow |
 | `make route`, `make eco`, `make gds` | global and detailed route, the ECO stage on the routed and extracted layout, fill and GDS |
 | `make handoff` | the hand-off views of the final database under build/handoff (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and their checks; doc/integration.rst describes them |
-| `make signoff` | GDS, then `signoff run signoff/raritan_dmr.toml` and the own checks: clock report, scan shift, floorplan check, latency, four-state reset |
+| `make signoff` | GDS, then `signoff run signoff/raritan_dmr.toml` and the own checks: clock report, SRAM address pin slew, scan shift, floorplan check, latency, four-state reset, reset-domain check |
 | `make report` | timing per clock and mode, congestion and the layout picture of the placed database |
 | `tests/latency/run.sh`, `tests/read_side/run.sh` | read-to-port latency and the read side at two, four and six demappers |
 | `tests/reset_x/run.sh` | no control output unknown after reset, in Icarus |
 | `tests/unit/grant_queue/run.sh` | k-induction proof that the grant queue's head register holds the entry at the read pointer whenever the queue holds one |
 | `tests/unit/demap/run.sh`, `tests/unit/config/run.sh`, `tests/unit/lanes/run.sh` | unit testbenches of the demapper (against the model), the register port with its tables and status transfer, and a lane chain |
 | `tests/lint/run.sh` | Verilator lint of the RTL, with the waivers of tests/lint/waivers.vlt |
+| `tests/rdc/run.sh` | reset-domain check on a Yosys netlist of the RTL: no register takes data or an enable from a register of its own clock that another domain's reset clears without a clock |
+| `tests/throughput/run.sh`, `tests/skew/run.sh` | sweeps of the drain and the longest grant wait at two, four and six demappers (runs/throughput.rst), and of the lane skew that deskew absorbs (runs/skew.rst); about 15 minutes each, not in CI |
+| `make sram-pin-slew` | worst transition at the SRAM addr0, addr1 and wmask0 pins per corner on sign-off's parasitics; fails where a pin lies beyond the macro's 0.04 ns table |
 | `make scan-shift` | flushes a pattern through all twelve scan chains of a netlist, the final one under `make signoff` (tests/scan_shift) |
 | `make clock-report` | insertion delay, skew, clock-path slew, Gray bus delay and spread, and capture registers against clk1, per mode and corner, from sign-off's extracted parasitics; with `RUN=NAME` it also writes runs/clock-report.rst |
 | `python3 model/dmr_model.py cases` | regenerates the bench's stimulus and expected beats in tests/cases |
