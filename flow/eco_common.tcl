@@ -366,6 +366,11 @@ proc repair_and_legalise { port_buffers } {
   # The routing stage's wires stand for most of the demand that the reduction holds
   # back room for, and nets that keep their wires are not routed again from these
   # guides, since the router's first iterations route only the nets without wires.
+  # the global router draws each pin's guides to the access points stored in the
+  # database, which new cells lack and new neighbours change. Without this step the
+  # router stopped at its first iteration on a kept net whose guides missed every
+  # access point of a flop's RESET_B pin (DRT-1231, route-14).
+  pin_access
   set_global_routing_layer_adjustment met1-met4 0.0
   global_route -allow_congestion -congestion_report_file $::env(FLOW_DIR)/logs/5_3_congestion.rpt
   puts "cells added: [expr {[llength [$block getInsts]] - $::cells_before}], nets routed again: [dict size $changed]"
