@@ -366,11 +366,6 @@ proc repair_and_legalise { port_buffers } {
   # The routing stage's wires stand for most of the demand that the reduction holds
   # back room for, and nets that keep their wires are not routed again from these
   # guides, since the router's first iterations route only the nets without wires.
-  # the global router draws each pin's guides to the access points stored in the
-  # database, which new cells lack and new neighbours change. Without this step the
-  # router stopped at its first iteration on a kept net whose guides missed every
-  # access point of a flop's RESET_B pin (DRT-1231, route-14).
-  pin_access
   set_global_routing_layer_adjustment met1-met4 0.0
   global_route -allow_congestion -congestion_report_file $::env(FLOW_DIR)/logs/5_3_congestion.rpt
   puts "cells added: [expr {[llength [$block getInsts]] - $::cells_before}], nets routed again: [dict size $changed]"
@@ -389,8 +384,30 @@ proc repair_and_legalise { port_buffers } {
 # rule of two clock rib nets (GRT-0273). A round of one diode at each violating
 # pin, new guides and the router again in the same session left the 54 antenna
 # nets as they were and the 56 diodes unconnected (route-13).
+# The router can read a kept wire as not reaching its pin and then find no access
+# point for that pin in its window: route-14's routing-stage database stopped a
+# fresh router at iteration 0 on u_status.status_events[0]'s RESET_B, whose net
+# kept its wire (DRT-1231), and the same route went through once that net's wire
+# was taken up. The stage takes up the wire of the net that the router names and
+# routes again, at most five times.
 proc route_and_fill { step } {
-  detailed_route -droute_end_iter 8 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1
+  set block [ord::get_db_block]
+  set log $::env(FLOW_DIR)/logs/${step}_route.log
+  set route [list detailed_route -droute_end_iter 8 -output_drc $::env(FLOW_DIR)/logs/${step}_drc.rpt -verbose 1]
+  set attempts 0
+  while { [catch { tee -file $log $route } message] } {
+    set text [read [set file [open $log]]]
+    close $file
+    if { $message ne "DRT-1231" || [incr attempts] > 5
+         || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> name pin] } {
+      error $message
+    }
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "wire of [$net getName] taken up at $name/$pin, route started again"
+  }
   check_antennas -report_file $::env(FLOW_DIR)/logs/${step}_antennas.rpt
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
