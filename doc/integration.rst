@@ -8,14 +8,13 @@ pins on its south edge. The function at the ports and the register map are
 given in the Interface document, and the floorplan and clock tree in the Plan.
 
 The block is not signed off. Its outline was derived again with the macros
-counted in the starting utilization (Plan, section Floorplan), and no layout
-in this outline has finished detailed routing yet (section Open items).
-Release 1.0 was built in the first outline, of 2,437.08 x 1,740.80 um
+counted in the starting utilization (Plan, section Floorplan). Release 1.0
+was built in the first outline, of 2,437.08 x 1,740.80 um
 (runs/first-outline.rst). The outline, pins and power grid given here are
-read from the database of the present flow after its power grid stage, and
-stay as they are, while the timing and clock figures will be set by the first
-layout that routes. The figures of the release's layout are given in the
-README and runs/signoff.csv.
+read from the database of the present flow after its power grid stage. The
+timing, clock and drop figures are those of route-14, the latest layout, on
+which sign-off ran (runs/route-14.rst); section Open items lists what it
+leaves open.
 
 Outline and pins
 ----------------
@@ -73,11 +72,10 @@ deliver core_clk to the three blocks with equal mean arrivals, and reg_clk to
 the block and the control processor likewise. Any difference comes out of the
 port budgets. The figures to balance to are the mean arrivals in functional
 mode at each corner, which the clock report (runs/clock-report.rst) gives for
-the layout it was made on. No layout of this outline has a clock report yet.
-The tree stage of this outline reached the latest core_clk register at about
-4.1 ns on estimated parasitics at ss_100C_1v60 (Plan, section Clock tree), so
-the chip must take the means of the signed-off report. The figures of the
-release's layout are given in the README and runs/signoff.csv. The lane
+route-14. There the mean core_clk arrival is 3.458 ns at ss_100C_1v60, 1.933
+ns at tt_025C_1v80 and 1.291 ns at ff_n40C_1v95, and the latest register is
+reached at 3.997 ns at ss, over the 3.0 ns limit. The chip must take the means
+of the signed-off report. The lane
 budgets count from the lane clock at its pin and need no balancing.
 
 Port budgets
@@ -188,11 +186,10 @@ their ends or from above.
 
 The static drop inside the block must stay within 3% per rail, counting each
 macro at 5 mW. This 3% is the block's own share and counts from the ends of its
-met5 straps, so the chip's drop up to those points adds to it. The drop has
-not been computed on this outline. The figures of the release's layout are
-given in the README and runs/signoff.csv. Any such figure is an estimate,
-because the macros' power is the specification's 5 mW each and their timing
-rests on a typical-only view. The chip must join every strap at both its east
+met5 straps, so the chip's drop up to those points adds to it. Sign-off's
+static analysis of route-14 gives a worst drop of 0.653 mV (0.04%) on VPWR.
+That figure is an estimate, because the macros' power is the specification's
+5 mW each and their timing rests on a typical-only view. The chip must join every strap at both its east
 and west ends.
 
 Hand-off views
@@ -254,32 +251,25 @@ leads, the power and the IR drop.
 Open items
 ----------
 
-The block is not signed off. The items below are open in the present
-outline, with the figures of its latest runs (runs/route-8.rst,
-runs/route-9.rst), which stopped in detailed routing.
+The block is not signed off. Sign-off of route-14 leaves the items below
+open (runs/route-14.rst, signoff/pending).
 
 ======================  =======================================================================
-Item                    Figure in the present outline
+Item                    Figure on route-14
 ======================  =======================================================================
-routing                 both global routes, before and after repair, without overflow, and
-                        detailed routing stopped after 13 iterations with 992 faults, almost
-                        all on met4 (route-9). The run puts them down to supply straps beside
-                        macro pins. The straps now keep 5 um from the macros, and that grid
-                        has not been routed yet.
-setup                   -0.069 ns (-0.241 ns in sum) at ss_100C_1v60 on the global route's
-                        parasitics after antenna repair (route-9)
-core_clk tree           about 4.1 ns to the latest register at the tree stage, on estimated
-                        parasitics at ss_100C_1v60 (4.082 ns on route-8), against the 3.0 ns
-                        limit
-size                    40,817 cells after synthesis for the RTL of 6b2e728 (route-9) against
-                        the specification's 38,000
-sign-off checks         DRC, LVS, antennas, timing on extracted parasitics, the clock report,
-                        the electrical limits and the IR drop, not yet run on this outline
+setup                   -0.330 ns at ss_100C_1v60 in func mode on 9 endpoints, through the
+                        packer's select logic; hold is met at every corner (+0.033 ns at ff)
+routing, DRC, LVS       21 met4 spacing violations and 3 shorts at SRAM pin edges, the shorts
+                        joining din0[18] nets of banks 5, 8 and 9 to unconnected dout0[6] pins
+antennas                66 nets
+slew                    173 pins over the SDC's 0.75 ns at ss, 8 at tt
+SRAM address pins       addr0 and addr1 at up to 0.854 ns at ss, beyond the 0.04 ns where the
+                        macro's timing tables end, so the SRAM address setup and hold figures
+                        are read beyond the tables
+core_clk tree           3.997 ns to the latest register and 0.930 ns of skew at ss, against
+                        3.0 and 0.6 ns; clock pin slew at tt 430 ps against 150 ps
+size                    41,512 cells after synthesis against the specification's 38,000
 ======================  =======================================================================
-
-No sign-off check has run on a layout of this outline, so none counts as
-passed. The figures of the release's layout are given in the README and
-runs/signoff.csv.
 
 Software notes
 --------------
