@@ -83,6 +83,7 @@ route-11   6b2e728   detail route  as route-10            as r-10    0         n
 cts-slew   6b2e728   clock tree    not timed              not timed  not run   n/a    n/a     cts-slew.rst
 route-12   6b2e728   sign-off      -0.446 / -1.982 ns     +0.031 ns  0         3.572  32      route-12.rst
 route-13   6b2e728   sign-off      -0.107 / -0.221 ns     +0.047 ns  0         3.572  17      route-13.rst
+route-14   a1ff764   sign-off      -0.330 / -2.040 ns     +0.033 ns  0         3.571  21      route-14.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 
@@ -100,7 +101,9 @@ went further (runs/route-11.rst, runs/cts-slew.rst). route-12 is the flow
 from a clean clone through sign-off; its timing is sign-off's on the extracted
 layout (runs/route-12.rst). route-13 is route-12's layout up to detailed
 routing with an ECO stage that keeps the routing stage's wires, through
-sign-off; the row gives its product run l (runs/route-13.rst).
+sign-off; the row gives its product run l (runs/route-13.rst). route-14 lays
+out the RTL after six repairs, every stage from synthesis to sign-off in one
+clean clone (runs/route-14.rst).
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which
