@@ -22,7 +22,7 @@ open. `signoff run --release` was not run, since its bars allow nothing open.
 The figures below come from route-14 (runs/route-14.rst). It is a clean clone
 with an empty HOME and an empty build folder, in which `make THREADS=12
 signoff` ran every stage from synthesis to detailed routing on a1ff764. The
-ECO stage then stopped on a router fault, and the clone was brought to
+ECO stage then stopped twice on a router fault, and the clone was brought to
 370d996, whose commits change only the ECO stage's route, tests, documents
 and `make sram-pin-slew`; the ECO stage, the final stages, sign-off and the
 own checks ran on 370d996 with 12 threads. Later commits change only records,
