@@ -117,9 +117,10 @@ four demappers), the four-state reset check and the reset-domain check pass; the
 clock report fails on core_clk and `make sram-pin-slew` on the SRAM address
 pins, as above.
 
-CI (`.ci/run`, `make ci`) passed in a clean clone of c563de6 with an empty
-HOME and 3 threads, in 25 min, beside route-14's detailed route. Later commits
-change the ECO stage, records, documents, the README and signoff/pending.
+CI (`.ci/run`, `make ci`) passed in a clean clone of 4610cb9 with an empty
+HOME and 8 threads, in 21 min, and before that on c563de6 with 3 threads, in
+25 min, beside route-14's detailed route. Later commits change only the
+README.
 
 ## Using it
 
