@@ -251,9 +251,10 @@ A table hand-over meets a register-port reset in one place. The core copies
 the staged tables when the request toggle arrives. A reset of the register
 port that starts during the copy can clear staging bits as they are sampled,
 so the copied set becomes valid and in force only three core cycles after the
-copy. The core end of the handshake is reset by the combined crossing reset,
-which is asserted asynchronously and reaches it within that window, so a cut
-copy is cancelled before any frame is tagged with it.
+copy. A register-port reset reaches the core end of the handshake through two
+core_clk flops, as a synchronous cancel, so one asserted before the first
+core_clk edge after the copy cancels the hand-over before the copied set is
+made valid.
 
 In ``test_mode`` the reset synchronizers are bypassed and the reset pins reach
 every register directly.
