@@ -125,19 +125,20 @@ waits, nothing is counted, and every buffer is flushed as long as any lane is
 unlocked.
 
 In the wait, a lane that presents a frame-start marker is held while the other
-lanes catch up. The hold counts the entries discarded on the lowest-numbered
-lane without a frame-start marker at its head, and after the eighth the head
-of every lane is discarded and the wait goes on. A marker that the other lanes
-cannot match is therefore dropped within about eight nibble periods of sample
-data and never meets the next frame start. The hold is counted in entries
-rather than core_clk cycles because a held buffer fills at its lane rate.
-Idles are not written, so a lagging lane discards nothing in the idles before
-its marker, and the skew that the wait absorbs is bounded by the depth of the
-buffers, as it is in lock-step. Only where fewer idles than the skew precede a
-frame start can the count reach eight before the last lane presents its
-marker, and that frame start is then lost. The frame whose frame-start marker
-a lane locks on may also be lost, because that marker can reach some buffers
-before all four lanes are seen locked and be flushed there.
+lanes catch up. The hold ends, and the head of every lane is discarded, at the
+first of two limits: the tenth entry discarded on the lowest-numbered lane
+without a frame-start marker at its head, or a held buffer that shows its
+marker and thirteen entries behind it. The three header nibbles ahead of INFO
+write no entry, so a lane 12 nibbles late discards at most nine entries before
+its own marker, and a lane 12 nibbles ahead has written twelve entries behind
+its marker when the last marker is written. Every frame start whose markers
+arrive within the skew below is therefore taken, whatever the number of idles
+before it. The count is kept in entries because a held buffer fills at its
+lane rate. The second limit is the fill that a lane 12 nibbles ahead reaches
+in lock-step, so a marker that the other lanes cannot match is dropped before
+its buffer fills, also while the other lanes pass idles. The frame whose
+frame-start marker a lane locks on may also be lost, because that marker can
+reach some buffers before all four lanes are seen locked and be flushed there.
 
 The lanes may be skewed against each other by up to 12 nibbles, in the wait
 and in lock-step. At 13 the buffer of a lane that runs ahead fills, and the

@@ -5,6 +5,7 @@ module dmr_deskew (
   output logic [3:0]  rd_en,
   input  logic [39:0] rd_data,
   input  logic [3:0]  rd_empty,
+  input  logic [19:0] rd_level,
   output logic        ds_valid,
   output logic        ds_marker,
   output logic [3:0]  ds_type,
@@ -55,12 +56,15 @@ module dmr_deskew (
   assign step_ok = aligned && all_locked && all_present && same_kind && !any_err && (!head_marker[0] || same_marker);
   assign step_error = aligned && (!all_locked || (all_present && !step_ok));
 
-  // frame-start hold limit
-  localparam int HOLD_ENTRIES = 8;
+  // frame-start hold limits
+  localparam int HOLD_ENTRIES = 10;
+  localparam int HOLD_LEVEL = 14;
 
   logic       holding;
   logic       passed;
-  logic [2:0] hold_count;
+  logic [3:0] hold_count;
+  logic       count_expired;
+  logic [3:0] held_full;
   logic       hold_expired;
 
   assign holding = !aligned && all_locked && |head_frame_start && !(&head_frame_start);
@@ -75,23 +79,34 @@ module dmr_deskew (
     end
   end
 
-  // the hold is counted in entries, not core_clk cycles, because a held buffer fills at its lane
-  // rate. A marker written around the moment of lock, or a false one, has no partner, so every
-  // head is dropped after eight entries, while the held buffers still have room.
+  // A lane 12 nibbles late passes at most nine entries before its marker, since the header
+  // nibbles write none, so a marker with no partner is dropped at the tenth. The count is in
+  // entries because a held buffer fills at its lane rate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
-      hold_expired <= 1'b0;
-    end else if (holding && !hold_expired) begin
+      count_expired <= 1'b0;
+    end else if (holding && !count_expired) begin
       if (passed) begin
-        hold_count <= hold_count + 3'd1;
-        hold_expired <= hold_count == 3'(HOLD_ENTRIES - 1);
+        hold_count <= hold_count + 4'd1;
+        count_expired <= hold_count == 4'(HOLD_ENTRIES - 1);
       end
     end else begin
       hold_count <= '0;
-      hold_expired <= 1'b0;
+      count_expired <= 1'b0;
     end
   end
+
+  // A held buffer also fills while the other lanes pass idles, which the count does not see.
+  // Thirteen entries behind the marker is the fill of a lane 12 nibbles ahead in lock-step,
+  // so the heads are dropped in that same cycle.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      held_full[lane] = head_frame_start[lane] && rd_level[5 * lane +: 5] >= 5'(HOLD_LEVEL);
+    end
+  end
+
+  assign hold_expired = count_expired || (holding && |held_full);
 
   always_comb begin
     if (aligned) begin

@@ -9,6 +9,7 @@ module dmr_lane_fifo (
   input  logic       rd_en,
   output logic [9:0] rd_data,
   output logic       rd_empty,
+  output logic [4:0] rd_level,
   input  logic       scan_en
 );
 
@@ -67,10 +68,20 @@ module dmr_lane_fifo (
   logic [4:0] rd_ptr_gray;
   logic [4:0] rd_ptr_next;
   logic [4:0] wr_ptr_gray_rd;
+  logic [4:0] wr_ptr_bin_rd;
 
   assign rd_empty = rd_ptr_gray == wr_ptr_gray_rd;
   assign rd_data = storage[rd_ptr_bin[3:0]];
   assign rd_ptr_next = rd_ptr_bin + 5'd1;
+
+  // entries visible to the read side
+  always_comb begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      wr_ptr_bin_rd[bit_index] = ^(wr_ptr_gray_rd >> bit_index);
+    end
+  end
+
+  assign rd_level = wr_ptr_bin_rd - rd_ptr_bin;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

@@ -145,6 +145,7 @@ module raritan_dmr #(
   logic [3:0]  lane_rd_en;
   logic [39:0] lane_rd_data;
   logic [3:0]  lane_rd_empty;
+  logic [19:0] lane_rd_level;
   logic [3:0]  lane_wr_en;
   logic [9:0]  lane_wr_data [4];
   logic [3:0]  lane_full;
@@ -171,6 +172,7 @@ module raritan_dmr #(
     .rd_en    (lane_rd_en[0]),
     .rd_data  (lane_rd_data[9:0]),
     .rd_empty (lane_rd_empty[0]),
+    .rd_level (lane_rd_level[4:0]),
     .scan_en  (scan_en)
   );
 
@@ -196,6 +198,7 @@ module raritan_dmr #(
     .rd_en    (lane_rd_en[1]),
     .rd_data  (lane_rd_data[19:10]),
     .rd_empty (lane_rd_empty[1]),
+    .rd_level (lane_rd_level[9:5]),
     .scan_en  (scan_en)
   );
 
@@ -221,6 +224,7 @@ module raritan_dmr #(
     .rd_en    (lane_rd_en[2]),
     .rd_data  (lane_rd_data[29:20]),
     .rd_empty (lane_rd_empty[2]),
+    .rd_level (lane_rd_level[14:10]),
     .scan_en  (scan_en)
   );
 
@@ -246,6 +250,7 @@ module raritan_dmr #(
     .rd_en    (lane_rd_en[3]),
     .rd_data  (lane_rd_data[39:30]),
     .rd_empty (lane_rd_empty[3]),
+    .rd_level (lane_rd_level[19:15]),
     .scan_en  (scan_en)
   );
 
@@ -287,6 +292,7 @@ module raritan_dmr #(
     .rd_en            (lane_rd_en),
     .rd_data          (lane_rd_data),
     .rd_empty         (lane_rd_empty),
+    .rd_level         (lane_rd_level),
     .ds_valid         (ds_valid),
     .ds_marker        (ds_marker),
     .ds_type          (ds_type),

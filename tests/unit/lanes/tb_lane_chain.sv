@@ -79,6 +79,7 @@ module tb_lane_chain;
   logic [3:0]  fifo_rd_en;
   logic [39:0] fifo_rd_data;
   logic [3:0]  fifo_rd_empty;
+  logic [19:0] fifo_rd_level;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic       rst_lane_sync_n;
@@ -143,6 +144,7 @@ module tb_lane_chain;
       .rd_en    (fifo_rd_en[lane]),
       .rd_data  (fifo_rd_data[10 * lane +: 10]),
       .rd_empty (fifo_rd_empty[lane]),
+      .rd_level (fifo_rd_level[5 * lane +: 5]),
       .scan_en  (scan_en)
     );
 
@@ -172,6 +174,7 @@ module tb_lane_chain;
     .rd_en            (fifo_rd_en),
     .rd_data          (fifo_rd_data),
     .rd_empty         (fifo_rd_empty),
+    .rd_level         (fifo_rd_level),
     .ds_valid         (ds_valid),
     .ds_marker        (ds_marker),
     .ds_type          (ds_type),
