@@ -32,6 +32,12 @@ READY_BUSY = 4
 # four nibbles make one entry
 HOLD_LAG = 10
 
+# lane cycles that lane 0 waits after each symbol tick when symbols follow back to back; the tick
+# falls just after a rising edge of lane_clk0, so lane 0 starts 11 to 12 lane cycles after the others
+NO_IDLE_SKEW = 11
+TICK_OFFSET_PS = 100
+NO_IDLE_DRAIN_US = 300
+
 
 def uniform(m, pilot, scale, length):
     return [profile_value(m, pilot, scale, length)] * 16
@@ -344,8 +350,10 @@ def false_lock(case):
     # the reset ends about six nibbles into symbol 1, before the false marker
     symbol_nibbles = case.symbol_ns[0] * 1000 // FAST_LANE_PS
     case.reset_at(lane_reset(lane), cut, 0, symbol_nibbles + 6 - 1000 * 1000 // FAST_LANE_PS)
+
+    # no other lane matches the false marker, so the wait drops it before lane 2's buffer fills
     case.sync(taken, 0, offset_ns=3000)
-    check_lane_full(case, lane_reset(lane))
+    check_lane_full(case, 0)
 
     # the next real frame start is taken
     case.sync(taken, 1)
@@ -594,7 +602,8 @@ def refused_number(case):
 
 def lane_errors():
     case = Case("lane_errors", FAST_LANE_PS, FAST_SYMBOL_50, FAST_SYMBOL_25,
-                "loss of lock, corrupted markers, a lane outage and a late lane at a frame start")
+                "loss of lock, corrupted markers, a lane outage and a late lane at a frame start, "
+                "with and without idles")
     case.reset(RESET_ALL, first_access=False)
     case.tables(mixed_profiles(2))
     case.write(REG_IRQ_ENABLE, 0xFF00)
@@ -636,7 +645,9 @@ def lane_errors():
     case.read(REG_STICKY, 0xF000)
     case.settle(sticky_mask=0x00FF)
     deskew_hold(case)
-    case.end_with_counters(sticky_mask=0x00FF)
+    case.settle(sticky_mask=0x00FF)
+    skew_no_idles(case)
+    case.end_with_counters(sticky_mask=0x00FF, timeout_us=NO_IDLE_DRAIN_US)
     return case
 
 
@@ -663,6 +674,43 @@ def deskew_hold(case):
     case.grant(7, 26, 3, 0xD72, 9)
     case.advance(case.frames[taken]["end"])
     case.drain(500)
+
+
+def skew_no_idles(case):
+    # lanes at one rate send symbols back to back, so lane 0 still passes the last samples of the
+    # symbol before while the other lanes present a frame-start marker in the wait
+    case.full_rate(TICK_OFFSET_PS)
+    case.skew(0, NO_IDLE_SKEW)
+    no_idle_frames(case, "skew_no_idles", 0, 1)
+    case.settle(sticky_mask=0x00FF, timeout_us=NO_IDLE_DRAIN_US)
+    no_idle_frames(case, "skew_no_idles25", 1, 9)
+
+
+def no_idle_frames(case, name, spacing, number):
+    # after a reset the lanes lock on a symbol-start symbol and frame A is taken from the wait;
+    # frame B's wrong INFO in its third symbol sends deskew back to the wait for frame C
+    case.part(name)
+    case.reset(RESET_ALL)
+    case.tables(uniform(2, 0, 30, 1120), spacing=spacing)
+    case.ready(READY_HIGH)
+    lock = case.frame(number - 1, spacing, sent=1, first=SPACINGS[spacing]["K"] - 1, outcome="missed")
+    taken = case.frame(number, spacing)
+    case.frame(number + 1, spacing, damage=DAMAGE_INFO, lane=2, symbol=2, sent=4, outcome="abandoned")
+    after_error = case.frame(number + 2, spacing)
+    case.sync(lock, 0, offset_ns=3000)
+    case.check_status()
+    case.write(REG_STICKY, LANE_STICKY)
+
+    # both frames are stored and served, with no lane full or lost
+    owner = 0xF00 + 16 * number
+    case.sync(taken, 1)
+    case.grant(number, 0, 2, owner, 0, last=False)
+    case.grant(number, 20, 3, owner + 1, 0)
+    case.sync(after_error, 1)
+    case.grant(number + 2, 4, 2, owner + 2, 0, last=False)
+    case.grant(number + 2, 29, 3, owner + 3, 0)
+    case.sync(after_error, SPACINGS[spacing]["K"] - 1, offset_ns=case.symbol_ns[spacing] + 1000)
+    case.read(REG_STICKY, LANE_STICKY, expect=0)
 
 
 def grants():

@@ -533,6 +533,7 @@ OP_COMMIT_RESET = 0x15
 OP_SKEW = 0x16
 OP_RESET_READ = 0x17
 OP_PART = 0x18
+OP_FULL_RATE = 0x19
 OP_END = 0xFF
 
 DAMAGE_NONE = 0
@@ -576,6 +577,7 @@ class Case:
         self.frames = []
         self.tick = 0
         self.position = 0
+        self.lane_period_ps = lane_period_ps
         self.symbol_ns = {0: symbol_ns_50, 1: symbol_ns_25}
         self.command(OP_LANES, lane_period_ps, symbol_ns_50, symbol_ns_25)
 
@@ -651,21 +653,32 @@ class Case:
     # lanes
 
     def frame(self, number, spacing=0, seed=None, damage=DAMAGE_NONE, lane=0, symbol=0, outcome="stored", sticky=0,
-              sent=0):
-        # a frame that sends fewer symbols than K is cut by the next frame start or a reset
+              sent=0, first=0):
+        # a frame that sends fewer symbols than K is cut by the next frame start or a reset, and one
+        # that starts at a later symbol than 0 has no frame start, so the write side never sees it
         if seed is None:
             seed = (len(self.frames) * 7919 + number * 104729 + sum(self.name.encode())) & 0xFFFF
         if sent and outcome == "stored":
             raise ValueError(f"{self.name}: a frame cut short is never stored")
+        if first and outcome != "missed":
+            raise ValueError(f"{self.name}: a frame without its frame start is always missed")
         start = self.tick
-        self.tick += sent or SPACINGS[spacing]["K"]
+        self.tick += sent or SPACINGS[spacing]["K"] - first
         self.frames.append({
             "number": number, "spacing": spacing, "seed": seed, "start": start,
             "end": self.tick, "outcome": outcome, "damage_symbol": symbol,
             "sticky": sticky | (sticky_lane_loss(lane) if damage in (DAMAGE_LOCK, DAMAGE_TYPE) else 0),
         })
-        self.command(OP_FRAME, number | (spacing << 4) | (damage << 8) | (lane << 12) | (symbol << 16), seed, sent)
+        self.command(OP_FRAME, number | (spacing << 4) | (damage << 8) | (lane << 12) | (symbol << 16), seed,
+                     sent | (first << 16))
         return len(self.frames) - 1
+
+    def full_rate(self, offset_ps):
+        # from here on every lane runs at lane 0's rate, the symbol ticks follow every 260 (516)
+        # lane cycles at offset_ps after a rising edge of lane_clk0, and a skew counts from the tick
+        for spacing, sizes in SPACINGS.items():
+            self.symbol_ns[spacing] = -(-(sizes["N"] + 4) * self.lane_period_ps // 1000)
+        self.command(OP_FULL_RATE, 0, offset_ps)
 
     def skew(self, lane, nibbles):
         # lane words of later symbols start this many lane cycles late

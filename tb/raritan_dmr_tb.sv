@@ -30,6 +30,7 @@ module raritan_dmr_tb;
   localparam int OP_SKEW = 8'h16;
   localparam int OP_RESET_READ = 8'h17;
   localparam int OP_PART = 8'h18;
+  localparam int OP_FULL_RATE = 8'h19;
   localparam int OP_END = 8'hFF;
 
   localparam int DAMAGE_LOCK = 1;
@@ -121,6 +122,8 @@ module raritan_dmr_tb;
   real   lane_period [4];
   real   symbol_ns [2];
   bit    lanes_running = 1'b0;
+  bit    full_rate = 1'b0;
+  real   tick_offset = 0.0;
   bit    checking = 1'b0;
   bit    random_inputs = 1'b0;
   int    errors = 0;
@@ -217,7 +220,14 @@ module raritan_dmr_tb;
   initial begin
     wait (lanes_running);
     forever begin
-      if (symbols_started < queued_ticks) begin
+      if (symbols_started < queued_ticks && full_rate) begin
+        // at the full lane rate a tick falls a set time after every 260th (516th) edge of lane_clk0
+        @(posedge lane_clk[0]);
+        #(tick_offset);
+        tick_time[symbols_started] = $realtime;
+        symbols_started = symbols_started + 1;
+        repeat ((tick_spacing[symbols_started - 1] ? 516 : 260) - 1) @(posedge lane_clk[0]);
+      end else if (symbols_started < queued_ticks) begin
         tick_time[symbols_started] = $realtime;
         symbols_started = symbols_started + 1;
         #(symbol_ns[tick_spacing[symbols_started - 1]]);
@@ -246,11 +256,18 @@ module raritan_dmr_tb;
       logic [3:0] nibble;
       logic [7:0] window;
       logic [15:0] value;
+      bit         late;
       nibble = 4'd0;
       if (random_inputs) begin
         nibble = 4'($urandom);
       end else begin
-        if (position < 0 && next_tick < symbols_started && delay < lane_skew[lane]) begin
+        // at the full lane rate the skew counts from the tick, so a late lane does not fall further behind
+        if (full_rate) begin
+          late = $realtime < tick_time[next_tick] + real'(lane_skew[lane]) * lane_period[lane];
+        end else begin
+          late = delay < lane_skew[lane];
+        end
+        if (position < 0 && next_tick < symbols_started && late) begin
           delay = delay + 1;
         end else if (position < 0 && next_tick < symbols_started) begin
           delay = 0;
@@ -722,15 +739,15 @@ module raritan_dmr_tb;
     #(offset_ns);
   endtask
 
-  task automatic queue_frame(input logic [23:0] a, input logic [31:0] seed, input int sent);
+  task automatic queue_frame(input logic [23:0] a, input logic [31:0] seed, input int sent, input int first);
     int symbols;
     symbols = a[4] ? 18 : 36;
 
-    // a frame cut short sends only its first symbols
-    if (sent > 0 && sent < symbols) begin
-      symbols = sent;
+    // a frame cut short sends only its first symbols, or only those from a later one on
+    if (sent > 0 && sent < symbols - first) begin
+      symbols = first + sent;
     end
-    for (int s = 0; s < symbols; s++) begin
+    for (int s = first; s < symbols; s++) begin
       tick_symbol[queued_ticks] = 1'b1;
       tick_number[queued_ticks] = a[3:0];
       tick_spacing[queued_ticks] = a[4];
@@ -803,7 +820,14 @@ module raritan_dmr_tb;
           end
         end while (value[0]);
       end
-      OP_FRAME: queue_frame(a, b, int'(c[15:0]));
+      OP_FRAME: queue_frame(a, b, int'(c[15:0]), int'(c[31:16]));
+      OP_FULL_RATE: begin
+        for (int lane = 1; lane < 4; lane++) begin
+          lane_period[lane] = lane_period[0];
+        end
+        tick_offset = real'(b) / 1000.0;
+        full_rate = 1'b1;
+      end
       OP_GAP: begin
         for (int n = 0; n < int'(a); n++) begin
           tick_symbol[queued_ticks] = 1'b0;
