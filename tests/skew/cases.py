@@ -18,12 +18,19 @@ SYMBOL_NS_25 = 40000
 OWNER = 0x5E0
 
 
-def build(nibbles, direction, seed, spacing):
+def build(nibbles, direction, seed, spacing, idles=True):
     name = f"skew_{nibbles}_{direction}_{spacing}_{seed}"
     draw = random.Random(seed * 1000 + nibbles * 10 + spacing)
     moved = draw.randrange(4)
     case = model.Case(name, LANE_PS, SYMBOL_NS_50, SYMBOL_NS_25,
-                      f"lane {moved} {nibbles} nibbles {direction} against the others, seed {seed}")
+                      f"lane {moved} {nibbles} nibbles {direction} against the others, seed {seed}"
+                      + ("" if idles else ", no idles"))
+
+    # without idles every lane runs at lane 0's rate and the symbols follow back to back; the tick
+    # falls 50 ps past a 100 ps step after a lane_clk0 edge, so never on an edge of the other lanes,
+    # which trail lane 0 by multiples of 3.1 ns
+    if not idles:
+        case.full_rate(50 + 100 * draw.randrange(LANE_PS // 100))
     case.reset(model.RESET_ALL, first_access=False)
     case.tables(dmr_cases.uniform(4, 0, 30, 1120), spacing=spacing)
     case.check_status(lanes=0)
@@ -38,9 +45,13 @@ def build(nibbles, direction, seed, spacing):
     # and core clock phases at every symbol start
     case.wait_ns(draw.randrange(20000))
 
-    # the lanes lock on a frame start that the skew loses, so deskew then waits from reset
+    # the lanes lock on a frame start that the skew loses, or without idles on a symbol-start
+    # symbol, so deskew then waits from reset
     symbols = model.SPACINGS[spacing]["K"]
-    case.frame(1, spacing=spacing, sent=1, outcome="missed")
+    if idles:
+        case.frame(1, spacing=spacing, sent=1, outcome="missed")
+    else:
+        case.frame(1, spacing=spacing, sent=1, first=symbols - 1, outcome="missed")
     after_reset = case.frame(2, spacing=spacing)
 
     # a wrong INFO on one lane is a deskew error, so the next frame start goes through the wait
@@ -56,7 +67,7 @@ def build(nibbles, direction, seed, spacing):
         case.grant(number, 2 * number, 3, OWNER + 16 + number, 1)
 
     # the last symbol must be complete before the drain timeout starts
-    last_symbol_ns = (SYMBOL_NS_25 if spacing else SYMBOL_NS_50) + 3000
+    last_symbol_ns = case.symbol_ns[spacing] + 3000
     case.sync(following, symbols - 1, offset_ns=last_symbol_ns)
     case.end_with_counters(timeout_us=500)
     return case
@@ -69,8 +80,9 @@ def main():
     parser.add_argument("--direction", choices=("early", "late"), required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spacing", type=int, default=0)
+    parser.add_argument("--no-idles", action="store_true", help="symbols back to back at the full lane rate")
     args = parser.parse_args()
-    case = build(args.nibbles, args.direction, args.seed, args.spacing)
+    case = build(args.nibbles, args.direction, args.seed, args.spacing, not args.no_idles)
     model.write_case(case, args.out, "tests/skew/cases.py")
     print(case.name)
     return 0

@@ -2,7 +2,18 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${BUILD_DIR:-$root/build}/skew
+
+# IDLES=0 sends the symbols back to back, and DEMAPPERS builds the design with that many demappers
+name=skew
+idles=
+if [ "${IDLES:-1}" = 0 ]; then
+  name=${name}_no_idles
+  idles=--no-idles
+fi
+if [ -n "$DEMAPPERS" ]; then
+  name=${name}_demappers$DEMAPPERS
+fi
+out=${BUILD_DIR:-$root/build}/$name
 mkdir -p "$out/logs"
 out=$(cd "$out" && pwd)
 
@@ -10,21 +21,21 @@ spacings=${SPACINGS:-0 1}
 skews=${SKEWS:-4 5 6 7 8 9 10 11 12 13 14 15 16}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 
-sh "$root/tests/skew/build.sh" "$out" || { echo "FAIL build"; exit 1; }
+sh "$root/tests/skew/build.sh" "$out" "$DEMAPPERS" || { echo "FAIL build"; exit 1; }
 
 for spacing in $spacings; do
   for nibbles in $skews; do
     for direction in early late; do
       for seed in $seeds; do
         python3 "$root/tests/skew/cases.py" "$out/tests/cases" --nibbles "$nibbles" --direction "$direction" \
-          --seed "$seed" --spacing "$spacing" > /dev/null
+          --seed "$seed" --spacing "$spacing" $idles > /dev/null
         echo "$spacing $nibbles $direction $seed $out"
       done
     done
   done
 done | xargs -P "${PARALLEL:-3}" -L 1 sh "$root/tests/skew/run_one.sh" | sort -k2n -k3n -k4 -k5n > "$out/results.txt"
 
-echo "spacing nibbles direction seed verdict full_drops deskew_errors stored deepest_fill"
+echo "spacing nibbles direction seed verdict full_drops deskew_errors stored deepest_fill largest_lag"
 sed 's/^RESULT //' "$out/results.txt"
 
 # one row per skew and direction; a skew is absorbed when every seed passes

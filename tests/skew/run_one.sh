@@ -19,4 +19,5 @@ full=$(grep -c 'PROBE .* lane [0-3] full' "$log" || true)
 errors=$(grep -c 'PROBE .* deskew error' "$log" || true)
 stored=$(sed -n 's/^PROBE [0-9]* stored frame \([0-9]*\)/\1/p' "$log" | tr '\n' ',' | sed 's/,$//')
 deepest=$(sed -n 's/^PROBE deepest fill //p' "$log" | tr ' ' '\n' | sort -n | tail -1)
-echo "RESULT $spacing $nibbles $direction $seed $verdict ${full:-0} ${errors:-0} ${stored:--} ${deepest:--}"
+lag=$(sed -n 's/^PROBE [0-9]* frame start lag //p' "$log" | tr ' ' '\n' | sort -g | tail -1)
+echo "RESULT $spacing $nibbles $direction $seed $verdict ${full:-0} ${errors:-0} ${stored:--} ${deepest:--} ${lag:--}"

@@ -75,6 +75,36 @@ module skew_top;
     end
   end
 
+  // start of every frame-start symbol, in lane cycles behind the earliest lane
+  realtime marker_sent [4];
+  int      marker_tick [4] = '{-1, -1, -1, -1};
+
+  function automatic void report_lag();
+    realtime earliest;
+    if (marker_tick[0] != marker_tick[1] || marker_tick[0] != marker_tick[2] || marker_tick[0] != marker_tick[3]) begin
+      return;
+    end
+    earliest = marker_sent[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (marker_sent[lane] < earliest) begin
+        earliest = marker_sent[lane];
+      end
+    end
+    $display("PROBE %0d frame start lag %0.2f %0.2f %0.2f %0.2f", bench.core_cycle,
+             (marker_sent[0] - earliest) / bench.lane_period[0], (marker_sent[1] - earliest) / bench.lane_period[1],
+             (marker_sent[2] - earliest) / bench.lane_period[2], (marker_sent[3] - earliest) / bench.lane_period[3]);
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_marker
+    always @(negedge bench.lane_clk[lane]) begin
+      if (bench.lane_tx[lane].position == 1 && bench.tick_index[bench.lane_tx[lane].tick] == 0) begin
+        marker_sent[lane] = $realtime - bench.lane_period[lane] / 2.0;
+        marker_tick[lane] = bench.lane_tx[lane].tick;
+        report_lag();
+      end
+    end
+  end
+
   final begin
     $display("PROBE deepest fill %0d %0d %0d %0d", deepest[0], deepest[1], deepest[2], deepest[3]);
   end
