@@ -480,9 +480,44 @@ proc latest_arrival { iterms } {
   return $latest
 }
 
+# worst setup slack of the paths that a tap's registers start and end
+proc tap_slacks { iterms } {
+  set launch 1e9
+  set capture 1e9
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    foreach pin_iterm [$inst getITerms] {
+      if { [$pin_iterm getNet] eq "NULL" } {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$pin_iterm getMTerm] getName]"]
+      if { $pin eq "" } {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if { $slack eq "" || $slack eq "INF" } {
+        continue
+      }
+      if { [$pin_iterm getIoType] eq "OUTPUT" } {
+        set launch [expr {min($launch, $slack)}]
+      } elseif { [[$pin_iterm getMTerm] getName] eq "D" } {
+        set capture [expr {min($capture, $slack)}]
+      }
+    }
+  }
+  return [list $launch $capture]
+}
+
 # each pass adds stages for 60% of the shortfall, so that it settles from below
 # without knowing the stage delay exactly
 set stage_delay 0.2
+# A stage delays the paths that a tap's registers start and gives the same to those they
+# end. Where the started paths have less than 2.0 ns, a tap gets no more stages than
+# bring the two slacks level. route-14's demapper result registers took three stages
+# each and then started the worst setup paths at sign-off, through the packer's select
+# logic, with over 7 ns to spare on the paths that they end.
+set launch_floor 2.0
+set useful_skew_taps 0
 set padding {}
 for { set pass 0 } { $pass < 6 } { incr pass } {
   sta::worst_slack_cmd max
@@ -508,6 +543,17 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
     }
     set early [expr {[dict get $clock_latest $clock] - [dict get $latest_of [$tap getName]]}]
     set count [expr {int(0.6 * $early / $stage_delay)}]
+    if { $count > 0 } {
+      lassign [tap_slacks [end_sinks $tap]] launch capture
+      if { $launch < $launch_floor } {
+        set allowed [expr {max(0.0, ($launch - $capture) / 2.0, $launch - $launch_floor)}]
+        set limit [expr {int($allowed / $stage_delay)}]
+        if { $limit < $count } {
+          set count $limit
+          incr useful_skew_taps
+        }
+      }
+    }
     for { set stage 0 } { $stage < $count } { incr stage } {
       set input [$tap findITerm A]
       if { $input eq "NULL" } {
@@ -522,7 +568,8 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
       incr inserted
     }
   }
-  puts "balance pass $pass: [dict map {clock time} $clock_latest {format %.3f $time}], $inserted stages added"
+  puts "balance pass $pass: [dict map {clock time} $clock_latest {format %.3f $time}], $inserted stages added, $useful_skew_taps taps held back"
+  set useful_skew_taps 0
   if { $inserted == 0 } {
     break
   }
