@@ -15,6 +15,9 @@ FAST_LANE_PS = 16000
 FAST_SYMBOL_50 = 4500
 FAST_SYMBOL_25 = 9000
 
+# lane clock at the real line rate
+LANE_PS = 62490
+
 LANE_STICKY = 0xFF00
 LANE_RESETS = 0x3C
 
@@ -111,7 +114,7 @@ def minislots(exclude, spacing=0):
 
 
 def workload():
-    case = Case("workload", 62490, 20000, 40000, "back-to-back 50 kHz frames at 4096-QAM")
+    case = Case("workload", LANE_PS, 20000, 40000, "back-to-back 50 kHz frames at 4096-QAM")
     case.reset(RESET_ALL, first_access=False)
     case.tables(uniform(6, 0, 37, 16200))
     case.check_status(lanes=0)
@@ -677,9 +680,9 @@ def deskew_hold(case):
 
 
 def skew_no_idles(case):
-    # lanes at one rate send symbols back to back, so lane 0 still passes the last samples of the
-    # symbol before while the other lanes present a frame-start marker in the wait
-    case.full_rate(TICK_OFFSET_PS)
+    # lanes at the real line rate send symbols back to back, so lane 0 still passes the last samples
+    # of the symbol before while the other lanes present a frame-start marker in the wait
+    case.full_rate(LANE_PS, TICK_OFFSET_PS)
     case.skew(0, NO_IDLE_SKEW)
     no_idle_frames(case, "skew_no_idles", 0, 1)
     case.settle(sticky_mask=0x00FF, timeout_us=NO_IDLE_DRAIN_US)

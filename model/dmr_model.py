@@ -673,12 +673,13 @@ class Case:
                      sent | (first << 16))
         return len(self.frames) - 1
 
-    def full_rate(self, offset_ps):
-        # from here on every lane runs at lane 0's rate, the symbol ticks follow every 260 (516)
+    def full_rate(self, lane_period_ps, offset_ps):
+        # from here on every lane runs at this period, the symbol ticks follow every 260 (516)
         # lane cycles at offset_ps after a rising edge of lane_clk0, and a skew counts from the tick
+        self.lane_period_ps = lane_period_ps
         for spacing, sizes in SPACINGS.items():
-            self.symbol_ns[spacing] = -(-(sizes["N"] + 4) * self.lane_period_ps // 1000)
-        self.command(OP_FULL_RATE, 0, offset_ps)
+            self.symbol_ns[spacing] = -(-(sizes["N"] + 4) * lane_period_ps // 1000)
+        self.command(OP_FULL_RATE, lane_period_ps, offset_ps)
 
     def skew(self, lane, nibbles):
         # lane words of later symbols start this many lane cycles late

@@ -822,8 +822,8 @@ module raritan_dmr_tb;
       end
       OP_FRAME: queue_frame(a, b, int'(c[15:0]), int'(c[31:16]));
       OP_FULL_RATE: begin
-        for (int lane = 1; lane < 4; lane++) begin
-          lane_period[lane] = lane_period[0];
+        for (int lane = 0; lane < 4; lane++) begin
+          lane_period[lane] = real'(a) / 1000.0;
         end
         tick_offset = real'(b) / 1000.0;
         full_rate = 1'b1;

@@ -30,7 +30,7 @@ def build(nibbles, direction, seed, spacing, idles=True):
     # falls 50 ps past a 100 ps step after a lane_clk0 edge, so never on an edge of the other lanes,
     # which trail lane 0 by multiples of 3.1 ns
     if not idles:
-        case.full_rate(50 + 100 * draw.randrange(LANE_PS // 100))
+        case.full_rate(LANE_PS, 50 + 100 * draw.randrange(LANE_PS // 100))
     case.reset(model.RESET_ALL, first_access=False)
     case.tables(dmr_cases.uniform(4, 0, 30, 1120), spacing=spacing)
     case.check_status(lanes=0)
