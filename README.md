@@ -142,7 +142,7 @@ the sky130hd platform, the sky130A PDK with sky130_sram_macros, python3.
 | `tests/unit/demap/run.sh`, `tests/unit/config/run.sh`, `tests/unit/lanes/run.sh` | unit testbenches of the demapper (against the model), the register port with its tables and status transfer, and a lane chain |
 | `tests/lint/run.sh` | Verilator lint of the RTL, with the waivers of tests/lint/waivers.vlt |
 | `tests/rdc/run.sh` | reset-domain check on a Yosys netlist of the RTL: no register takes data or an enable from a register of its own clock that another domain's reset clears without a clock |
-| `tests/throughput/run.sh`, `tests/skew/run.sh` | sweeps of the drain and the longest grant wait at two, four and six demappers (runs/throughput.rst), and of the lane skew that deskew absorbs (runs/skew.rst); about 15 minutes each, not in CI |
+| `tests/throughput/run.sh`, `tests/skew/run.sh` | sweeps of the drain and the longest grant wait at two, four and six demappers (runs/throughput.rst), and of the lane skew that deskew absorbs (runs/skew.rst); about 15 minutes each, not in CI. The skew sweep sends symbols back to back with `IDLES=0` and builds the design with N demappers with `DEMAPPERS=N`. |
 | `make sram-pin-slew` | worst transition at the SRAM addr0, addr1 and wmask0 pins per corner on sign-off's parasitics; fails where a pin lies beyond the macro's 0.04 ns table |
 | `make scan-shift` | flushes a pattern through all twelve scan chains of a netlist, the final one under `make signoff` (tests/scan_shift) |
 | `make clock-report` | insertion delay, skew, clock-path slew, Gray bus delay and spread, and capture registers against clk1, per mode and corner, from sign-off's extracted parasitics; with `RUN=NAME` it also writes runs/clock-report.rst |
