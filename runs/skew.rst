@@ -2,9 +2,15 @@ skew: lane skew absorbed by deskew
 ==================================
 
 These runs measure the largest skew between lanes, in nibbles, that the
-elastic buffers and deskew absorb with every later frame stored and served.
-Deskew absorbs 12 nibbles at both spacings in every run. At 13 nibbles every
-run fails with LANE_FULL and loses frames.
+elastic buffers and deskew absorb with every later frame stored and served,
+with each symbol's full idles and with symbols back to back. Deskew absorbs 12
+nibbles at both spacings in every run of both kinds. At 13 nibbles a run with
+idles fails with LANE_FULL, and a run without idles loses its frame starts to
+the hold limit in most runs.
+
+The runs were made on 7f22942, with the hold limits of the Deskew section of
+the Interface document (ten entries of another lane, or a held buffer's marker
+and thirteen entries behind it).
 
 Setup
 -----
@@ -26,10 +32,19 @@ clocks after every tick. In an early run one lane sends at the tick and the
 other three wait the skew. In a late run one lane waits the skew and the other
 three send at the tick.
 
+With ``IDLES=0`` every lane runs at lane 0's period of 62.494 ns, and a symbol
+tick comes every 260 (516) lane_clk0 edges, so the symbols follow back to back
+with no idles. The tick falls at a random offset after a lane_clk0 edge. The
+probe also gives each lane's lag behind the earliest at every frame start, in
+lane cycles, and the lane that is moved trails or leads by the skew plus a
+fraction of a cycle (11.95 to 12.95 cycles at 12 nibbles).
+
 Each run takes deskew through its wait for a frame start twice:
 
 1. After a reset of every domain the lanes lock on a one-symbol frame 1, whose
-   frame-start marker the skew loses. Frame 2 is then taken from the wait.
+   frame-start marker the skew loses (without idles, on the last symbol of
+   frame 1 alone, which is a symbol-start symbol). Frame 2 is then taken from
+   the wait.
 2. Frame 3 carries a wrong INFO on one lane at symbol 1, 2 or 3 and is cut
    after four symbols. The deskew error abandons it, so frame 4 is taken from
    the wait.
@@ -38,8 +53,10 @@ Each run takes deskew through its wait for a frame start twice:
 Frames 2, 4 and 5 get two grants each (five minislots, 16-QAM), and
 ``llr_ready`` is held high. A run passes when every beat matches the model and
 the counters show three frames stored, one abandoned, one deskew error, six
-grants done and no LANE_FULL bit. Eight seeds were run for each skew from 4 to
-16 nibbles, early and late, at both spacings. A seed sets the lane slips
+grants done and no LANE_FULL bit. With idles, eight seeds were run for each
+skew from 8 to 14 nibbles, early and late, at both spacings. Without idles,
+four seeds were run for the same skews, and two seeds for 11 to 13 nibbles
+with two and with six demappers (``DEMAPPERS``). A seed sets the lane slips
 (through ``+verilator+seed``), which lane is moved, the lane and symbol of the
 wrong INFO and a delay of 0 to 20 us before the first tick, which moves the
 lane and core clock phases at every symbol start.
@@ -47,75 +64,89 @@ lane and core clock phases at every symbol start.
 Results
 -------
 
-The table gives the runs that passed out of 16 (eight early and eight late),
-the words dropped at a full buffer over those runs and the deepest write-side
-fill. Both spacings gave the same pass counts and fills, and the drops are
-given as 50 kHz / 25 kHz.
+The tables give the runs that passed, the words dropped at a full buffer over
+those runs and the deepest write-side fill. Both spacings gave the same pass
+counts at 8 to 12 nibbles, and the drops are given as 50 kHz / 25 kHz.
+
+With idles (16 runs a skew and spacing):
 
 =======  ==========  ==========  =============  ============
 Skew     50 kHz      25 kHz      Words dropped  Deepest fill
 =======  ==========  ==========  =============  ============
-4 to 7   16 of 16    16 of 16    0              10
-8        16 of 16    16 of 16    0              11
-9        16 of 16    16 of 16    0              12
+8, 9     16 of 16    16 of 16    0              12
 10       16 of 16    16 of 16    0              13
 11       16 of 16    16 of 16    0              14
 12       16 of 16    16 of 16    0              15
-13       0 of 16     0 of 16     70 / 68        16
-14       0 of 16     0 of 16     143 / 142      16
-15       0 of 16     0 of 16     270 / 265      16
-16       0 of 16     0 of 16     404 / 397      16
+13       0 of 16     0 of 16     21 / 36        16
+14       0 of 16     0 of 16     0              15
 =======  ==========  ==========  =============  ============
 
-From 8 nibbles on, the deepest fill is the skew plus three, because the write
-side sees the read pointer late. Below that the fill of 10 comes from the
-frame-start marker of frame 1, which the hold keeps for eight entries before
-it is dropped. The wait and lock-step have the same limit, as the Deskew
-section of the Interface document states, because idles are not written and a
-lagging lane discards nothing before its marker.
+Without idles (8 runs a skew and spacing):
 
-Every failing run dropped words on the buffers that run ahead (the early lane,
-or the three lanes that are not late). The next entry on that lane carries
-the error flag, so the step is a deskew error and the frame is abandoned. The
-failure then repeats in the first symbols of every later frame. At 13 nibbles,
-14 of the 16 runs at each spacing stored no frame. One early run stored only
-frame 4 and one late run stored only frame 2, in both cases because the phases
-drift during a frame. Every run from 14 nibbles on stored no frame.
+=======  ==========  ==========  =============  ============
+Skew     50 kHz      25 kHz      Words dropped  Deepest fill
+=======  ==========  ==========  =============  ============
+8        8 of 8      8 of 8      0              10
+9        8 of 8      8 of 8      0              12
+10       8 of 8      8 of 8      0              13
+11       8 of 8      8 of 8      0              14
+12       8 of 8      8 of 8      0              15
+13       2 of 8      1 of 8      0              15
+14       0 of 8      0 of 8      0              12
+=======  ==========  ==========  =============  ============
 
-50 kHz, 12 nibbles, lane 0 late, seed 1::
+With two and with six demappers and no idles, 11 and 12 nibbles passed in
+every run (8 a demapper count) and 13 nibbles passed in one of 8.
 
-    PROBE 56876 stored frame 2
-    PROBE 58674 deskew error, locked 1111 empty 0000 marker 1111 error 0000
-    PROBE 116872 stored frame 4
-    PROBE 170869 stored frame 5
+From 9 nibbles on, the deepest fill with idles is the skew plus three, because
+the write side sees the read pointer late. The fill of 12 below that comes
+from the frame-start marker of frame 1, which the wait holds until ten entries
+have passed on another lane. At 13 nibbles with idles the frame start is taken
+and the buffer that runs ahead fills in lock-step, so the frame is abandoned.
+At 14 nibbles, and without idles mostly at 13, the held buffer reaches its
+marker and thirteen entries before the last marker arrives, so every head is
+dropped in the wait and no frame is stored, with no word dropped.
+
+50 kHz, 12 nibbles without idles, lane 2 late, seed 1::
+
+    PROBE 1847 frame start lag 11.95 0.00 0.05 0.10
+    PROBE 45715 frame start lag 11.95 0.00 0.05 0.10
+    PROBE 45731 stored frame 2
+    PROBE 46966 deskew error, locked 1111 empty 0000 marker 1111 error 0000
+    PROBE 46968 abandoned
+    PROBE 50590 frame start lag 11.95 0.00 0.05 0.10
+    PROBE 94458 frame start lag 11.95 0.00 0.05 0.10
+    PROBE 94474 stored frame 4
+    PROBE 138343 stored frame 5
     BENCH PASS
-    PROBE deepest fill 9 15 15 15
+    PROBE deepest fill 2 14 14 14
 
-50 kHz, 13 nibbles, lane 2 late, seed 1. Frame 2 is taken from the wait, and
-lane 0 fills 15 symbols into frame 4::
+50 kHz, 13 nibbles without idles, lane 2 late, seed 1. Every frame start is
+held until the limit::
 
-    PROBE 57179 stored frame 2
-    PROBE 60477 deskew error, locked 1111 empty 0000 marker 1111 error 0000
-    PROBE 83051 lane 0 full
-    PROBE 83118 deskew error, locked 1111 empty 0000 marker 0000 error 0001
-    PROBE 117483 lane 1 full
-    PROBE 117551 deskew error, locked 1111 empty 0000 marker 0000 error 0010
-    ERROR 2791712.500 ns: register 002 read 0000300a, expected 00000002 under mask 0000ffff
-    BENCH FAIL LLRs missing: stopped at row 360 of 1080 (grant 2, modem 5e4, LLR 0)
+    PROBE 2963 frame start lag 0.00 0.05 13.10 0.15
+    PROBE 2977 hold expired
+    PROBE 3038 hold expired
+    PROBE 46831 frame start lag 0.00 0.05 13.10 0.15
+    PROBE 46846 hold expired
+
+Before the hold limits were changed (834010a), the same sweep without idles
+failed every run at 12 and 13 nibbles and passed 1 of 6 at 11 (three seeds),
+with the hold expiring at the frame starts.
 
 Commands
 --------
 
-``sh tests/skew/run.sh`` ran the 416 simulations, three at a time, in 16 min
-44 s. The sweep is not part of CI because of its run time.
+``SKEWS="8 9 10 11 12 13 14" PARALLEL=4 sh tests/skew/run.sh`` ran the 224
+simulations with idles, and ``IDLES=0 SEEDS="1 2 3 4"`` with the same skews
+the 112 without. ``IDLES=0 DEMAPPERS=2`` and ``DEMAPPERS=6`` with
+``SKEWS="11 12 13" SEEDS="1 2"`` ran 24 each. The sweeps are not part of CI
+because of their run time.
 
 Not checked
 -----------
 
-Skews below 4 nibbles were not run, because the case expects frame 1 to be
-lost and a run at 0 nibbles takes it. Only one lane was moved against the
-other three, and the skew was held constant. The hold limit, which drops a
-frame start only where fewer idles than the skew precede it, was not reached
-because every symbol had its full idles. The core clock ran at its nominal
-period, the lane clocks had the testbench's fixed spread, and only the RTL was
-simulated.
+Skews below 8 nibbles were not run again. Only one lane was moved against the
+other three, and the skew was held constant within a run. Without idles every
+lane ran at lane 0's period, so the phases did not drift. The core clock ran
+at its nominal period, and only the RTL was simulated.
