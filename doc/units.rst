@@ -88,7 +88,9 @@ lane_full_toggle    out  1      toggles on each dropped word
 ==================  ===  =====  ==========================================
 
 Elastic buffer to deskew (core_clk): ``rd_en``, ``rd_data[9:0]`` (head entry,
-valid while ``rd_empty`` is low), ``rd_empty``. The write side runs on
+valid while ``rd_empty`` is low), ``rd_empty`` and ``rd_level[4:0]``, the
+entries that the read side sees, which deskew compares with its hold limit.
+The write side runs on
 ``xrst_lane_n[N]``, the read side on ``xrst_core_lane_n[N]``.
 
 Deskew to ring write (core_clk):
