@@ -12,8 +12,8 @@ counted in the starting utilization (Plan, section Floorplan). Release 1.0
 was built in the first outline, of 2,437.08 x 1,740.80 um
 (runs/first-outline.rst). The outline, pins and power grid given here are
 read from the database of the present flow after its power grid stage. The
-timing, clock and drop figures are those of route-14, the latest layout, on
-which sign-off ran (runs/route-14.rst); section Open items lists what it
+timing, clock and drop figures are those of route-15, the latest layout, on
+which sign-off ran (runs/route-15.rst); section Open items lists what it
 leaves open.
 
 Outline and pins
@@ -72,9 +72,9 @@ deliver core_clk to the three blocks with equal mean arrivals, and reg_clk to
 the block and the control processor likewise. Any difference comes out of the
 port budgets. The figures to balance to are the mean arrivals in functional
 mode at each corner, which the clock report (runs/clock-report.rst) gives for
-route-14. There the mean core_clk arrival is 3.458 ns at ss_100C_1v60, 1.933
-ns at tt_025C_1v80 and 1.291 ns at ff_n40C_1v95, and the latest register is
-reached at 3.997 ns at ss, over the 3.0 ns limit. The chip must take the means
+route-15. There the mean core_clk arrival is 3.435 ns at ss_100C_1v60, 1.920
+ns at tt_025C_1v80 and 1.278 ns at ff_n40C_1v95, and the latest register is
+reached at 3.933 ns at ss, over the 3.0 ns limit. The chip must take the means
 of the signed-off report. The lane
 budgets count from the lane clock at its pin and need no balancing.
 
@@ -187,7 +187,7 @@ their ends or from above.
 The static drop inside the block must stay within 3% per rail, counting each
 macro at 5 mW. This 3% is the block's own share and counts from the ends of its
 met5 straps, so the chip's drop up to those points adds to it. Sign-off's
-static analysis of route-14 gives a worst drop of 0.653 mV (0.04%) on VPWR.
+static analysis of route-15 gives a worst drop of 0.648 mV (0.04%).
 That figure is an estimate, because the macros' power is the specification's
 5 mW each and their timing rests on a typical-only view. The chip must join every strap at both its east
 and west ends.
@@ -251,24 +251,25 @@ leads, the power and the IR drop.
 Open items
 ----------
 
-The block is not signed off. Sign-off of route-14 leaves the items below
-open (runs/route-14.rst, signoff/pending).
+The block is not signed off. Sign-off of route-15 leaves the items below
+open (runs/route-15.rst, signoff/pending). Setup and hold are met in both
+modes at every corner (+0.246 ns of setup at ss, +0.016 ns of hold at ff).
 
 ======================  =======================================================================
-Item                    Figure on route-14
+Item                    Figure on route-15
 ======================  =======================================================================
-setup                   -0.330 ns at ss_100C_1v60 in func mode on 9 endpoints, through the
-                        packer's select logic; hold is met at every corner (+0.033 ns at ff)
-routing, DRC, LVS       21 met4 spacing violations and 3 shorts at SRAM pin edges, the shorts
-                        joining din0[18] nets of banks 5, 8 and 9 to unconnected dout0[6] pins
-antennas                66 nets
-slew                    173 pins over the SDC's 0.75 ns at ss, 8 at tt
-SRAM address pins       addr0 and addr1 at up to 0.854 ns at ss, beyond the 0.04 ns where the
+routing, DRC, LVS       18 met4 spacing violations and 3 shorts at SRAM pin edges, the shorts
+                        joining input nets of banks 5, 8 and 9 to unconnected dout0[6] pins
+antennas                56 nets
+slew                    216 pins over the SDC's 0.75 ns at ss, 5 at tt
+SRAM address pins       addr0 and addr1 at up to 1.191 ns at ss, beyond the 0.04 ns where the
                         macro's timing tables end, so the SRAM address setup and hold figures
                         are read beyond the tables
-core_clk tree           3.997 ns to the latest register and 0.930 ns of skew at ss, against
-                        3.0 and 0.6 ns; clock pin slew at tt 430 ps against 150 ps
-size                    41,512 cells after synthesis against the specification's 38,000
+core_clk tree           3.933 ns to the latest register, 1.289 ns of skew and 0.961 ns of
+                        clock-path slew at ss, against 3.0, 0.6 and 0.75 ns; 0.710 ns of skew
+                        at tt; clock pin slew at tt 380 ps against 150 ps; two port registers
+                        over 0.5 ns from the mean arrival, the worst 0.732 ns early at ss
+size                    41,877 cells after synthesis against the specification's 38,000
 ======================  =======================================================================
 
 Software notes

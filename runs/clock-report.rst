@@ -2,12 +2,12 @@ Clock report
 ============
 
 Written by scripts/clock_report.py under ``make clock-report`` on the layout of
-run route-14, from the final netlist with sign-off's extracted parasitics (max
+run route-15, from the final netlist with sign-off's extracted parasitics (max
 RC at ss, nominal at tt, min RC at ff) and the constraints of each mode. Times
 are in ns with 5% OCV, and 10% on the SRAMs, whose typical-only timing view
 makes every figure that involves a macro clock pin an estimate.
 
-4 figures are outside their limits, marked (fail) below. Every figure was read.
+8 figures are outside their limits, marked (fail) below. Every figure was read.
 
 Insertion delay and skew
 ------------------------
@@ -19,46 +19,46 @@ worst over every pin of the tree. The limits are 3.0 ns of insertion delay on co
 a skew of 0.6 ns on core_clk and 0.5 ns on each lane clock, and the SDC's 0.75 ns of
 slew on every clock.
 
-=========  =====  ============  =====  ========  ============  =====  ============  =====
+=========  =====  ============  =====  ========  ============  =====  ============  ============
 Clock      Mode   Corner        Sinks  Earliest  Latest        Mean   Skew          Slew
-=========  =====  ============  =====  ========  ============  =====  ============  =====
-core_clk   func   ss_100C_1v60  7376   2.775     3.997 (fail)  3.458  0.930 (fail)  0.727
-core_clk   func   tt_025C_1v80  7376   1.574     2.235         1.933  0.495         0.480
-core_clk   func   ff_n40C_1v95  7376   1.066     1.484         1.291  0.306         0.334
-core_clk   shift  ss_100C_1v60  7376   2.775     3.997 (fail)  3.458  0.930 (fail)  0.727
-core_clk   shift  tt_025C_1v80  7376   1.574     2.235         1.933  0.495         0.480
-core_clk   shift  ff_n40C_1v95  7376   1.066     1.484         1.291  0.306         0.334
-lane_clk0  func   ss_100C_1v60  230    1.716     2.105         1.925  0.209         0.489
-lane_clk0  func   tt_025C_1v80  230    0.970     1.170         1.075  0.098         0.294
-lane_clk0  func   ff_n40C_1v95  230    0.654     0.784         0.722  0.061         0.210
-lane_clk0  shift  ss_100C_1v60  230    1.716     2.105         1.925  0.209         0.489
-lane_clk0  shift  tt_025C_1v80  230    0.970     1.170         1.075  0.098         0.294
-lane_clk0  shift  ff_n40C_1v95  230    0.654     0.784         0.722  0.061         0.210
-lane_clk1  func   ss_100C_1v60  230    1.672     2.094         1.888  0.246         0.562
-lane_clk1  func   tt_025C_1v80  230    0.940     1.158         1.047  0.119         0.336
-lane_clk1  func   ff_n40C_1v95  230    0.634     0.779         0.704  0.078         0.239
-lane_clk1  shift  ss_100C_1v60  230    1.672     2.094         1.888  0.246         0.562
-lane_clk1  shift  tt_025C_1v80  230    0.940     1.158         1.047  0.119         0.336
-lane_clk1  shift  ff_n40C_1v95  230    0.634     0.779         0.704  0.078         0.239
-lane_clk2  func   ss_100C_1v60  230    1.659     2.043         1.869  0.209         0.469
-lane_clk2  func   tt_025C_1v80  230    0.937     1.132         1.041  0.096         0.282
-lane_clk2  func   ff_n40C_1v95  230    0.633     0.761         0.701  0.062         0.201
-lane_clk2  shift  ss_100C_1v60  230    1.659     2.043         1.869  0.209         0.469
-lane_clk2  shift  tt_025C_1v80  230    0.937     1.132         1.041  0.096         0.282
-lane_clk2  shift  ff_n40C_1v95  230    0.633     0.761         0.701  0.062         0.201
-lane_clk3  func   ss_100C_1v60  230    1.757     2.242         1.925  0.300         0.521
-lane_clk3  func   tt_025C_1v80  230    0.967     1.231         1.067  0.163         0.314
-lane_clk3  func   ff_n40C_1v95  230    0.651     0.827         0.720  0.108         0.222
-lane_clk3  shift  ss_100C_1v60  230    1.757     2.242         1.925  0.300         0.521
-lane_clk3  shift  tt_025C_1v80  230    0.967     1.231         1.067  0.163         0.314
-lane_clk3  shift  ff_n40C_1v95  230    0.651     0.827         0.720  0.108         0.222
-reg_clk    func   ss_100C_1v60  1386   2.302     3.164         2.636  0.620         0.512
-reg_clk    func   tt_025C_1v80  1386   1.275     1.768         1.469  0.359         0.325
-reg_clk    func   ff_n40C_1v95  1386   0.855     1.175         0.980  0.230         0.233
-reg_clk    shift  ss_100C_1v60  1386   2.302     3.164         2.636  0.620         0.512
-reg_clk    shift  tt_025C_1v80  1386   1.275     1.768         1.469  0.359         0.325
-reg_clk    shift  ff_n40C_1v95  1386   0.855     1.175         0.980  0.230         0.233
-=========  =====  ============  =====  ========  ============  =====  ============  =====
+=========  =====  ============  =====  ========  ============  =====  ============  ============
+core_clk   func   ss_100C_1v60  7377   2.392     3.933 (fail)  3.435  1.289 (fail)  0.961 (fail)
+core_clk   func   tt_025C_1v80  7377   1.358     2.212         1.920  0.710 (fail)  0.656
+core_clk   func   ff_n40C_1v95  7377   0.912     1.461         1.278  0.454         0.485
+core_clk   shift  ss_100C_1v60  7377   2.392     3.933 (fail)  3.435  1.289 (fail)  0.961 (fail)
+core_clk   shift  tt_025C_1v80  7377   1.358     2.212         1.920  0.710 (fail)  0.656
+core_clk   shift  ff_n40C_1v95  7377   0.912     1.461         1.278  0.454         0.485
+lane_clk0  func   ss_100C_1v60  230    1.706     2.131         1.942  0.245         0.498
+lane_clk0  func   tt_025C_1v80  230    0.965     1.184         1.084  0.118         0.300
+lane_clk0  func   ff_n40C_1v95  230    0.650     0.794         0.727  0.075         0.214
+lane_clk0  shift  ss_100C_1v60  230    1.706     2.131         1.942  0.245         0.498
+lane_clk0  shift  tt_025C_1v80  230    0.965     1.184         1.084  0.118         0.300
+lane_clk0  shift  ff_n40C_1v95  230    0.650     0.794         0.727  0.075         0.214
+lane_clk1  func   ss_100C_1v60  230    1.636     2.099         1.883  0.290         0.534
+lane_clk1  func   tt_025C_1v80  230    0.923     1.163         1.048  0.143         0.319
+lane_clk1  func   ff_n40C_1v95  230    0.623     0.782         0.705  0.094         0.226
+lane_clk1  shift  ss_100C_1v60  230    1.636     2.099         1.883  0.290         0.534
+lane_clk1  shift  tt_025C_1v80  230    0.923     1.163         1.048  0.143         0.319
+lane_clk1  shift  ff_n40C_1v95  230    0.623     0.782         0.705  0.094         0.226
+lane_clk2  func   ss_100C_1v60  230    1.610     2.057         1.859  0.278         0.497
+lane_clk2  func   tt_025C_1v80  230    0.911     1.144         1.036  0.137         0.301
+lane_clk2  func   ff_n40C_1v95  230    0.616     0.771         0.699  0.090         0.214
+lane_clk2  shift  ss_100C_1v60  230    1.610     2.057         1.859  0.278         0.497
+lane_clk2  shift  tt_025C_1v80  230    0.911     1.144         1.036  0.137         0.301
+lane_clk2  shift  ff_n40C_1v95  230    0.616     0.771         0.699  0.090         0.214
+lane_clk3  func   ss_100C_1v60  230    1.662     2.082         1.898  0.245         0.495
+lane_clk3  func   tt_025C_1v80  230    0.937     1.153         1.055  0.118         0.297
+lane_clk3  func   ff_n40C_1v95  230    0.632     0.775         0.710  0.076         0.211
+lane_clk3  shift  ss_100C_1v60  230    1.662     2.082         1.898  0.245         0.495
+lane_clk3  shift  tt_025C_1v80  230    0.937     1.153         1.055  0.118         0.297
+lane_clk3  shift  ff_n40C_1v95  230    0.632     0.775         0.710  0.076         0.211
+reg_clk    func   ss_100C_1v60  1386   2.236     3.206         2.862  0.735         0.351
+reg_clk    func   tt_025C_1v80  1386   1.269     1.809         1.608  0.406         0.222
+reg_clk    func   ff_n40C_1v95  1386   0.847     1.200         1.067  0.265         0.159
+reg_clk    shift  ss_100C_1v60  1386   2.236     3.206         2.862  0.735         0.351
+reg_clk    shift  tt_025C_1v80  1386   1.269     1.809         1.608  0.406         0.222
+reg_clk    shift  ff_n40C_1v95  1386   0.847     1.200         1.067  0.265         0.159
+=========  =====  ============  =====  ========  ============  =====  ============  ============
 
 Balance figure
 --------------
@@ -69,9 +69,9 @@ insertion delay in functional mode, and the core_clk port budgets count from it.
 ============  =============================
 Corner        Mean core_clk insertion delay
 ============  =============================
-ss_100C_1v60  3.458
-tt_025C_1v80  1.933
-ff_n40C_1v95  1.291
+ss_100C_1v60  3.435
+tt_025C_1v80  1.920
+ff_n40C_1v95  1.278
 ============  =============================
 
 Gray-coded pointers
@@ -85,22 +85,22 @@ core_clk and the read pointer into the lane clock.
 =================  =====  ========  ========  ========  =========  =========  =========
 Bus                Mode   Delay ss  Delay tt  Delay ff  Spread ss  Spread tt  Spread ff
 =================  =====  ========  ========  ========  =========  =========  =========
-lane0 wr_ptr_gray  func   0.965     0.509     0.336     0.367      0.215      0.153
-lane0 wr_ptr_gray  shift  0.965     0.509     0.336     0.367      0.215      0.153
-lane0 rd_ptr_gray  func   1.050     0.549     0.357     0.497      0.296      0.208
-lane0 rd_ptr_gray  shift  1.050     0.549     0.357     0.497      0.296      0.208
-lane1 wr_ptr_gray  func   0.952     0.499     0.329     0.381      0.215      0.152
-lane1 wr_ptr_gray  shift  0.952     0.499     0.329     0.381      0.215      0.152
-lane1 rd_ptr_gray  func   1.236     0.610     0.385     0.703      0.363      0.242
-lane1 rd_ptr_gray  shift  1.236     0.610     0.385     0.703      0.363      0.242
-lane2 wr_ptr_gray  func   0.928     0.482     0.317     0.340      0.192      0.137
-lane2 wr_ptr_gray  shift  0.928     0.482     0.317     0.340      0.192      0.137
-lane2 rd_ptr_gray  func   1.279     0.655     0.414     0.690      0.394      0.265
-lane2 rd_ptr_gray  shift  1.279     0.655     0.414     0.690      0.394      0.265
-lane3 wr_ptr_gray  func   0.921     0.472     0.309     0.402      0.220      0.151
-lane3 wr_ptr_gray  shift  0.921     0.472     0.309     0.402      0.220      0.151
-lane3 rd_ptr_gray  func   1.000     0.500     0.325     0.544      0.307      0.214
-lane3 rd_ptr_gray  shift  1.000     0.500     0.325     0.544      0.307      0.214
+lane0 wr_ptr_gray  func   0.978     0.517     0.341     0.424      0.241      0.169
+lane0 wr_ptr_gray  shift  0.978     0.517     0.341     0.424      0.241      0.169
+lane0 rd_ptr_gray  func   1.473     0.766     0.490     1.243      0.667      0.433
+lane0 rd_ptr_gray  shift  1.473     0.766     0.490     1.243      0.667      0.433
+lane1 wr_ptr_gray  func   0.959     0.501     0.329     0.404      0.227      0.156
+lane1 wr_ptr_gray  shift  0.959     0.501     0.329     0.404      0.227      0.156
+lane1 rd_ptr_gray  func   1.331     0.678     0.429     0.828      0.444      0.292
+lane1 rd_ptr_gray  shift  1.331     0.678     0.429     0.828      0.444      0.292
+lane2 wr_ptr_gray  func   0.971     0.508     0.333     0.416      0.234      0.161
+lane2 wr_ptr_gray  shift  0.971     0.508     0.333     0.416      0.234      0.161
+lane2 rd_ptr_gray  func   1.002     0.507     0.323     0.577      0.317      0.215
+lane2 rd_ptr_gray  shift  1.002     0.507     0.323     0.577      0.317      0.215
+lane3 wr_ptr_gray  func   0.911     0.467     0.306     0.324      0.176      0.124
+lane3 wr_ptr_gray  shift  0.911     0.467     0.306     0.324      0.176      0.124
+lane3 rd_ptr_gray  func   1.290     0.666     0.425     0.790      0.434      0.290
+lane3 rd_ptr_gray  shift  1.290     0.666     0.425     0.790      0.434      0.290
 =================  =====  ========  ========  ========  =========  =========  =========
 
 Capture registers against clk1
@@ -114,24 +114,24 @@ hold dout1.
 ====  =====  =======  =======  =======
 Bank  Mode   Lead ss  Lead tt  Lead ff
 ====  =====  =======  =======  =======
-0     func   0.278    0.143    0.088
-0     shift  0.278    0.143    0.088
-1     func   0.294    0.150    0.091
-1     shift  0.294    0.150    0.091
-2     func   0.411    0.221    0.141
-2     shift  0.411    0.221    0.141
-3     func   0.284    0.145    0.088
-3     shift  0.284    0.145    0.088
-4     func   0.281    0.146    0.090
-4     shift  0.281    0.146    0.090
-5     func   0.282    0.145    0.089
-5     shift  0.282    0.145    0.089
-6     func   0.290    0.147    0.089
-6     shift  0.290    0.147    0.089
-7     func   0.274    0.141    0.086
-7     shift  0.274    0.141    0.086
-8     func   0.280    0.143    0.087
-8     shift  0.280    0.143    0.087
-9     func   0.264    0.137    0.084
-9     shift  0.264    0.137    0.084
+0     func   0.287    0.148    0.091
+0     shift  0.287    0.148    0.091
+1     func   0.295    0.150    0.091
+1     shift  0.295    0.150    0.091
+2     func   0.399    0.210    0.133
+2     shift  0.399    0.210    0.133
+3     func   0.285    0.146    0.088
+3     shift  0.285    0.146    0.088
+4     func   0.284    0.146    0.090
+4     shift  0.284    0.146    0.090
+5     func   0.284    0.146    0.089
+5     shift  0.284    0.146    0.089
+6     func   0.282    0.144    0.087
+6     shift  0.282    0.144    0.087
+7     func   0.276    0.142    0.087
+7     shift  0.276    0.142    0.087
+8     func   0.284    0.144    0.087
+8     shift  0.284    0.144    0.087
+9     func   0.266    0.138    0.085
+9     shift  0.266    0.138    0.085
 ====  =====  =======  =======  =======

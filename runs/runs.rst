@@ -84,6 +84,7 @@ cts-slew   6b2e728   clock tree    not timed              not timed  not run   n
 route-12   6b2e728   sign-off      -0.446 / -1.982 ns     +0.031 ns  0         3.572  32      route-12.rst
 route-13   6b2e728   sign-off      -0.107 / -0.221 ns     +0.047 ns  0         3.572  17      route-13.rst
 route-14   a1ff764   sign-off      -0.330 / -2.040 ns     +0.033 ns  0         3.571  21      route-14.rst
+route-15   8abd390   sign-off      +0.246 / 0 ns          +0.016 ns  0         3.576  18      route-15.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 
@@ -103,7 +104,10 @@ layout (runs/route-12.rst). route-13 is route-12's layout up to detailed
 routing with an ECO stage that keeps the routing stage's wires, through
 sign-off; the row gives its product run l (runs/route-13.rst). route-14 lays
 out the RTL after six repairs, every stage from synthesis to sign-off in one
-clean clone (runs/route-14.rst).
+clean clone (runs/route-14.rst). route-15 lays out deskew's new hold limits
+with the tree stage's hold-back of taps that start critical paths, from
+synthesis to sign-off in a build folder that started empty
+(runs/route-15.rst).
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which

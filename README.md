@@ -7,51 +7,51 @@ minislot through four max-log demappers into a codeword packer that feeds the
 LDPC decoder with 6-bit LLRs. It is a flat sky130hd block at 75 MHz with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![routed layout of route-14](runs/route-14.png)
+![routed layout of route-15](runs/route-15.png)
 
 **The block is not signed off, and release 2.0 is not made.** The outline is
 derived with the macros counted, as the flow's floorplan command and sign-off
 count utilization: a die of 3,320.74 x 2,371.84 um with the macro rows and a
 595.68 um band in its southern part (doc/plan.rst). The first outline and
-release 1.0 are kept in runs/first-outline.rst. Sign-off gives SIGNOFF OPEN,
-21 checks passed and every failure on the pending list. Setup at ss misses by
-0.330 ns on 9 endpoints, and routing, antennas, DRC, LVS, slew, clock pin slew
-at tt, core_clk insertion delay and skew, and the SRAM address pin slew stay
-open. `signoff run --release` was not run, since its bars allow nothing open.
+release 1.0 are kept in runs/first-outline.rst. Sign-off gives SIGNOFF OPEN
+with every failure on the pending list. Setup and hold are met in both modes
+at every corner. Routing, antennas, DRC, LVS, slew, the clock trees (clock pin
+slew at tt, port skew of two registers, core_clk insertion delay, skew and
+clock-path slew) and the SRAM address pin slew stay open. `signoff run
+--release` was not run, since its bars allow nothing open.
 
-The figures below come from route-14 (runs/route-14.rst). It is a clean clone
-with an empty HOME and an empty build folder, in which `make THREADS=12
-signoff` ran every stage from synthesis to detailed routing on a1ff764. The
-ECO stage then stopped twice on a router fault, and the clone was brought to
-370d996, whose commits change only the ECO stage's route, tests, documents
-and `make sram-pin-slew`; the ECO stage, the final stages, sign-off and the
-own checks ran on 370d996 with 12 threads. Later commits change only records,
-documents, the README, signoff/pending and the waiver's reason in
-signoff/raritan_dmr.toml.
+The figures below come from route-15 (runs/route-15.rst). Every stage, from
+synthesis to sign-off and the own checks, ran on the content of 3632598 in a
+build folder that started empty, with `make THREADS=12 signoff` from the
+global route on. Sign-off was run again once the pending row for setup was
+taken out. Later commits change only tests, records, documents, the README
+and signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Starting utilization, cells, taps and macros over the core | 45% | 44.8% | floorplan stage, route-14 |
-| Starting utilization, cells over the core free of macros (the first outline's count) | none | 10.8% (first outline: 42.1%, or 83.1% with taps and macros) | floorplan stage, route-14, rtl-3 |
-| Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-14 |
-| Global route on met1 to met4 | no overflow | no overflow, 15.40% of resources in use | route-14 |
-| Detailed route | no fault | 24 faults after the routing stage's 64 iterations (49 after its antenna round), 24 after the ECO stage's route; sign-off's router check: 21 met4 spacing and 3 met4 short markers, 3 shorts | route-14 |
-| Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | setup -0.330 ns at ss in func mode (9 endpoints, TNS -2.04 ns), every other item met; worst hold +0.033 ns at ff | sign-off, route-14 |
-| Electrical | SDC limits | 173 slew misses at ss (worst 1.557 ns), 8 at tt, none at ff; no capacitance miss | sign-off, route-14 |
-| SRAM addr0 and addr1 pin slew | the macro's 0.04 ns, waived to the SDC's 0.75 ns | at most 0.854 ns at ss, 0.571 ns at tt, 0.399 ns at ff, beyond the macro's tables | make sram-pin-slew, route-14 |
-| Antennas | none | 66 nets | sign-off, route-14 |
-| DRC, kit deck | none | 21 met4 spacing (m4.2), at SRAM pin edges | sign-off, route-14 |
-| LVS | clean | 3 shorts: the din0[18] nets of banks 5, 8 and 9 joined to their unconnected dout0[6] pins | sign-off, route-14 |
-| IR drop | 3% per rail | 0.04% (0.653 mV on VPWR), an estimate on the typical-only SRAM model | sign-off, route-14 |
-| Clock pin slew at tt | 150 ps | 429.64 ps, 4,355 of 9,662 pins over | sign-off, route-14 |
-| core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 3.997 ns to the latest register, 0.930 ns skew (0.495 ns at tt) | clock report, route-14 |
-| Lane clock skew | 0.5 ns | at most 0.300 ns | clock report, route-14 |
-| Clock-path slew | 0.75 ns | core_clk 0.727 ns at ss, lane clocks at most 0.562 ns, reg_clk 0.512 ns | clock report, route-14 |
-| Gray pointer buses, delay and spread | 5 ns, 1.5 ns | at most 1.279 ns and 0.703 ns | clock report, route-14 |
-| Capture registers ahead of clk1 | 50 ps | at least 264 ps at ss, 84 ps at ff | clock report, route-14 |
+| Starting utilization, cells, taps and macros over the core | 45% | 44.8% | floorplan stage, route-15 |
+| Starting utilization, cells over the core free of macros (the first outline's count) | none | 10.8% (first outline: 42.1%, or 83.1% with taps and macros) | floorplan stage, route-15, rtl-3 |
+| Outline | 1.4:1; locked limits 7.96 mm2, 3,340 um, 2,386 um | 3,320.74 x 2,371.84 um (7.876 mm2), 1.400:1 | route-15 |
+| Global route on met1 to met4 | no overflow | no overflow, 15.31% of resources in use | route-15 |
+| Detailed route | no fault | 24 faults after the routing stage's first route (45 after its antenna round), 21 after the ECO stage's route; sign-off's router check: 18 met4 spacing and 3 met4 short markers, 3 shorts | route-15 |
+| Setup and hold, extracted, both modes, ss, tt and ff with OCV | 75 MHz, no miss | met: worst setup +0.246 ns at ss in func mode, worst hold +0.016 ns at ff | sign-off, route-15 |
+| Electrical | SDC limits | 216 slew misses at ss (worst 1.691 ns), 5 at tt, none at ff; no capacitance miss | sign-off, route-15 |
+| SRAM addr0 and addr1 pin slew | the macro's 0.04 ns, waived to the SDC's 0.75 ns | at most 1.191 ns at ss, 0.788 ns at tt, 0.540 ns at ff, beyond the macro's tables | make sram-pin-slew, route-15 |
+| Antennas | none | 56 nets | sign-off, route-15 |
+| DRC, kit deck | none | 18 met4 spacing (m4.2), at SRAM pin edges | sign-off, route-15 |
+| LVS | clean | 3 shorts: net26261 of bank 5 and the din0[18] nets of banks 8 and 9 joined to their unconnected dout0[6] pins | sign-off, route-15 |
+| IR drop | 3% per rail | 0.04% (0.648 mV), an estimate on the typical-only SRAM model | sign-off, route-15 |
+| Clock pin slew at tt | 150 ps | 380.35 ps, 4,531 of 9,663 pins over | sign-off, route-15 |
+| Port registers' clock arrival | within 0.5 ns of the mean | 2 of 562 over, the worst 0.732 ns early (func, ss) | sign-off, route-15 |
+| core_clk insertion delay and skew at sign-off, ss | 3.0 ns, 0.6 ns | 3.933 ns to the latest register, 1.289 ns skew (0.710 ns at tt) | clock report, route-15 |
+| Lane clock skew | 0.5 ns | at most 0.290 ns | clock report, route-15 |
+| Clock-path slew | 0.75 ns | core_clk 0.961 ns at ss, lane clocks at most 0.534 ns, reg_clk 0.351 ns | clock report, route-15 |
+| Gray pointer buses, delay and spread | 5 ns, 1.5 ns | at most 1.473 ns and 1.243 ns | clock report, route-15 |
+| Capture registers ahead of clk1 | 50 ps | at least 266 ps at ss, 85 ps at ff | clock report, route-15 |
 | Drain of a 4096-QAM frame | 3,500 cycles | 3,464 (16,200-LLR codewords), 3,490 (1,120-LLR codewords) | bench test=workload, tests/latency |
-| Read to LLR port | 12 cycles | at most 12 at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency, route-14's own checks |
-| Cells | about 38,000; locked limit 38,000, so sign-off's size check allows 57,000 | 41,512 after synthesis | sign-off, route-14 |
+| Read to LLR port | 12 cycles | at most 12 at 2, 4 and 6 demappers, no stall with llr_ready high | tests/latency, route-15's own checks |
+| Lane skew absorbed by deskew | the Interface's 12 nibbles | 12 nibbles with idles and with symbols back to back, at 2, 4 and 6 demappers; 13 fails | tests/skew (runs/skew.rst) |
+| Cells | about 38,000; locked limit 38,000, so sign-off's size check allows 57,000 | 41,877 after synthesis | sign-off, route-15 |
 
 ## Status
 
@@ -59,40 +59,44 @@ Closed on the RTL: the reference model and the self-checking bench, mutants
 (28 of 30, control logic 20 of 20) and coverage, the latency and read-side
 checks at two, four and six demappers with codewords of 16,200, 5,940 and
 1,120 LLRs and one-minislot grants, the four-state reset check, the
-reset-domain check and lint. The bench tests the six RTL repairs of route-14:
-the lost flag of the next frame number, deskew after a relock and after a
-false lock, the first reads after rst_reg_n, and the grant taken after a core
-reset. Sign-off passes design, size, bench, structure, equiv, coverage,
-crossings, placement, gatesim, mutants, grid, macros, power, parasitics,
-corners, IR, constrained, exceptions, sdc, rtl and goals on route-14.
+reset-domain check and lint. The bench tests the RTL repairs: the lost flag of
+the next frame number, deskew after a relock and after a false lock, frame
+starts taken from deskew's wait with lane 0 about 12 nibbles late and no idles
+(parts skew_no_idles and skew_no_idles25), the first reads after rst_reg_n,
+and the grant taken after a core reset. Sign-off passes design, size, bench,
+structure, equiv, coverage, crossings, placement, gatesim, mutants, grid,
+macros, power, parasitics, corners, IR, slack, constrained, exceptions, sdc,
+rtl and goals on route-15.
 
 Open, each in signoff/pending:
 
-- Setup: -0.330 ns on 9 endpoints, from a demapper's result count through 27
-  cells of the packer's select logic, with the capture clock 0.293 ns ahead
-  of the launch clock. The ECO stage's repairs read +0.114 ns and its route
-  lost 0.444 ns (runs/route-14.rst). route-13 missed by 0.107 ns on the same
-  logic.
 - Routing, LVS and DRC. The faults left lie at the SRAM pin edges; the three
-  LVS shorts join din0[18] nets of three SRAMs to unconnected dout0[6] pins.
-- Antennas: 66 nets, on the nets that the ECO stage routes again. The ECO
+  LVS shorts join input nets of three SRAMs (din0[18] on two of them) to
+  unconnected dout0[6] pins.
+- Antennas: 56 nets, on the nets that the ECO stage routes again. The ECO
   stage has no antenna round after its route: repair_antennas stopped on
   DRT-0352 (route-12) and GRT-0183 (route-13), and a round of the stage's own
   left its diodes unconnected (route-13).
-- Slew: 173 misses at ss, the worst at the inputs of repeaters on long nets.
-- SRAM address pins. addr0 and addr1 reach 0.854 ns at ss, far beyond the
+- Slew: 216 misses at ss, the worst at the inputs of repeaters on long nets.
+- SRAM address pins. addr0 and addr1 reach 1.191 ns at ss, far beyond the
   0.04 ns where the macro's timing tables end. The waiver in
   signoff/raritan_dmr.toml holds them to the SDC's 0.75 ns instead; no buffer
   is placed beside them. The setup and hold figures of the SRAM address pins
   are therefore read beyond the tables, on top of resting on a typical-only
   model.
-- Clock trees. Clock pin slew at tt is 430 ps against 150 ps. Six tree
+- Clock trees. Clock pin slew at tt is 380 ps against 150 ps. Six tree
   variants met it at the tree stage but for 38 pins, at 0.87 ns more
-  core_clk insertion delay (runs/cts-slew.rst). core_clk reaches its latest
-  register at 3.997 ns at ss with 0.930 ns of skew, against 3.0 and 0.6 ns;
-  its clock-path slew, the lane clocks, reg_clk, the Gray buses and the
-  capture lead meet their limits (runs/clock-report.rst).
-- Cells: 41,512 after synthesis against about 38,000 (runs/cells-1.rst).
+  core_clk insertion delay (runs/cts-slew.rst). The tree stage holds back the
+  balance stages of taps whose registers start paths with under 2.0 ns of
+  setup slack, which met setup. It does not spare port registers, so
+  u_read_side.u_walker.cw_remaining[7], which drives scan_out[7], is clocked
+  0.732 ns ahead of the port registers' mean (at most 0.5 ns), and the held
+  registers raise core_clk's skew to 1.289 ns at ss and 0.710 ns at tt
+  (0.6 ns). core_clk reaches its latest register at 3.933 ns at ss (3.0 ns),
+  and its clock-path slew is 0.961 ns (0.75 ns). The lane clocks, reg_clk,
+  the Gray buses and the capture lead meet their limits
+  (runs/clock-report.rst).
+- Cells: 41,877 after synthesis against about 38,000 (runs/cells-1.rst).
 - The ECO stage's own open-net check (flow/spef_opens.py) does not see a pin
   that no wire reaches, since such a pin has no node in the SPEF: it passed
   route-13's run j, whose 54 diodes sign-off's LVS and parasitics checks found
@@ -102,20 +106,22 @@ Open, each in signoff/pending:
   reg_clk, so no port can see the half-cycle difference. Mutant 15 ties
   test_mode high in lane 0's core-side buffer reset, so that the lane reset
   clears that end at once again; a simulation cannot show a race inside one
-  clock edge, and the reset-domain check (tests/rdc) fails on it with 45
-  register pairs, from u_lane_fifo0's read pointers and write-pointer
+  clock edge. On route-14's RTL the reset-domain check (tests/rdc) failed on
+  it with 45 register pairs, from u_lane_fifo0's read pointers and write-pointer
   synchronizer into deskew and the other three buffers' read pointers.
 
-`make handoff` built every view of route-14's final database under
-build/handoff (not committed). Both mode files of the hand-off constraints now
-keep the reset pins' set_max_delay and set_false_path -hold. The own check
-(scripts/check_handoff.py) leaves one finding: the ss Liberty model's clock
-offsets spread 0.061 ns away from the clock report's. The own checks under `make signoff` on route-14: the scan
+`make handoff` built every view of route-15's final database under
+build/handoff (not committed), each corner's timing model in a session of its
+own. Both mode files of the hand-off constraints keep the reset pins'
+set_max_delay and set_false_path -hold. The own check
+(scripts/check_handoff.py) leaves two findings: the Liberty models' clock
+offsets spread 0.087 ns (ss) and 0.056 ns (tt) away from the clock report's,
+against 0.05 ns. The own checks under `make signoff` on route-15: the scan
 shift through all twelve chains of the final netlist, the floorplan check, the
 latency check (51 of 51, at most 12 cycles, drain at most 3,490 cycles at
-four demappers), the four-state reset check and the reset-domain check pass; the
-clock report fails on core_clk and `make sram-pin-slew` on the SRAM address
-pins, as above.
+four demappers), the four-state reset check and the reset-domain check pass;
+the clock report fails on core_clk and `make sram-pin-slew` on the SRAM
+address pins, as above.
 
 CI (`.ci/run`, `make ci`) passed in a clean clone of 4610cb9 with an empty
 HOME and 8 threads, in 21 min, and before that on c563de6 with 3 threads, in
