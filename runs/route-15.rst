@@ -83,7 +83,17 @@ Sign-off
   record
 
 Setup and hold are met in both modes at every corner, so the pending row for
-slack was taken out. Worst slack per mode and corner, extracted, with OCV:
+slack was taken out, and ``signoff run signoff/raritan_dmr.toml --record -j 12``
+ran again on the same layout:
+
+::
+
+  PASS  slack        45 of 45 items passed
+  SIGNOFF OPEN raritan_dmr (not signed off): 23 passed; open: routing, antenna,
+  drc, lvs, clocks, electrical; not applicable: frozen, rebuilt, levels, faults,
+  record
+
+ Worst slack per mode and corner, extracted, with OCV:
 
 =====  ============  ==========  ==========
 Mode   Corner        Setup (ns)  Hold (ns)

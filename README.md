@@ -13,8 +13,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 derived with the macros counted, as the flow's floorplan command and sign-off
 count utilization: a die of 3,320.74 x 2,371.84 um with the macro rows and a
 595.68 um band in its southern part (doc/plan.rst). The first outline and
-release 1.0 are kept in runs/first-outline.rst. Sign-off gives SIGNOFF OPEN
-with every failure on the pending list. Setup and hold are met in both modes
+release 1.0 are kept in runs/first-outline.rst. Sign-off gives SIGNOFF OPEN,
+23 checks passed and every failure on the pending list. Setup and hold are met in both modes
 at every corner. Routing, antennas, DRC, LVS, slew, the clock trees (clock pin
 slew at tt, port skew of two registers, core_clk insertion delay, skew and
 clock-path slew) and the SRAM address pin slew stay open. `signoff run
@@ -106,8 +106,8 @@ Open, each in signoff/pending:
   reg_clk, so no port can see the half-cycle difference. Mutant 15 ties
   test_mode high in lane 0's core-side buffer reset, so that the lane reset
   clears that end at once again; a simulation cannot show a race inside one
-  clock edge. On route-14's RTL the reset-domain check (tests/rdc) failed on
-  it with 45 register pairs, from u_lane_fifo0's read pointers and write-pointer
+  clock edge, and the reset-domain check (tests/rdc) fails on it with 45
+  register pairs, from u_lane_fifo0's read pointers and write-pointer
   synchronizer into deskew and the other three buffers' read pointers.
 
 `make handoff` built every view of route-15's final database under
@@ -123,10 +123,10 @@ four demappers), the four-state reset check and the reset-domain check pass;
 the clock report fails on core_clk and `make sram-pin-slew` on the SRAM
 address pins, as above.
 
-CI (`.ci/run`, `make ci`) passed in a clean clone of 4610cb9 with an empty
-HOME and 8 threads, in 21 min, and before that on c563de6 with 3 threads, in
-25 min, beside route-14's detailed route. Later commits change only the
-README.
+CI (`.ci/run`, `make ci`) passed in a clean clone of e3f423d with an empty
+HOME and 3 threads, in 32 min, beside route-15's second sign-off run, and
+before that on ec4beec, in 27 min, beside its detailed route. Later commits
+change only the README.
 
 ## Using it
 
