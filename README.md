@@ -126,7 +126,7 @@ address pins, as above.
 CI (`.ci/run`, `make ci`) passed in a clean clone of e3f423d with an empty
 HOME and 3 threads, in 32 min, beside route-15's second sign-off run, and
 before that on ec4beec, in 27 min, beside its detailed route. Later commits
-change only the README.
+change only the README and runs/route-15.rst.
 
 ## Using it
 
