@@ -141,8 +141,9 @@ frame-start marker a lane locks on may also be lost, because that marker can
 reach some buffers before all four lanes are seen locked and be flushed there.
 
 The lanes may be skewed against each other by up to 12 nibbles, in the wait
-and in lock-step. At 13 the buffer of a lane that runs ahead fills, and the
-frame is abandoned (runs/skew.rst).
+and in lock-step. Beyond 12 the frame is lost: in lock-step the buffer of a
+lane that runs ahead fills and the frame is abandoned, and in the wait the
+frame start can instead be dropped at a hold limit (runs/skew.rst).
 
 Ring write
 ----------
