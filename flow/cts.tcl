@@ -508,15 +508,63 @@ proc tap_slacks { iterms } {
   return [list $launch $capture]
 }
 
+# registers on paths from the input ports or to the output ports
+# sign-off holds their clock arrivals near the mean of all such registers, so their taps
+# take every balance stage. Every path to an output port is listed, up to 200 for each.
+# Names are compared without the escapes that the database puts before brackets.
+proc port_registers {} {
+  set names {}
+  foreach {side ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+    set ends [find_timing_paths $side $ports -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 200 -unique_paths_to_endpoint]
+    set counts {}
+    foreach path_end $ends {
+      if { $side eq "-from" } {
+        set pin [get_property $path_end endpoint]
+      } else {
+        set pin [get_property $path_end startpoint]
+        dict incr counts [get_full_name [get_property $path_end endpoint]]
+      }
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      dict set names [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    dict for {port count} $counts {
+      if { $count >= 200 } {
+        error "output $port has 200 or more paths; its port registers are not all listed"
+      }
+    }
+  }
+  return $names
+}
+
 # each pass adds stages for 60% of the shortfall, so that it settles from below
 # without knowing the stage delay exactly
 set stage_delay 0.2
-# A stage delays the paths that a tap's registers start and gives the same to those they
-# end. Where the started paths have less than 2.0 ns, a tap gets no more stages than
-# bring the two slacks level. route-14's demapper result registers took three stages
-# each and then started the worst setup paths at sign-off, through the packer's select
-# logic, with over 7 ns to spare on the paths that they end.
+# A stage delays the paths that a tap's registers start and gives the same time to the
+# paths that they end. A tap whose registers start paths with less than launch_floor of
+# setup slack gets only the stages that bring the two slacks level, but at least those
+# that bring its latest register within useful_skew_budget of its clock's latest, so
+# that the useful skew stays inside the specification's 0.6 ns core_clk skew limit. A
+# tap with a port register is never held back.
 set launch_floor 2.0
+set useful_skew_budget 0.45
+set port_register_names [port_registers]
+set port_taps {}
+foreach point $balance_points {
+  lassign $point clock tap
+  foreach iterm [end_sinks $tap] {
+    if { [dict exists $port_register_names [string map {\\ {}} [[$iterm getInst] getName]]] } {
+      dict set port_taps [$tap getName] 1
+      break
+    }
+  }
+}
+puts "port registers: [dict size $port_register_names], on [dict size $port_taps] taps that are never held back"
+if { [dict size $port_register_names] == 0 } {
+  error "no port registers found"
+}
 set useful_skew_taps 0
 set padding {}
 for { set pass 0 } { $pass < 6 } { incr pass } {
@@ -543,11 +591,11 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
     }
     set early [expr {[dict get $clock_latest $clock] - [dict get $latest_of [$tap getName]]}]
     set count [expr {int(0.6 * $early / $stage_delay)}]
-    if { $count > 0 } {
+    if { $count > 0 && ![dict exists $port_taps [$tap getName]] } {
       lassign [tap_slacks [end_sinks $tap]] launch capture
       if { $launch < $launch_floor } {
         set allowed [expr {max(0.0, ($launch - $capture) / 2.0, $launch - $launch_floor)}]
-        set limit [expr {int($allowed / $stage_delay)}]
+        set limit [expr {max(int($allowed / $stage_delay), int(ceil(($early - $useful_skew_budget) / $stage_delay)))}]
         if { $limit < $count } {
           set count $limit
           incr useful_skew_taps
@@ -574,6 +622,26 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
     break
   }
   estimate_parasitics -placement
+}
+
+# the taps that stay earliest before their clock's latest register
+sta::worst_slack_cmd max
+set early_taps {}
+foreach point $balance_points {
+  lassign $point clock tap
+  set latest [latest_arrival [end_sinks $tap]]
+  if { $latest ne "" } {
+    lappend early_taps [list [$tap getName] $clock $latest]
+  }
+}
+foreach clock [lsort -unique [lmap entry $early_taps {lindex $entry 1}]] {
+  set members [lsearch -all -inline -index 1 $early_taps $clock]
+  set clock_latest [tcl::mathfunc::max {*}[lmap entry $members {lindex $entry 2}]]
+  foreach entry [lrange [lsort -real -index 2 $members] 0 4] {
+    lassign $entry name - latest
+    puts [format "early tap of %s: %s %.3f ns before the latest%s" $clock $name [expr {$clock_latest - $latest}] \
+      [expr {[dict exists $port_taps $name] ? ", port registers" : ""}]]
+  }
 }
 detailed_placement
 

@@ -265,8 +265,9 @@ proc repair_and_legalise { port_buffers } {
   unset_dont_use $delay_cells
   remove_stacked_repeaters
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  # the nets that the repairs change are estimated from the placement, which read 0.444 ns
-  # better than their route on route-14's worst path, so func mode is repaired to 0.3 ns
+  # func mode is repaired to 0.3 ns of setup slack and test mode to 0.1 ns: the resizer
+  # times each net that it changes on its placement estimate, which can read better than
+  # the net's route
   repair_timing -setup -setup_margin 0.3 -max_passes 5
   set_case_analysis 1 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.1 -max_passes 5
