@@ -271,15 +271,38 @@ proc iterm_location { iterm } {
 }
 
 # leaf clock gates on the ribs
-# the gates are raised to sdlclkp_4, which drives up to 32 registers within the leaf budget
+# the gates are raised to sdlclkp_4, which drives up to 32 registers within the leaf budget.
+# A gate within gate_reach of its rib buffer hangs on the rib. The gates of a rib that lie
+# further away hang on a second rib buffer beside it, driven from the same point of the
+# spine, so that the rib does not carry their wire and they stay five cells from the pin.
+# The exclusion table's 30 gates, 360 to 600 um south of rib 6, took that rib's net to
+# 0.907 ns of slew at ss (route-16); a buffer among the gates, below the rib, made them
+# 0.24 ns later than the latest register at the tree stage.
+set gate_reach [expr {300 * $microns}]
 set leaves {}
+set far_gates {}
 foreach iterm $gate_sinks {
   set inst [$iterm getInst]
   $inst swapMaster [master sdlclkp_4]
-  set rib [nearest_rib {*}[iterm_location $iterm]]
-  $iterm disconnect
-  $iterm connect [output_net $rib]
+  lassign [iterm_location $iterm] x y
+  set rib [nearest_rib $x $y]
+  lassign [$rib getLocation] rib_x rib_y
+  if { abs($x - $rib_x) + abs($y - $rib_y) > $gate_reach } {
+    dict lappend far_gates $rib $iterm
+  } else {
+    $iterm disconnect
+    $iterm connect [output_net $rib]
+  }
   lappend leaves $inst
+}
+set gate_ribs {}
+dict for {rib iterms} $far_gates {
+  lassign [$rib getLocation] rib_x rib_y
+  set gate_rib [place_buffer [$rib getName]_gates clkbuf_16 [expr {$rib_x + $buffer_width}] $rib_y]
+  [$gate_rib findITerm A] connect [[$rib findITerm A] getNet]
+  move_sinks $iterms [output_net $gate_rib]
+  lappend gate_ribs $gate_rib
+  puts "[llength $iterms] gates beyond reach of [$rib getName] hang on [$gate_rib getName]"
 }
 
 # leaf buffers of the ungated registers
@@ -363,11 +386,11 @@ dict for {key iterms} $branches {
 foreach leaf $leaves {
   lappend balance_points [list core_clk $leaf]
 }
-foreach rib [dict values $ribs] {
+foreach rib [concat [dict values $ribs] $gate_ribs] {
   lappend trunk_nets [output_net $rib]
 }
 set trunk_places {}
-foreach inst [concat $spine_buffers [dict values $ribs]] {
+foreach inst [concat $spine_buffers [dict values $ribs] $gate_ribs] {
   dict set trunk_places $inst [$inst getLocation]
 }
 set tree_nets {}

@@ -261,7 +261,11 @@ proc repair_and_legalise { port_buffers } {
   # driving 0.7 mm at 2.76 ns
   set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
   set_dont_use [concat {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1} $delay_cells]
-  repair_design -slew_margin 20 -cap_margin 20
+  # a repeater every 600 um of estimated wire at most: the resizer judges a net's slew on
+  # its Steiner tree, and a routed net that runs much longer is not split. net26216,
+  # from wire26217 (buf_12) to u_ring.u_bank5.u_sram/addr0[2], carried 0.33 pF of
+  # routed wire and reached 1.376 ns at ss, unrepaired (route-16).
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
   unset_dont_use $delay_cells
   remove_stacked_repeaters
   set_case_analysis 0 [get_ports {scan_en test_mode}]
