@@ -12,8 +12,8 @@ counted in the starting utilization (Plan, section Floorplan). Release 1.0
 was built in the first outline, of 2,437.08 x 1,740.80 um
 (runs/first-outline.rst). The outline, pins and power grid given here are
 read from the database of the present flow after its power grid stage. The
-timing, clock and drop figures are those of route-15, the latest layout, on
-which sign-off ran (runs/route-15.rst); section Open items lists what it
+timing, clock and drop figures are those of route-17, the latest layout, on
+which sign-off ran (runs/route-17.rst); section Open items lists what it
 leaves open.
 
 Outline and pins
@@ -72,9 +72,9 @@ deliver core_clk to the three blocks with equal mean arrivals, and reg_clk to
 the block and the control processor likewise. Any difference comes out of the
 port budgets. The figures to balance to are the mean arrivals in functional
 mode at each corner, which the clock report (runs/clock-report.rst) gives for
-route-15. There the mean core_clk arrival is 3.435 ns at ss_100C_1v60, 1.920
-ns at tt_025C_1v80 and 1.278 ns at ff_n40C_1v95, and the latest register is
-reached at 3.933 ns at ss, over the 3.0 ns limit. The chip must take the means
+route-17. There the mean core_clk arrival is 3.445 ns at ss_100C_1v60, 1.928
+ns at tt_025C_1v80 and 1.285 ns at ff_n40C_1v95, and the latest register is
+reached at 3.908 ns at ss, over the 3.0 ns limit. The chip must take the means
 of the signed-off report. The lane
 budgets count from the lane clock at its pin and need no balancing.
 
@@ -187,7 +187,7 @@ their ends or from above.
 The static drop inside the block must stay within 3% per rail, counting each
 macro at 5 mW. This 3% is the block's own share and counts from the ends of its
 met5 straps, so the chip's drop up to those points adds to it. Sign-off's
-static analysis of route-15 gives a worst drop of 0.648 mV (0.04%).
+static analysis of route-17 gives a worst drop of 0.674 mV (0.04%).
 That figure is an estimate, because the macros' power is the specification's
 5 mW each and their timing rests on a typical-only view. The chip must join every strap at both its east
 and west ends.
@@ -251,24 +251,26 @@ leads, the power and the IR drop.
 Open items
 ----------
 
-The block is not signed off. Sign-off of route-15 leaves the items below
-open (runs/route-15.rst, signoff/pending). Setup and hold are met in both
-modes at every corner (+0.246 ns of setup at ss, +0.016 ns of hold at ff).
+The block is not signed off. Sign-off of route-17 leaves the items below
+open (runs/route-17.rst, signoff/pending). Hold is met in both modes at every
+corner (+0.049 ns at ff), and setup everywhere but one path in func mode at ss.
 
 ======================  =======================================================================
-Item                    Figure on route-15
+Item                    Figure on route-17
 ======================  =======================================================================
-routing, DRC, LVS       18 met4 spacing violations and 3 shorts at SRAM pin edges, the shorts
+setup                   -0.099 ns at one endpoint in func mode at ss, from
+                        u_read_side.g_demap[1].u_demap.result_valid to a packer beat register
+routing, DRC, LVS       15 met4 spacing violations and 3 shorts at SRAM pin edges, the shorts
                         joining input nets of banks 5, 8 and 9 to unconnected dout0[6] pins
-antennas                56 nets
-slew                    216 pins over the SDC's 0.75 ns at ss, 5 at tt
-SRAM address pins       addr0 and addr1 at up to 1.191 ns at ss, beyond the 0.04 ns where the
+antennas                176 nets
+slew                    66 pins over the SDC's 0.75 ns at ss, none at tt or ff
+SRAM address pins       addr0 and addr1 at up to 0.815 ns at ss, beyond the 0.04 ns where the
                         macro's timing tables end, so the SRAM address setup and hold figures
                         are read beyond the tables
-core_clk tree           3.933 ns to the latest register, 1.289 ns of skew and 0.961 ns of
-                        clock-path slew at ss, against 3.0, 0.6 and 0.75 ns; 0.710 ns of skew
-                        at tt; clock pin slew at tt 380 ps against 150 ps; two port registers
-                        over 0.5 ns from the mean arrival, the worst 0.732 ns early at ss
+core_clk tree           3.908 ns to the latest register, 0.836 ns of skew and 0.865 ns of
+                        clock-path slew at ss, against 3.0, 0.6 and 0.75 ns; 0.449 ns of skew
+                        at tt; clock pin slew at tt 373 ps against 150 ps; the port registers
+                        arrive within 0.196 ns of their mean
 size                    41,877 cells after synthesis against the specification's 38,000
 ======================  =======================================================================
 

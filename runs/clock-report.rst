@@ -2,12 +2,12 @@ Clock report
 ============
 
 Written by scripts/clock_report.py under ``make clock-report`` on the layout of
-run route-15, from the final netlist with sign-off's extracted parasitics (max
+run route-17, from the final netlist with sign-off's extracted parasitics (max
 RC at ss, nominal at tt, min RC at ff) and the constraints of each mode. Times
 are in ns with 5% OCV, and 10% on the SRAMs, whose typical-only timing view
 makes every figure that involves a macro clock pin an estimate.
 
-8 figures are outside their limits, marked (fail) below. Every figure was read.
+6 figures are outside their limits, marked (fail) below. Every figure was read.
 
 Insertion delay and skew
 ------------------------
@@ -22,42 +22,42 @@ slew on every clock.
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 Clock      Mode   Corner        Sinks  Earliest  Latest        Mean   Skew          Slew
 =========  =====  ============  =====  ========  ============  =====  ============  ============
-core_clk   func   ss_100C_1v60  7377   2.392     3.933 (fail)  3.435  1.289 (fail)  0.961 (fail)
-core_clk   func   tt_025C_1v80  7377   1.358     2.212         1.920  0.710 (fail)  0.656
-core_clk   func   ff_n40C_1v95  7377   0.912     1.461         1.278  0.454         0.485
-core_clk   shift  ss_100C_1v60  7377   2.392     3.933 (fail)  3.435  1.289 (fail)  0.961 (fail)
-core_clk   shift  tt_025C_1v80  7377   1.358     2.212         1.920  0.710 (fail)  0.656
-core_clk   shift  ff_n40C_1v95  7377   0.912     1.461         1.278  0.454         0.485
-lane_clk0  func   ss_100C_1v60  230    1.706     2.131         1.942  0.245         0.498
-lane_clk0  func   tt_025C_1v80  230    0.965     1.184         1.084  0.118         0.300
-lane_clk0  func   ff_n40C_1v95  230    0.650     0.794         0.727  0.075         0.214
-lane_clk0  shift  ss_100C_1v60  230    1.706     2.131         1.942  0.245         0.498
-lane_clk0  shift  tt_025C_1v80  230    0.965     1.184         1.084  0.118         0.300
-lane_clk0  shift  ff_n40C_1v95  230    0.650     0.794         0.727  0.075         0.214
-lane_clk1  func   ss_100C_1v60  230    1.636     2.099         1.883  0.290         0.534
-lane_clk1  func   tt_025C_1v80  230    0.923     1.163         1.048  0.143         0.319
-lane_clk1  func   ff_n40C_1v95  230    0.623     0.782         0.705  0.094         0.226
-lane_clk1  shift  ss_100C_1v60  230    1.636     2.099         1.883  0.290         0.534
-lane_clk1  shift  tt_025C_1v80  230    0.923     1.163         1.048  0.143         0.319
-lane_clk1  shift  ff_n40C_1v95  230    0.623     0.782         0.705  0.094         0.226
-lane_clk2  func   ss_100C_1v60  230    1.610     2.057         1.859  0.278         0.497
-lane_clk2  func   tt_025C_1v80  230    0.911     1.144         1.036  0.137         0.301
-lane_clk2  func   ff_n40C_1v95  230    0.616     0.771         0.699  0.090         0.214
-lane_clk2  shift  ss_100C_1v60  230    1.610     2.057         1.859  0.278         0.497
-lane_clk2  shift  tt_025C_1v80  230    0.911     1.144         1.036  0.137         0.301
-lane_clk2  shift  ff_n40C_1v95  230    0.616     0.771         0.699  0.090         0.214
-lane_clk3  func   ss_100C_1v60  230    1.662     2.082         1.898  0.245         0.495
-lane_clk3  func   tt_025C_1v80  230    0.937     1.153         1.055  0.118         0.297
-lane_clk3  func   ff_n40C_1v95  230    0.632     0.775         0.710  0.076         0.211
-lane_clk3  shift  ss_100C_1v60  230    1.662     2.082         1.898  0.245         0.495
-lane_clk3  shift  tt_025C_1v80  230    0.937     1.153         1.055  0.118         0.297
-lane_clk3  shift  ff_n40C_1v95  230    0.632     0.775         0.710  0.076         0.211
-reg_clk    func   ss_100C_1v60  1386   2.236     3.206         2.862  0.735         0.351
-reg_clk    func   tt_025C_1v80  1386   1.269     1.809         1.608  0.406         0.222
-reg_clk    func   ff_n40C_1v95  1386   0.847     1.200         1.067  0.265         0.159
-reg_clk    shift  ss_100C_1v60  1386   2.236     3.206         2.862  0.735         0.351
-reg_clk    shift  tt_025C_1v80  1386   1.269     1.809         1.608  0.406         0.222
-reg_clk    shift  ff_n40C_1v95  1386   0.847     1.200         1.067  0.265         0.159
+core_clk   func   ss_100C_1v60  7377   2.780     3.908 (fail)  3.445  0.836 (fail)  0.865 (fail)
+core_clk   func   tt_025C_1v80  7377   1.579     2.195         1.928  0.449         0.575
+core_clk   func   ff_n40C_1v95  7377   1.070     1.458         1.285  0.276         0.404
+core_clk   shift  ss_100C_1v60  7377   2.780     3.908 (fail)  3.445  0.836 (fail)  0.865 (fail)
+core_clk   shift  tt_025C_1v80  7377   1.579     2.195         1.928  0.449         0.575
+core_clk   shift  ff_n40C_1v95  7377   1.070     1.458         1.285  0.276         0.404
+lane_clk0  func   ss_100C_1v60  230    1.651     2.065         1.882  0.240         0.496
+lane_clk0  func   tt_025C_1v80  230    0.932     1.145         1.048  0.114         0.299
+lane_clk0  func   ff_n40C_1v95  230    0.631     0.771         0.706  0.073         0.213
+lane_clk0  shift  ss_100C_1v60  230    1.651     2.065         1.882  0.240         0.496
+lane_clk0  shift  tt_025C_1v80  230    0.932     1.145         1.048  0.114         0.299
+lane_clk0  shift  ff_n40C_1v95  230    0.631     0.771         0.706  0.073         0.213
+lane_clk1  func   ss_100C_1v60  230    1.657     2.104         1.907  0.273         0.514
+lane_clk1  func   tt_025C_1v80  230    0.936     1.165         1.062  0.131         0.305
+lane_clk1  func   ff_n40C_1v95  230    0.631     0.782         0.713  0.085         0.217
+lane_clk1  shift  ss_100C_1v60  230    1.657     2.104         1.907  0.273         0.514
+lane_clk1  shift  tt_025C_1v80  230    0.936     1.165         1.062  0.131         0.305
+lane_clk1  shift  ff_n40C_1v95  230    0.631     0.782         0.713  0.085         0.217
+lane_clk2  func   ss_100C_1v60  230    1.634     2.077         1.880  0.271         0.497
+lane_clk2  func   tt_025C_1v80  230    0.922     1.152         1.046  0.134         0.300
+lane_clk2  func   ff_n40C_1v95  230    0.622     0.776         0.704  0.088         0.214
+lane_clk2  shift  ss_100C_1v60  230    1.634     2.077         1.880  0.271         0.497
+lane_clk2  shift  tt_025C_1v80  230    0.922     1.152         1.046  0.134         0.300
+lane_clk2  shift  ff_n40C_1v95  230    0.622     0.776         0.704  0.088         0.214
+lane_clk3  func   ss_100C_1v60  230    1.745     2.180         1.988  0.251         0.500
+lane_clk3  func   tt_025C_1v80  230    0.990     1.217         1.113  0.122         0.300
+lane_clk3  func   ff_n40C_1v95  230    0.660     0.808         0.740  0.078         0.213
+lane_clk3  shift  ss_100C_1v60  230    1.745     2.180         1.988  0.251         0.500
+lane_clk3  shift  tt_025C_1v80  230    0.990     1.217         1.113  0.122         0.300
+lane_clk3  shift  ff_n40C_1v95  230    0.660     0.808         0.740  0.078         0.213
+reg_clk    func   ss_100C_1v60  1386   2.212     3.253         2.865  0.808         0.343
+reg_clk    func   tt_025C_1v80  1386   1.249     1.827         1.606  0.447         0.216
+reg_clk    func   ff_n40C_1v95  1386   0.833     1.210         1.066  0.289         0.156
+reg_clk    shift  ss_100C_1v60  1386   2.212     3.253         2.865  0.808         0.343
+reg_clk    shift  tt_025C_1v80  1386   1.249     1.827         1.606  0.447         0.216
+reg_clk    shift  ff_n40C_1v95  1386   0.833     1.210         1.066  0.289         0.156
 =========  =====  ============  =====  ========  ============  =====  ============  ============
 
 Balance figure
@@ -69,9 +69,9 @@ insertion delay in functional mode, and the core_clk port budgets count from it.
 ============  =============================
 Corner        Mean core_clk insertion delay
 ============  =============================
-ss_100C_1v60  3.435
-tt_025C_1v80  1.920
-ff_n40C_1v95  1.278
+ss_100C_1v60  3.445
+tt_025C_1v80  1.928
+ff_n40C_1v95  1.285
 ============  =============================
 
 Gray-coded pointers
@@ -85,22 +85,22 @@ core_clk and the read pointer into the lane clock.
 =================  =====  ========  ========  ========  =========  =========  =========
 Bus                Mode   Delay ss  Delay tt  Delay ff  Spread ss  Spread tt  Spread ff
 =================  =====  ========  ========  ========  =========  =========  =========
-lane0 wr_ptr_gray  func   0.978     0.517     0.341     0.424      0.241      0.169
-lane0 wr_ptr_gray  shift  0.978     0.517     0.341     0.424      0.241      0.169
-lane0 rd_ptr_gray  func   1.473     0.766     0.490     1.243      0.667      0.433
-lane0 rd_ptr_gray  shift  1.473     0.766     0.490     1.243      0.667      0.433
-lane1 wr_ptr_gray  func   0.959     0.501     0.329     0.404      0.227      0.156
-lane1 wr_ptr_gray  shift  0.959     0.501     0.329     0.404      0.227      0.156
-lane1 rd_ptr_gray  func   1.331     0.678     0.429     0.828      0.444      0.292
-lane1 rd_ptr_gray  shift  1.331     0.678     0.429     0.828      0.444      0.292
-lane2 wr_ptr_gray  func   0.971     0.508     0.333     0.416      0.234      0.161
-lane2 wr_ptr_gray  shift  0.971     0.508     0.333     0.416      0.234      0.161
-lane2 rd_ptr_gray  func   1.002     0.507     0.323     0.577      0.317      0.215
-lane2 rd_ptr_gray  shift  1.002     0.507     0.323     0.577      0.317      0.215
-lane3 wr_ptr_gray  func   0.911     0.467     0.306     0.324      0.176      0.124
-lane3 wr_ptr_gray  shift  0.911     0.467     0.306     0.324      0.176      0.124
-lane3 rd_ptr_gray  func   1.290     0.666     0.425     0.790      0.434      0.290
-lane3 rd_ptr_gray  shift  1.290     0.666     0.425     0.790      0.434      0.290
+lane0 wr_ptr_gray  func   0.975     0.515     0.340     0.416      0.238      0.166
+lane0 wr_ptr_gray  shift  0.975     0.515     0.340     0.416      0.238      0.166
+lane0 rd_ptr_gray  func   1.468     0.767     0.490     1.171      0.633      0.411
+lane0 rd_ptr_gray  shift  1.468     0.767     0.490     1.171      0.633      0.411
+lane1 wr_ptr_gray  func   0.958     0.501     0.329     0.403      0.227      0.156
+lane1 wr_ptr_gray  shift  0.958     0.501     0.329     0.403      0.227      0.156
+lane1 rd_ptr_gray  func   1.324     0.672     0.426     0.963      0.522      0.344
+lane1 rd_ptr_gray  shift  1.324     0.672     0.426     0.963      0.522      0.344
+lane2 wr_ptr_gray  func   0.976     0.512     0.336     0.421      0.240      0.163
+lane2 wr_ptr_gray  shift  0.976     0.512     0.336     0.421      0.240      0.163
+lane2 rd_ptr_gray  func   1.002     0.506     0.322     0.566      0.312      0.212
+lane2 rd_ptr_gray  shift  1.002     0.506     0.322     0.566      0.312      0.212
+lane3 wr_ptr_gray  func   0.922     0.475     0.311     0.326      0.183      0.128
+lane3 wr_ptr_gray  shift  0.922     0.475     0.311     0.326      0.183      0.128
+lane3 rd_ptr_gray  func   1.286     0.662     0.423     0.864      0.472      0.315
+lane3 rd_ptr_gray  shift  1.286     0.662     0.423     0.864      0.472      0.315
 =================  =====  ========  ========  ========  =========  =========  =========
 
 Capture registers against clk1
@@ -114,24 +114,24 @@ hold dout1.
 ====  =====  =======  =======  =======
 Bank  Mode   Lead ss  Lead tt  Lead ff
 ====  =====  =======  =======  =======
-0     func   0.287    0.148    0.091
-0     shift  0.287    0.148    0.091
-1     func   0.295    0.150    0.091
-1     shift  0.295    0.150    0.091
-2     func   0.399    0.210    0.133
-2     shift  0.399    0.210    0.133
-3     func   0.285    0.146    0.088
-3     shift  0.285    0.146    0.088
-4     func   0.284    0.146    0.090
-4     shift  0.284    0.146    0.090
-5     func   0.284    0.146    0.089
-5     shift  0.284    0.146    0.089
-6     func   0.282    0.144    0.087
-6     shift  0.282    0.144    0.087
-7     func   0.276    0.142    0.087
-7     shift  0.276    0.142    0.087
-8     func   0.284    0.144    0.087
-8     shift  0.284    0.144    0.087
-9     func   0.266    0.138    0.085
-9     shift  0.266    0.138    0.085
+0     func   0.291    0.149    0.091
+0     shift  0.291    0.149    0.091
+1     func   0.287    0.147    0.089
+1     shift  0.287    0.147    0.089
+2     func   0.288    0.147    0.090
+2     shift  0.288    0.147    0.090
+3     func   0.283    0.144    0.088
+3     shift  0.283    0.144    0.088
+4     func   0.289    0.148    0.090
+4     shift  0.289    0.148    0.090
+5     func   0.286    0.146    0.089
+5     shift  0.286    0.146    0.089
+6     func   0.287    0.146    0.088
+6     shift  0.287    0.146    0.088
+7     func   0.277    0.142    0.087
+7     shift  0.277    0.142    0.087
+8     func   0.282    0.143    0.087
+8     shift  0.282    0.143    0.087
+9     func   0.267    0.138    0.085
+9     shift  0.267    0.138    0.085
 ====  =====  =======  =======  =======

@@ -85,6 +85,8 @@ route-12   6b2e728   sign-off      -0.446 / -1.982 ns     +0.031 ns  0         3
 route-13   6b2e728   sign-off      -0.107 / -0.221 ns     +0.047 ns  0         3.572  17      route-13.rst
 route-14   a1ff764   sign-off      -0.330 / -2.040 ns     +0.033 ns  0         3.571  21      route-14.rst
 route-15   8abd390   sign-off      +0.246 / 0 ns          +0.016 ns  0         3.576  18      route-15.rst
+route-16   9afe52c   sign-off      -0.085 / -0.085 ns     +0.018 ns  0         3.576  17      route-16.rst
+route-17   54ea923   sign-off      -0.099 / -0.099 ns     +0.049 ns  0         3.592  15      route-17.rst
 =========  ========  ============  =====================  =========  ========  =====  ======  ==============
 
 
@@ -107,7 +109,12 @@ out the RTL after six repairs, every stage from synthesis to sign-off in one
 clean clone (runs/route-14.rst). route-15 lays out deskew's new hold limits
 with the tree stage's hold-back of taps that start critical paths, from
 synthesis to sign-off in a build folder that started empty
-(runs/route-15.rst).
+(runs/route-15.rst). route-16 bounds that hold-back to 0.45 ns before the
+latest register and spares taps with port registers, from synthesis to
+sign-off in a build folder that started empty (runs/route-16.rst). route-17
+takes route-16's placement through a tree stage that hangs far clock gates on
+a second rib buffer and an ECO stage with repeaters on long nets, to
+sign-off (runs/route-17.rst).
 
 Area is the design area after repair in mm2, macros included. The global
 routes of place-1 and place-2 ran with the router's default layers, which

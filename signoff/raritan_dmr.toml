@@ -50,7 +50,7 @@ output_ns = [0.0, 12.5]
 
 [[timing.macro_pin]]
 name = ["u_ring.u_bank*.u_sram/addr0*", "u_ring.u_bank*.u_sram/addr1*", "u_ring.u_bank*.u_sram/wmask0*"]
-reason = "the macro's typical Liberty limits these pins to 0.04 ns, where its timing tables end, and no kit cell meets that at the slow corner; addr0 and addr1 are repaired against the SDC's 0.75 ns like any other pin, with no buffer placed beside them, and route-14 measures at most 0.854 ns at ss_100C_1v60, 0.571 ns at tt_025C_1v80 and 0.399 ns at ff_n40C_1v95 (make sram-pin-slew), so the SRAM address setup and hold figures are read beyond the tables; wmask0 is tied high, at most 0.002 ns"
+reason = "the macro's typical Liberty limits these pins to 0.04 ns, where its timing tables end, and no kit cell meets that at the slow corner; addr0 and addr1 are repaired against the SDC's 0.75 ns like any other pin, with no buffer placed beside them, and route-17 measures at most 0.815 ns at ss_100C_1v60, 0.495 ns at tt_025C_1v80 and 0.335 ns at ff_n40C_1v95 (make sram-pin-slew), so the SRAM address setup and hold figures are read beyond the tables; wmask0 is tied high, at most 0.002 ns"
 
 [[allow]]
 what = "unread_input"
