@@ -48,7 +48,15 @@ Sign-off
 --record -j 14`` and the own checks. Sign-off gave SIGNOFF FAIL: 22 checks
 passed, slack failed with no pending row, and routing, antenna, drc, lvs,
 clocks and electrical stayed open. A pending row for setup was then added and
-sign-off run again on the same layout (below).
+``signoff run signoff/raritan_dmr.toml --record -j 12`` run again on the same
+layout:
+
+::
+
+  OPEN  slack        44 of 45 items passed
+  SIGNOFF OPEN raritan_dmr (not signed off): 22 passed; open: routing, antenna,
+  drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+  faults, record
 
 Worst slack per mode and corner, extracted, with OCV:
 

@@ -13,9 +13,9 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 derived with the macros counted, as the flow's floorplan command and sign-off
 count utilization: a die of 3,320.74 x 2,371.84 um with the macro rows and a
 595.68 um band in its southern part (doc/plan.rst). The first outline and
-release 1.0 are kept in runs/first-outline.rst. Sign-off fails on
-one setup path in func mode at ss (-0.099 ns), which stays open in
-signoff/pending beside routing, antennas, DRC, LVS, slew, the clock trees
+release 1.0 are kept in runs/first-outline.rst. Sign-off gives SIGNOFF
+OPEN, 22 checks passed and every failure on the pending list: one setup path
+in func mode at ss (-0.099 ns) stays open beside routing, antennas, DRC, LVS, slew, the clock trees
 (clock pin slew at tt, core_clk insertion delay, skew and clock-path slew)
 and the SRAM address pin slew. Hold is met in both modes at every corner. `signoff run
 --release` was not run, since its bars allow nothing open.
@@ -131,7 +131,8 @@ the clock report fails on core_clk and `make sram-pin-slew` on the SRAM
 address pins, as above.
 
 CI (`.ci/run`, `make ci`) passed in a clean clone of 54ea923 with an empty
-HOME and 3 threads, in 17 min, beside route-17's detailed route. Later commits
+HOME and 3 threads, in 17 min, beside route-17's detailed route, and again on
+208392a beside route-17's second sign-off run. Later commits
 change only records, documents, the README, signoff/pending and the SRAM
 waiver's reason.
 
